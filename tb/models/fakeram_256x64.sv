@@ -1,0 +1,33 @@
+// Behavioural model of fakeram_256x64
+
+module fakeram_256x64 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [7:0]   addr_in,
+  input  logic [63:0]  wd_in,
+  output logic [63:0]  rd_out
+);
+
+  logic [63:0] mem [256];
+  int number;
+
+  // Find the macro number for fault injection
+  initial begin
+    number = ogw_fault_pkg::macro_number($sformatf("%m"));
+    if (!(number >= ogw_pkg::MACRO_CLASS_0 && number < ogw_pkg::MACRO_TEMPLATE_0)) begin
+      $fatal(1, "fakeram_256x64 %m: no macro number of this type in the instance path");
+    end
+  end
+
+  // Write replaces the word, read data is held until the next read
+  always @(posedge clk) begin
+    if (ce_in && we_in) begin
+      mem[addr_in] <= wd_in;
+    end
+    if (ce_in && !we_in) begin
+      rd_out <= 64'(ogw_fault_pkg::apply(number, addr_in, 128'(mem[addr_in])));
+    end
+  end
+
+endmodule
