@@ -132,7 +132,8 @@ Header out
 
 Forwarded packets leave in the order in which they arrived. The data, ``hout_last``, ``hout_empty`` and ``hout_meta`` are
 held while ``hout_valid`` is high and ``hout_ready`` is low. The block never offers a partial packet: once the first beat has
-been offered, the following beats are offered in the next cycles in which forwarding is ready.
+been offered, the following beats are offered in the next cycles in which forwarding is ready. The unused bytes of the last
+beat are undefined.
 
 Output metadata
 ---------------
@@ -262,7 +263,8 @@ the tunnel entry's insert 0 and then insert 1 templates are appended when enable
 
 A template is 16 bytes in wire order (byte 0 in bits 127 to 120): an option header and up to 12 data bytes. Only the low two
 bits of its length field count, so a template option is ``1 + length[1:0]`` words long, and the block sends the length field
-with its upper three bits cleared. Template data bytes beyond the option's length are not sent.
+with its upper three bits cleared. The reserved bits of a template's fourth byte are sent as written. Template data bytes
+beyond the option's length are not sent.
 
 Header rewrite
 --------------
@@ -270,8 +272,8 @@ Header rewrite
 On a Geneve tunnel hit that is not punted, with ``N`` the new option area length in words and ``D = 4 * (N - opt_len)``:
 
 1. The option area is replaced by the new one and every byte after it moves by ``D``.
-2. ``opt_len`` becomes ``N``. The C bit is set when any option sent is critical and cleared otherwise. The O bit and the
-   protocol type are unchanged. The VNI is replaced when the entry says so.
+2. ``opt_len`` becomes ``N``. The C bit is set when any option sent is critical and cleared otherwise. The O bit, the
+   reserved bits and the protocol type are unchanged. The VNI is replaced when the entry says so.
 3. The IPv4 total length, or the IPv6 payload length, and the UDP length grow by ``D``.
 4. The IPv4 header checksum is recomputed over the 20-byte header as the complement of the end-around-carry sum of its other
    nine 16-bit words.
@@ -279,11 +281,16 @@ On a Geneve tunnel hit that is not punted, with ``N`` the new option area length
    arithmetic, over the UDP length (twice, once for the pseudo-header), Geneve bytes 0-1, 4-5 and 6-7, and every 16-bit
    word of the old and the new option areas. A result of 0x0000 is sent as 0xFFFF. Because options keep 4-byte alignment,
    this equals a full recomputation.
-6. The packet's new length is its old length plus ``D``, and ``hout_empty`` follows from it.
+6. The packet's new length is its old length plus ``D``, and ``hout_empty`` follows from it. Length fields are not checked
+   against the packet and wrap modulo 65,536.
 
-On a VXLAN-GPE tunnel hit, only the VNI is rewritten (when the entry says so), with steps 4 and 5 applied. Templates are not
-used. On a tunnel miss of either kind the packet leaves unchanged with the miss flag set. ``hout_meta`` bits 61 and 60 report
-what was done.
+On a VXLAN-GPE tunnel hit, only the VNI is rewritten (when the entry says so), with steps 4 and 5 applied over the same
+bytes of its 8-byte header. Templates are not used. Every tunnel hit that is not punted gets a freshly computed IPv4 header
+checksum, even when nothing else changes, so a wrong checksum in the input is corrected. On a tunnel miss of either kind the
+packet leaves unchanged with the miss flag set.
+
+``hout_meta`` bit 60 is set whenever the entry asks for a VNI rewrite, even if the new VNI equals the old one, and bit 61 for
+any strip, rewrite or insert, even when the bytes come out the same.
 
 Punt rules
 ----------
@@ -349,7 +356,8 @@ A punt message starts with a reason word:
      - Zero.
 
 A punted header's message is the reason word, then ``hin_meta``, then every beat of the header as four flits, byte 0 first
-(flit 0 of a beat is bits 255 to 192). It is 6 to 34 flits long.
+(flit 0 of a beat is bits 255 to 192). The beats are sent as they were received, unused bytes of the last beat included.
+It is 6 to 34 flits long.
 
 A configuration reply is the reason word and then, for each read in beat order, a tag word and the two halves of the
 128-bit entry, bits 127 to 64 first. A class entry is returned in bits 63 to 0. It is 4 to 25 flits long.
@@ -398,8 +406,10 @@ forwarded. Each beat holds one command; ``hin_empty`` is ignored.
    * - others
      - Reserved, write zero.
 
-A template write goes to both copies. A command with an unknown table or a way out of range is ignored and returns no
-reply. A packet with at least one read returns one configuration reply on the punt port. The tables hold zeros after a core
+A template write goes to both copies, whatever its way field. A class write ignores bits 127 to 64, and a class read
+returns them as zero. Entries keep every bit written, reserved bits included. A command with an unknown table or a way out
+of range is ignored and returns no reply. As for any packet, only the first eight beats count, so a configuration packet
+runs at most eight commands. A packet with at least one read returns one configuration reply on the punt port. The tables hold zeros after a core
 reset and after every BIST run, so you must write them again then.
 
 Ordering
@@ -429,7 +439,8 @@ Where two requests can meet on one entry or resource, the outcome is as follows.
 Throughput and latency
 ======================
 
-A packet costs ``max(4, beats in, beats out, options)`` cycles of the block's throughput. Back-to-back headers of four beats
+A packet costs ``max(4, beats in, beats out, options)`` cycles of the block's throughput, where options counts the options
+of the packet as it arrived. Back-to-back headers of four beats
 and four options therefore move at one header every four cycles. For such a header, without backpressure, the first beat
 leaves at most 24 cycles after the first beat was taken.
 
