@@ -1,0 +1,47 @@
+# Testbench build and runs
+
+BENCH_DIR := build/bench
+BENCH_THREADS := 8
+BENCH_TOP := tenon_ogw_tb
+BENCH_RUNS := workload long mixed punt config backpressure credits reset bist bist_fault tap
+BENCH_PERIOD_NS := 0.943
+
+# Design and model sources, package first; BENCH_DUT and BENCH_MODELS can point at other files
+BENCH_DUT ?= $(filter-out rtl/ogw_pkg.sv,$(wildcard rtl/*.sv))
+BENCH_MODELS ?= tb/models/ogw_fault_pkg.sv $(filter-out tb/models/ogw_fault_pkg.sv,$(wildcard tb/models/*.sv))
+
+# Kit cells that the RTL instantiates (clock gates, hand-placed buffers), read from the installed platform
+BENCH_CELLS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
+BENCH_SOURCES := tb/ogw_tap_driver.sv tb/tenon_ogw_tb.sv
+BENCH_FILES := rtl/ogw_pkg.sv $(BENCH_MODELS) $(BENCH_CELLS) $(BENCH_DUT) $(BENCH_SOURCES)
+BENCH_BINARY := $(BENCH_DIR)/obj/V$(BENCH_TOP)
+
+.PHONY: bench bench-build
+
+bench-build: $(BENCH_BINARY)
+
+$(BENCH_BINARY): $(BENCH_FILES) tb/bench.mk
+	@mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -j $(BENCH_THREADS) --build-jobs $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY --timescale 1ns/1ps --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj $(BENCH_FILES) \
+	  > $(BENCH_DIR)/build.log 2>&1 || { tail -40 $(BENCH_DIR)/build.log; exit 1; }
+
+# Run every run from the project root; a failing run listed in tb/pending does not fail the target
+bench: $(BENCH_BINARY)
+	@failed=0; total_start=$$(date +%s.%N); \
+	for run in $(BENCH_RUNS); do \
+	  start=$$(date +%s.%N); \
+	  $(BENCH_BINARY) +test=$$run +period_ns=$(BENCH_PERIOD_NS) +verilator+quiet > $(BENCH_DIR)/$$run.log 2>&1; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  figures=$$(grep '^FIGURE' $(BENCH_DIR)/$$run.log | sed 's/^FIGURE //' | paste -sd ',' -); \
+	  if [ "$$(grep -v '^- ' $(BENCH_DIR)/$$run.log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/$$run.log; then \
+	    printf '%-14s PASS  %6.1f s  %s\n' $$run $$seconds "$$figures"; \
+	  else \
+	    reason=$$(grep -s "^tenon_ogw:bench:test=$$run " tb/pending | sed 's/^[^ ]* *//'); \
+	    printf '%-14s FAIL  %6.1f s  %s\n' $$run $$seconds "$$figures"; \
+	    grep -m 1 -E '^ERROR|%Error|%Fatal' $(BENCH_DIR)/$$run.log | cut -c 1-200 | sed 's/^/               /'; \
+	    if [ -n "$$reason" ]; then echo "               pending: $$reason"; else failed=$$((failed + 1)); fi; \
+	  fi; \
+	done; \
+	echo "bench: $$(echo "$$(date +%s.%N) - $$total_start" | bc | xargs printf '%.1f') s in all, $$failed unexpected failures"; \
+	test $$failed -eq 0

@@ -1,0 +1,1356 @@
+// Tenon-OGW top-level testbench
+
+`timescale 1ns/1ps
+
+module tenon_ogw_tb;
+
+  localparam int MAX_ENTRIES = 32768;
+  localparam int CREDITS = 16;
+  localparam int MACROS = 12;
+  localparam logic [31:0] IDCODE = 32'h10A7E001;
+
+  localparam logic [3:0] IR_IDCODE = 4'h1;
+  localparam logic [3:0] IR_SCAN = 4'h2;
+  localparam logic [3:0] IR_BIST = 4'h3;
+  localparam logic [3:0] IR_BYPASS = 4'hF;
+
+  // Credit return policies of the punt consumer
+  typedef enum int {CREDIT_PROMPT, CREDIT_WITHHOLD, CREDIT_RANDOM, CREDIT_TRICKLE} credit_mode_t;
+
+  // Forwarding policies
+  typedef enum int {HOUT_READY, HOUT_RANDOM, HOUT_STALLED} hout_mode_t;
+
+  // Packet roles found by matching the vectors
+  typedef enum int {ROLE_CONFIG, ROLE_REPLY, ROLE_FORWARD, ROLE_PUNT} role_t;
+
+  // Ports
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b1;
+  logic         hin_valid = 1'b0;
+  logic         hin_ready;
+  logic [255:0] hin_data = '0;
+  logic         hin_last = 1'b0;
+  logic [4:0]   hin_empty = '0;
+  logic [63:0]  hin_meta = '0;
+  logic         hout_valid;
+  logic         hout_ready = 1'b1;
+  logic [255:0] hout_data;
+  logic         hout_last;
+  logic [4:0]   hout_empty;
+  logic [63:0]  hout_meta;
+  logic         punt_valid;
+  logic [63:0]  punt_data;
+  logic         punt_last;
+  logic         punt_credit = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [15:0]  scan_in = '0;
+  logic [15:0]  scan_out;
+  logic         tck;
+  logic         tms;
+  logic         tdi;
+  logic         tdo;
+  logic         trst_n;
+
+  tenon_ogw dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .hin_valid   (hin_valid),
+    .hin_ready   (hin_ready),
+    .hin_data    (hin_data),
+    .hin_last    (hin_last),
+    .hin_empty   (hin_empty),
+    .hin_meta    (hin_meta),
+    .hout_valid  (hout_valid),
+    .hout_ready  (hout_ready),
+    .hout_data   (hout_data),
+    .hout_last   (hout_last),
+    .hout_empty  (hout_empty),
+    .hout_meta   (hout_meta),
+    .punt_valid  (punt_valid),
+    .punt_data   (punt_data),
+    .punt_last   (punt_last),
+    .punt_credit (punt_credit),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out),
+    .tck         (tck),
+    .tms         (tms),
+    .tdi         (tdi),
+    .tdo         (tdo),
+    .trst_n      (trst_n)
+  );
+
+  ogw_tap_driver tap (
+    .tck    (tck),
+    .tms    (tms),
+    .tdi    (tdi),
+    .trst_n (trst_n),
+    .tdo    (tdo)
+  );
+
+  // Run settings
+  string test_name = "";
+  string case_root = "tests/cases";
+  int unsigned seed = 1;
+  real period_ns = 0.943;
+  longint watchdog_cycles = 400000;
+  logic trace = 1'b0;
+
+  // Error count and the first mismatch
+  int errors = 0;
+  string first_error = "";
+
+  // Cycle count, advanced on every clk rising edge
+  longint cycle = 0;
+
+  // Pseudo-random streams, one per consumer so that their draws stay independent
+  int unsigned random_gap = 1;
+  int unsigned random_ready = 2;
+  int unsigned random_credit = 3;
+
+  // Vector streams
+  logic [335:0] input_beats[$];
+  logic [335:0] expected_beats[$];
+  logic [67:0]  expected_flits[$];
+  logic [335:0] beat_file [0:MAX_ENTRIES];
+  logic [67:0]  flit_file [0:MAX_ENTRIES];
+  longint       param_file [0:255];
+  int           param_count = 0;
+
+  // Packet index of the loaded streams
+  int           input_packet_start[$];
+  int           input_packet_beats[$];
+  logic [63:0]  input_packet_meta[$];
+  role_t        input_packet_role[$];
+  int           input_packet_output[$];
+  int           input_packet_message[$];
+  int           output_packet_start[$];
+  int           output_packet_input[$];
+  int           message_start[$];
+  int           message_length[$];
+  logic [7:0]   message_kind[$];
+  int           message_packet[$];
+  logic         index_valid = 1'b0;
+
+  // Driver state
+  logic         driver_enable = 1'b0;
+  logic         random_gaps = 1'b0;
+  int           input_position = 0;
+  int           gap_target = -1;
+  int           idle_count = 0;
+  int           beat_in_packet = 0;
+  int           input_packets_taken = 0;
+  longint       input_first_cycle[$];
+  longint       last_packet_cycle = -100;
+
+  // Closed-input window check
+  logic         input_closed_check = 1'b0;
+
+  // Ready-rise measurement after a core reset
+  logic         ready_watch = 1'b0;
+  longint       ready_release_cycle = 0;
+  longint       ready_rise_cycle = -1;
+  logic         ready_rise_taken = 1'b0;
+
+  // Forwarding monitor state
+  hout_mode_t   hout_mode = HOUT_READY;
+  int           output_position = 0;
+  int           output_beat_index = 0;
+  int           output_packets_done = 0;
+  longint       output_first_cycle[$];
+  logic         held_valid = 1'b0;
+  logic         held_ready = 1'b0;
+  logic [255:0] held_data = '0;
+  logic         held_last = 1'b0;
+  logic [4:0]   held_empty = '0;
+  logic [63:0]  held_meta = '0;
+  logic         protocol_armed = 1'b0;
+
+  // Punt monitor and consumer state
+  credit_mode_t credit_mode = CREDIT_PROMPT;
+  int           credit_count = CREDITS;
+  int           credit_owed = 0;
+  int           extra_pulses = 0;
+  int           punt_position = 0;
+  int           message_flit_index = 0;
+  int           messages_started = 0;
+  int           messages_done = 0;
+  int           flits_since_reset = 0;
+
+  // Reset checks
+  logic         reset_check_armed = 1'b0;
+
+  // BIST register fields
+  function automatic logic [127:0] bist_word(input logic start, input logic [11:0] mask);
+    logic [127:0] word;
+    word = '0;
+    word[0] = start;
+    word[123:112] = mask;
+    return word;
+  endfunction
+
+  // Step a xorshift generator
+  function automatic int unsigned next_random(inout int unsigned state);
+    state ^= state << 13;
+    state ^= state >> 17;
+    state ^= state << 5;
+    return state;
+  endfunction
+
+  // Record an error, printing the first few in full
+  function automatic void fail(input string message);
+    errors++;
+    if (errors == 1) first_error = $sformatf("%0t ns: %s", $realtime, message);
+    if (errors <= 20) $display("ERROR %0t ns: %s", $realtime, message);
+    if (errors == 21) $display("ERROR further errors are counted but not printed");
+  endfunction
+
+  // End the run with its verdict
+  task automatic finish_run();
+    if (tap.edge_errors > 0) fail($sformatf("tdo changed on a rising tck edge %0d times", tap.edge_errors));
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("first error at %s", first_error);
+      $display("BENCH FAIL %0d errors", errors);
+    end
+    $finish;
+  endtask
+
+  // Clock and watchdog
+  initial begin
+    real high_ns;
+    real low_ns;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ns = $rtoi(period_ns * 500.0 + 0.5) / 1000.0;
+    low_ns = period_ns - high_ns;
+    forever begin
+      #(low_ns);
+      clk = 1'b1;
+      #(high_ns);
+      clk = 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (cycle == watchdog_cycles) begin
+      fail($sformatf("watchdog: run still busy after %0d cycles", watchdog_cycles));
+      finish_run();
+    end
+  end
+
+  // Outputs must stay low while rst_n is low
+  always @(posedge clk or negedge clk) begin
+    if (reset_check_armed && !rst_n) check_reset_outputs("in reset");
+  end
+
+  function automatic void check_reset_outputs(input string moment);
+    if (hin_ready) fail($sformatf("hin_ready high %s", moment));
+    if (hout_valid) fail($sformatf("hout_valid high %s", moment));
+    if (punt_valid) fail($sformatf("punt_valid high %s", moment));
+  endfunction
+
+  // Header-in driver
+  always @(posedge clk) begin : driver
+    logic taken;
+    logic [335:0] beat;
+    int gap;
+
+    taken = hin_valid && hin_ready;
+
+    // Check the closed-input window
+    if (input_closed_check && hin_ready) fail("hin_ready high while BIST is starting or running");
+
+    // Measure the first ready after a core reset
+    if (ready_watch && hin_ready) begin
+      ready_watch = 1'b0;
+      ready_rise_cycle = cycle;
+      ready_rise_taken = hin_valid;
+    end
+
+    // Record a taken beat
+    if (taken) begin
+      if (trace) $display("TRACE %0t ns: hin last %b empty %0d meta %h data %h", $realtime, hin_last, hin_empty, hin_meta,
+                          hin_data);
+      if (beat_in_packet == 0) begin
+        if (cycle - last_packet_cycle < 4) begin
+          fail($sformatf("packet %0d taken %0d cycles after the previous one", input_packets_taken,
+                         cycle - last_packet_cycle));
+        end
+        last_packet_cycle = cycle;
+        input_first_cycle.push_back(cycle);
+      end
+      if (hin_last) begin
+        beat_in_packet = 0;
+        input_packets_taken++;
+      end else begin
+        beat_in_packet++;
+      end
+      input_position++;
+      idle_count = 0;
+      gap_target = -1;
+    end
+
+    // Offer the next beat after its gap
+    if (!driver_enable) begin
+      if (taken) hin_valid <= 1'b0;
+    end else if (!hin_valid || taken) begin
+      if (input_position < input_beats.size()) begin
+        beat = input_beats[input_position];
+        if (gap_target < 0) begin
+          gap = int'(beat[335:328]);
+          if (random_gaps && (next_random(random_gap) % 4 == 0)) gap += int'(next_random(random_gap) % 4);
+          gap_target = gap;
+        end
+        if (idle_count >= gap_target) begin
+          hin_valid <= 1'b1;
+          hin_last <= beat[325];
+          hin_empty <= beat[324:320];
+          hin_meta <= beat[319:256];
+          hin_data <= beat[255:0];
+        end else begin
+          hin_valid <= 1'b0;
+          idle_count++;
+        end
+      end else begin
+        hin_valid <= 1'b0;
+      end
+    end
+  end
+
+  // Forwarding ready policy
+  always @(posedge clk) begin
+    case (hout_mode)
+      HOUT_READY: hout_ready <= 1'b1;
+      HOUT_STALLED: hout_ready <= 1'b0;
+      default: hout_ready <= (next_random(random_ready) % 8) < 5;
+    endcase
+  end
+
+  // Forwarding monitor
+  always @(posedge clk) begin : forward_monitor
+    logic [335:0] expected;
+    logic [255:0] used;
+    string where;
+
+    // Check the valid/ready protocol outside reset
+    if (protocol_armed && rst_n) begin
+      if (held_valid && !held_ready) begin
+        if (!hout_valid) begin
+          fail("hout_valid fell before the beat was taken");
+        end else if (hout_data !== held_data || hout_last !== held_last || hout_empty !== held_empty
+                     || hout_meta !== held_meta) begin
+          fail("hout beat changed while hout_ready was low");
+        end
+      end
+      if (output_beat_index != 0 && hout_ready && !hout_valid) begin
+        fail($sformatf("gap inside forwarded packet %0d at beat %0d", output_packets_done, output_beat_index));
+      end
+    end
+
+    // Compare each taken beat with the next expected one
+    if (hout_valid && hout_ready) begin
+      if (trace) $display("TRACE %0t ns: hout last %b empty %0d meta %h data %h", $realtime, hout_last, hout_empty,
+                          hout_meta, hout_data);
+      where = $sformatf("hout packet %0d (input packet %0d) beat %0d", output_packets_done,
+                        (output_packets_done < output_packet_input.size()) ? output_packet_input[output_packets_done] : -1,
+                        output_beat_index);
+      if (output_position >= expected_beats.size()) begin
+        fail($sformatf("%s: extra beat (meta %h)", where, hout_meta));
+      end else begin
+        expected = expected_beats[output_position];
+        used = '1;
+        if (expected[325]) used = used << (8 * expected[324:320]);
+        if ((hout_data & used) !== (expected[255:0] & used)) begin
+          fail($sformatf("%s field data: expected %h got %h", where, expected[255:0] & used, hout_data & used));
+        end
+        if (hout_meta !== expected[319:256]) begin
+          fail($sformatf("%s field meta: expected %h got %h", where, expected[319:256], hout_meta));
+        end
+        if (hout_last !== expected[325]) begin
+          fail($sformatf("%s field last: expected %b got %b", where, expected[325], hout_last));
+        end
+        if (hout_empty !== expected[324:320]) begin
+          fail($sformatf("%s field empty: expected %0d got %0d", where, expected[324:320], hout_empty));
+        end
+      end
+      if (output_beat_index == 0) output_first_cycle.push_back(cycle);
+      if (hout_last) begin
+        output_beat_index = 0;
+        output_packets_done++;
+      end else begin
+        output_beat_index++;
+      end
+      output_position++;
+    end
+
+    held_valid = hout_valid;
+    held_ready = hout_ready;
+    held_data = hout_data;
+    held_last = hout_last;
+    held_empty = hout_empty;
+    held_meta = hout_meta;
+    protocol_armed = rst_n;
+  end
+
+  // Punt monitor, credit count and consumer
+  always @(posedge clk) begin : punt_monitor
+    logic [67:0] expected;
+    logic give;
+    string where;
+
+    if (!rst_n) begin
+      credit_count = CREDITS;
+    end else begin
+
+      // Spend a credit per flit
+      if (punt_valid) begin
+        if (trace) $display("TRACE %0t ns: punt last %b data %h", $realtime, punt_last, punt_data);
+        where = $sformatf("punt message %0d (input packet %0d) flit %0d", messages_done,
+                          (messages_done < message_packet.size()) ? message_packet[messages_done] : -1, message_flit_index);
+        if (credit_count == 0) fail($sformatf("%s sent without a credit", where));
+        else credit_count--;
+        if (punt_position >= expected_flits.size()) begin
+          fail($sformatf("%s: extra flit %h", where, punt_data));
+        end else begin
+          expected = expected_flits[punt_position];
+          if (punt_data !== expected[63:0]) begin
+            fail($sformatf("%s field data: expected %h got %h", where, expected[63:0], punt_data));
+          end
+          if (punt_last !== expected[64]) begin
+            fail($sformatf("%s field last: expected %b got %b", where, expected[64], punt_last));
+          end
+        end
+        if (message_flit_index == 0) messages_started++;
+        if (punt_last) begin
+          message_flit_index = 0;
+          messages_done++;
+        end else begin
+          message_flit_index++;
+        end
+        punt_position++;
+        flits_since_reset++;
+        credit_owed++;
+      end
+
+      // Gain a credit per pulse, saturating
+      if (punt_credit && credit_count < CREDITS) credit_count++;
+    end
+
+    // Return credits as the consumer frees its queue
+    case (credit_mode)
+      CREDIT_PROMPT: give = credit_owed > 0;
+      CREDIT_RANDOM: give = credit_owed > 0 && (next_random(random_credit) % 4 == 0);
+      CREDIT_TRICKLE: give = credit_owed > 0 && (cycle % 4 == 0);
+      default: give = 1'b0;
+    endcase
+    if (extra_pulses > 0) begin
+      extra_pulses--;
+      punt_credit <= 1'b1;
+    end else begin
+      if (give) credit_owed--;
+      punt_credit <= give;
+    end
+  end
+
+  // Load vector files; entry 0 keeps its all-ones mark when a file is missing
+  function automatic int read_beat_file(input string path);
+    int count;
+    beat_file[0] = '1;
+    $readmemh(path, beat_file);
+    count = int'(beat_file[0][31:0]);
+    if (beat_file[0][335:32] != 0 || count < 0 || count > MAX_ENTRIES) begin
+      fail($sformatf("missing vector file or bad entry count: %s", path));
+      return 0;
+    end
+    return count;
+  endfunction
+
+  function automatic void append_input(input string path);
+    int count;
+    count = read_beat_file(path);
+    for (int i = 1; i <= count; i++) input_beats.push_back(beat_file[i]);
+  endfunction
+
+  function automatic void append_expected_beats(input string path);
+    int count;
+    count = read_beat_file(path);
+    for (int i = 1; i <= count; i++) expected_beats.push_back(beat_file[i]);
+  endfunction
+
+  function automatic void append_expected_flits(input string path);
+    int count;
+    flit_file[0] = '1;
+    $readmemh(path, flit_file);
+    count = int'(flit_file[0][31:0]);
+    if (flit_file[0][67:32] != 0 || count < 0 || count > MAX_ENTRIES) begin
+      fail($sformatf("missing vector file or bad entry count: %s", path));
+      return;
+    end
+    for (int i = 1; i <= count; i++) expected_flits.push_back(flit_file[i]);
+  endfunction
+
+  function automatic void read_params(input string path);
+    for (int i = 0; i <= 255; i++) param_file[i] = -1;
+    $readmemh(path, param_file);
+    param_count = int'(param_file[0]);
+    if (param_count < 0) fail($sformatf("missing parameter file: %s", path));
+  endfunction
+
+  // Append one run's vectors, suffix "" for a single phase or "_1" for the second
+  function automatic void append_case(input string run, input string suffix);
+    string folder;
+    folder = {case_root, "/", run, "/"};
+    append_input({folder, "in", suffix, ".hex"});
+    append_expected_beats({folder, "out", suffix, ".hex"});
+    append_expected_flits({folder, "punt", suffix, ".hex"});
+    index_streams();
+    $display("[%s] loaded %s%s: %0d input beats in %0d packets, %0d output beats, %0d punt flits", test_name, run,
+             suffix, input_beats.size(), input_packet_start.size(), expected_beats.size(), expected_flits.size());
+  endfunction
+
+  // Count the valid reads of a configuration packet
+  function automatic int configuration_reads(input int packet);
+    int reads;
+    logic [255:0] data;
+    reads = 0;
+    for (int b = 0; b < input_packet_beats[packet] && b < 8; b++) begin
+      data = input_beats[input_packet_start[packet] + b][255:0];
+      if (data[255:248] == 8'h02) begin
+        if (data[247:240] == 8'd0 && data[239:232] < 8'd4) reads++;
+        if (data[247:240] == 8'd1 && data[239:232] < 8'd2) reads++;
+        if (data[247:240] == 8'd2 && data[239:232] < 8'd2) reads++;
+      end
+    end
+    return reads;
+  endfunction
+
+  // Index packets and messages, and match each input packet to its output packet or punt message
+  function automatic void index_streams();
+    int output_packet;
+    int message;
+    logic [63:0] meta;
+    logic forward_match;
+    logic punt_match;
+
+    input_packet_start.delete();
+    input_packet_beats.delete();
+    input_packet_meta.delete();
+    input_packet_role.delete();
+    input_packet_output.delete();
+    input_packet_message.delete();
+    output_packet_start.delete();
+    output_packet_input.delete();
+    message_start.delete();
+    message_length.delete();
+    message_kind.delete();
+    message_packet.delete();
+
+    for (int i = 0; i < input_beats.size(); i++) begin
+      if (i == 0 || input_beats[i - 1][325]) begin
+        input_packet_start.push_back(i);
+        input_packet_beats.push_back(0);
+        input_packet_meta.push_back(input_beats[i][319:256]);
+      end
+      input_packet_beats[input_packet_beats.size() - 1]++;
+    end
+    for (int i = 0; i < expected_beats.size(); i++) begin
+      if (i == 0 || expected_beats[i - 1][325]) begin
+        output_packet_start.push_back(i);
+        output_packet_input.push_back(-1);
+      end
+    end
+    for (int i = 0; i < expected_flits.size(); i++) begin
+      if (i == 0 || expected_flits[i - 1][64]) begin
+        message_start.push_back(i);
+        message_length.push_back(0);
+        message_kind.push_back(expected_flits[i][63:56]);
+        message_packet.push_back(-1);
+      end
+      message_length[message_length.size() - 1]++;
+    end
+
+    // Match in order: a packet is punted when the next punted-header message carries its hin_meta
+    index_valid = 1'b1;
+    output_packet = 0;
+    message = 0;
+    for (int p = 0; p < input_packet_start.size(); p++) begin
+      meta = input_packet_meta[p];
+      input_packet_output.push_back(-1);
+      input_packet_message.push_back(-1);
+      if (meta[63]) begin
+        input_packet_role.push_back(ROLE_CONFIG);
+        if (configuration_reads(p) > 0 && message < message_start.size() && message_kind[message] == 8'h02) begin
+          input_packet_role[p] = ROLE_REPLY;
+          input_packet_message[p] = message;
+          message_packet[message] = p;
+          message++;
+        end
+      end else begin
+        forward_match = output_packet < output_packet_start.size()
+                        && expected_beats[output_packet_start[output_packet]][311:256] == meta[55:0];
+        punt_match = message < message_start.size() && message_kind[message] == 8'h01
+                     && message_length[message] > 1
+                     && expected_flits[message_start[message] + 1][63:0] == meta;
+        if (punt_match && !forward_match) begin
+          input_packet_role.push_back(ROLE_PUNT);
+          input_packet_message[p] = message;
+          message_packet[message] = p;
+          message++;
+        end else if (forward_match && !punt_match) begin
+          input_packet_role.push_back(ROLE_FORWARD);
+          input_packet_output[p] = output_packet;
+          output_packet_input[output_packet] = p;
+          output_packet++;
+        end else begin
+          input_packet_role.push_back(ROLE_FORWARD);
+          index_valid = 1'b0;
+        end
+      end
+    end
+    if (output_packet != output_packet_start.size() || message != message_start.size()) index_valid = 1'b0;
+  endfunction
+
+  // Wait for the streams to finish, failing on no progress, then watch for extra beats
+  task automatic drain(input string label, input int stall_limit = 4000, input int settle = 300);
+    int quiet;
+    int last_progress;
+    int progress;
+    quiet = 0;
+    last_progress = -1;
+    while ((input_position < input_beats.size() || output_position < expected_beats.size()
+            || punt_position < expected_flits.size()) && quiet < stall_limit) begin
+      @(posedge clk);
+      progress = input_position + output_position + punt_position;
+      if (progress == last_progress) quiet++;
+      else quiet = 0;
+      last_progress = progress;
+    end
+    if (input_position < input_beats.size()) begin
+      fail($sformatf("%s: input stalled, %0d of %0d beats taken (packet %0d)", label, input_position,
+                     input_beats.size(), input_packets_taken));
+    end
+    if (output_position < expected_beats.size()) begin
+      fail($sformatf("%s: missing hout beats, %0d of %0d received (packet %0d beat %0d is the first missing)",
+                     label, output_position, expected_beats.size(), output_packets_done, output_beat_index));
+    end
+    if (punt_position < expected_flits.size()) begin
+      fail($sformatf("%s: missing punt flits, %0d of %0d received (message %0d flit %0d is the first missing)",
+                     label, punt_position, expected_flits.size(), messages_done, message_flit_index));
+    end
+    repeat (settle) @(posedge clk);
+    $display("[%s] %s: %0d packets in, %0d forwarded, %0d punt messages, cycle %0d", test_name, label,
+             input_packets_taken, output_packets_done, messages_done, cycle);
+  endtask
+
+  // Clear the streams and every position, as when the environment is reset with the block
+  function automatic void clear_streams();
+    input_beats.delete();
+    expected_beats.delete();
+    expected_flits.delete();
+    input_first_cycle.delete();
+    output_first_cycle.delete();
+    input_position = 0;
+    gap_target = -1;
+    idle_count = 0;
+    beat_in_packet = 0;
+    input_packets_taken = 0;
+    last_packet_cycle = -100;
+    output_position = 0;
+    output_beat_index = 0;
+    output_packets_done = 0;
+    punt_position = 0;
+    message_flit_index = 0;
+    messages_started = 0;
+    messages_done = 0;
+    credit_owed = 0;
+    index_streams();
+  endfunction
+
+  // Power-up resets of both domains
+  // Hold trst_n with rst_n and release it first, so that no TAP state from before reset can start a BIST.
+  task automatic power_up();
+    #(0.25 * period_ns);
+    rst_n = 1'b0;
+    tap.trst_n = 1'b0;
+    repeat (2) @(posedge clk);
+    reset_check_armed = 1'b1;
+    repeat (8) @(posedge clk);
+    @(posedge tck);
+    #3.1;
+    tap.trst_n = 1'b1;
+    tap.edge_check = 1'b1;
+    repeat (2) @(posedge clk);
+    #(0.5 * period_ns);
+    rst_n = 1'b1;
+    tap.reset_by_tms();
+  endtask
+
+  // Assert rst_n between clk edges, check the port gating, and release it between edges
+  task automatic core_reset(input int low_cycles, input int credit_pulses, input string label);
+    #(0.21 * period_ns);
+    rst_n = 1'b0;
+    #0.001;
+    check_reset_outputs($sformatf("just after rst_n fell (%s)", label));
+    credit_owed = 0;
+    extra_pulses = credit_pulses;
+    repeat (low_cycles) @(posedge clk);
+    #(0.58 * period_ns);
+    rst_n = 1'b1;
+    ready_release_cycle = cycle;
+    ready_rise_cycle = -1;
+    ready_watch = 1'b1;
+  endtask
+
+  // Wait for hin_ready after a core reset and check its delay
+  task automatic check_ready_rise(input string label);
+    longint delay;
+    int waited;
+    waited = 0;
+    while (ready_watch && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (ready_watch) begin
+      fail($sformatf("%s: hin_ready still low 2000 cycles after the reset", label));
+      ready_watch = 1'b0;
+      return;
+    end
+    delay = ready_rise_cycle - ready_release_cycle + 1;
+    $display("[%s] %s: hin_ready rose on clk edge %0d after the release", test_name, label, delay);
+    if (delay < 256 || delay > 270) fail($sformatf("%s: hin_ready rose %0d cycles after the release, not 256 to 270",
+                                                   label, delay));
+  endtask
+
+  // Offer the first beat of the input stream at once, ignoring its gap
+  function automatic void offer_first_beat();
+    logic [335:0] beat;
+    beat = input_beats[0];
+    hin_valid = 1'b1;
+    hin_last = beat[325];
+    hin_empty = beat[324:320];
+    hin_meta = beat[319:256];
+    hin_data = beat[255:0];
+    gap_target = 0;
+    idle_count = 0;
+    driver_enable = 1'b1;
+  endfunction
+
+  // Withhold credits until a number of flits has been sent, and check that no more leave
+  task automatic check_credit_limit(input int limit, input string label);
+    int target;
+    int quiet;
+    int last;
+    target = expected_flits.size() - punt_position;
+    if (target > limit) target = limit;
+    credit_mode = CREDIT_WITHHOLD;
+    quiet = 0;
+    last = -1;
+    while (flits_since_reset < target && quiet < 4000) begin
+      @(posedge clk);
+      if (input_position + output_position + punt_position == last) quiet++;
+      else quiet = 0;
+      last = input_position + output_position + punt_position;
+    end
+    repeat (300) @(posedge clk);
+    $display("[%s] %s: %0d flits sent on %0d credits", test_name, label, flits_since_reset, limit);
+    if (flits_since_reset < target) begin
+      fail($sformatf("%s: only %0d flits sent on %0d credits", label, flits_since_reset, limit));
+    end
+    if (flits_since_reset > limit) begin
+      fail($sformatf("%s: %0d flits sent on %0d credits", label, flits_since_reset, limit));
+    end
+    credit_mode = CREDIT_PROMPT;
+  endtask
+
+  // TAP helpers
+  task automatic select_instruction(input logic [3:0] code, input string label);
+    logic [3:0] captured;
+    tap.shift_ir(code, captured);
+    if (captured !== 4'b0101) fail($sformatf("%s: IR captured %b, expected 0101", label, captured));
+  endtask
+
+  task automatic check_idcode(input string label);
+    logic [127:0] captured;
+    tap.shift_dr(32, 128'h0, captured);
+    if (captured[31:0] !== IDCODE) fail($sformatf("%s: IDCODE read %h", label, captured[31:0]));
+  endtask
+
+  task automatic bist_start(input logic [11:0] mask, output realtime update_time);
+    logic [127:0] captured;
+    tap.shift_dr(128, bist_word(1'b1, mask), captured);
+    update_time = tap.update_time;
+  endtask
+
+  // Poll the BIST register until done, writing the same mask with start clear
+  task automatic bist_wait(input logic [11:0] mask, input string label, output logic [127:0] status,
+                           output realtime done_time);
+    int polls;
+    polls = 0;
+    status = '0;
+    while (polls < 40) begin
+      tap.shift_dr(128, bist_word(1'b0, mask), status);
+      polls++;
+      if (status[0]) break;
+    end
+    done_time = tap.first_bit_time;
+    if (!status[0]) fail($sformatf("%s: BIST not done after %0d polls", label, polls));
+    if (status[1]) fail($sformatf("%s: BIST running and done together", label));
+  endtask
+
+  function automatic int cycles_between(input realtime start, input realtime stop);
+    return $rtoi((stop - start) / period_ns + 0.5);
+  endfunction
+
+  // Check a BIST status word field by field
+  function automatic void check_bist_status(input logic [127:0] status, input logic done, input logic aborted,
+                                            input logic [11:0] fails, input logic [95:0] addresses,
+                                            input logic [11:0] mask, input string label);
+    if (status[0] !== done) fail($sformatf("%s: BIST done %b, expected %b", label, status[0], done));
+    if (status[1] !== 1'b0) fail($sformatf("%s: BIST running %b, expected 0", label, status[1]));
+    if (status[2] !== aborted) fail($sformatf("%s: BIST aborted %b, expected %b", label, status[2], aborted));
+    if (status[3] !== 1'b0 || status[127:124] !== 4'h0) fail($sformatf("%s: BIST reserved bits set", label));
+    if (status[15:4] !== fails) fail($sformatf("%s: BIST fail bits %h, expected %h", label, status[15:4], fails));
+    for (int m = 0; m < MACROS; m++) begin
+      if (status[16 + 8 * m +: 8] !== addresses[8 * m +: 8]) begin
+        fail($sformatf("%s: macro %0d first failing address %h, expected %h", label, m, status[16 + 8 * m +: 8],
+                       addresses[8 * m +: 8]));
+      end
+    end
+    if (status[123:112] !== mask) fail($sformatf("%s: BIST mask %h, expected %h", label, status[123:112], mask));
+  endfunction
+
+  // Drive, check and drain one run of vectors
+  task automatic run_vectors(input string run);
+    append_case(run, "");
+    driver_enable = 1'b1;
+    drain("traffic");
+  endtask
+
+  // Read the stream parameters of a figure run
+  //   1 first packet of the stream (index in in.hex), 2 packets in the stream,
+  //   3 sum of max(4, beats in, beats out, options) over the stream, 4 the same less the last packet,
+  //   5 lone header for the latency (index in in.hex), 6 its index in out.hex
+  function automatic bit stream_params(input string run);
+    read_params({case_root, "/", run, "/params.hex"});
+    if (param_count < 6 || param_file[2] < 2 || param_file[1] + param_file[2] > input_packet_start.size()) begin
+      fail($sformatf("%s: params.hex does not describe a stream of the loaded packets", run));
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Workload: throughput of the stream and latency of the lone header
+  //   packet_cycles = (first beat taken of the last packet - first beat taken of the first) / (packets - 1)
+  //   latency_cycles = first beat out of the lone header - its first beat taken
+  task automatic run_workload();
+    int first;
+    int last;
+    int lone;
+    int lone_output;
+    real packet_cycles;
+
+    append_case("workload", "");
+    if (!stream_params("workload")) finish_run();
+    first = int'(param_file[1]);
+    last = first + int'(param_file[2]) - 1;
+    lone = int'(param_file[5]);
+    lone_output = int'(param_file[6]);
+    driver_enable = 1'b1;
+    drain("traffic");
+
+    if (input_first_cycle.size() <= last) finish_run();
+    packet_cycles = real'(input_first_cycle[last] - input_first_cycle[first]) / real'(last - first);
+    $display("FIGURE packet_cycles %0.3f", packet_cycles);
+    if (lone >= input_first_cycle.size() || lone_output >= output_first_cycle.size()) begin
+      fail("workload: the lone header was not forwarded");
+    end else begin
+      $display("FIGURE latency_cycles %0d", output_first_cycle[lone_output] - input_first_cycle[lone]);
+    end
+  endtask
+
+  // Long: input cycles over the summed packet costs
+  //   slot_ratio = (first beat taken of the last packet of the stream - first beat taken of its first packet)
+  //                / (sum of max(4, beats in, beats out, options) over the stream less its last packet)
+  task automatic run_long();
+    int first;
+    int last;
+    real slot_ratio;
+
+    append_case("long", "");
+    if (!stream_params("long")) finish_run();
+    first = int'(param_file[1]);
+    last = first + int'(param_file[2]) - 1;
+    driver_enable = 1'b1;
+    drain("traffic");
+
+    if (input_first_cycle.size() <= last) finish_run();
+    slot_ratio = real'(input_first_cycle[last] - input_first_cycle[first]) / real'(param_file[4]);
+    $display("[long] %0d cycles for a cost of %0d", input_first_cycle[last] - input_first_cycle[first], param_file[4]);
+    $display("FIGURE slot_ratio %0.4f", slot_ratio);
+  endtask
+
+  // Forwarding goes on while a punted header waits for credits
+  task automatic run_punt();
+    int chosen;
+    int best;
+    int behind;
+    int stop;
+    int required;
+    int budget;
+    int waited;
+
+    append_case("punt", "");
+    if (!index_valid) begin
+      fail("punt vectors: packets cannot be matched to the outputs");
+      finish_run();
+    end
+
+    // Pick the longest run of forwarded headers behind a punted header, preferring one that cannot fit the credits
+    chosen = -1;
+    best = -1;
+    for (int m = 0; m < message_start.size(); m++) begin
+      if (message_kind[m] == 8'h01) begin
+        stop = (m + 1 < message_start.size()) ? message_packet[m + 1] : input_packet_start.size();
+        behind = 0;
+        for (int p = message_packet[m] + 1; p < stop; p++) begin
+          if (input_packet_role[p] == ROLE_FORWARD) behind++;
+        end
+        if (behind > 0 && message_length[m] > CREDITS) behind += 100000;
+        if (behind > 0 && behind > best) begin
+          best = behind;
+          chosen = m;
+        end
+      end
+    end
+    if (chosen < 0) begin
+      fail("punt vectors: no forwarded header behind a punted header");
+      finish_run();
+    end
+
+    // Find the forwarded packets that must leave while the credits are withheld
+    stop = (chosen + 1 < message_start.size()) ? message_packet[chosen + 1] : input_packet_start.size();
+    required = 0;
+    budget = 400;
+    for (int p = message_packet[chosen] + 1; p < stop; p++) begin
+      if (input_packet_role[p] == ROLE_FORWARD) begin
+        required = input_packet_output[p] + 1;
+        budget += 8 * (input_packet_beats[p] > 4 ? input_packet_beats[p] : 4);
+      end
+    end
+    $display("[punt] credits withheld from message %0d (packet %0d, %0d flits); output must reach %0d packets",
+             chosen, message_packet[chosen], message_length[chosen], required);
+
+    // Withhold credits from the first flit of the chosen message
+    driver_enable = 1'b1;
+    waited = 0;
+    while (messages_started <= chosen && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    credit_mode = CREDIT_WITHHOLD;
+    waited = 0;
+    while (output_packets_done < required && waited < budget) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (output_packets_done < required) begin
+      fail($sformatf("forwarding stopped while punt message %0d waited for credits: %0d of %0d packets left",
+                     chosen, output_packets_done, required));
+    end else begin
+      $display("[punt] %0d packets forwarded while message %0d waited (%0d of its %0d flits sent)", required, chosen,
+               punt_position - message_start[chosen], message_length[chosen]);
+    end
+    repeat (200) @(posedge clk);
+    credit_mode = CREDIT_PROMPT;
+    drain("traffic");
+  endtask
+
+  // Credit saturation at 16, then slow and bursty credit returns
+  task automatic run_credits();
+    append_case("punt", "");
+    extra_pulses = 6;
+    repeat (10) @(posedge clk);
+    flits_since_reset = 0;
+    driver_enable = 1'b1;
+    check_credit_limit(CREDITS, "after extra pulses at a full count");
+    credit_mode = CREDIT_RANDOM;
+    hout_mode = HOUT_RANDOM;
+    drain("traffic", 8000);
+  endtask
+
+  // Random hout_ready, input gaps and credit returns
+  task automatic run_backpressure();
+    hout_mode = HOUT_RANDOM;
+    random_gaps = 1'b1;
+    credit_mode = CREDIT_RANDOM;
+    run_vectors("backpressure");
+  endtask
+
+  // Core reset mid-header and mid-punt, then TAP resets in traffic and in a shift
+  task automatic run_reset();
+    int waited;
+    logic [127:0] captured;
+
+    append_case("reset", "");
+    credit_mode = CREDIT_TRICKLE;
+    driver_enable = 1'b1;
+
+    // Wait for a cycle inside both a header and a punt message
+    waited = 0;
+    do begin
+      @(posedge clk);
+      #(0.1 * period_ns);
+      waited++;
+    end while (!(beat_in_packet > 0 && message_flit_index > 0) && waited < 20000);
+    if (waited >= 20000) begin
+      fail("reset: no cycle inside both a header and a punt message");
+      finish_run();
+    end
+    $display("[reset] rst_n falls in beat %0d of input packet %0d and flit %0d of punt message %0d", beat_in_packet,
+             input_packets_taken, message_flit_index, messages_done);
+
+    // Reset the block and its neighbours, returning credit pulses during the reset
+    driver_enable = 1'b0;
+    clear_streams();
+    credit_mode = CREDIT_WITHHOLD;
+    core_reset(24, 5, "mid-header and mid-punt");
+    flits_since_reset = 0;
+
+    // Offer the first beat of phase 1 at once; a reply of 25 flits at its end makes the credit check exact
+    append_case("reset", "_1");
+    append_unwritten_reads();
+    offer_first_beat();
+    check_ready_rise("core reset");
+    if (!ready_rise_taken) fail("reset: the first beat was not offered when hin_ready rose");
+
+    // Check the credit count and TAP resets while phase 1 runs
+    fork
+      check_credit_limit(CREDITS, "after the core reset");
+      begin
+        repeat (20) @(posedge clk);
+        tap.reset_by_trst();
+        tap.idle(1);
+        check_idcode("TAP reset in traffic");
+        select_instruction(IR_BIST, "BIST select");
+        tap.enter_shift_dr(40, {32{4'hA}}, captured);
+        tap.reset_by_trst();
+        tap.idle(1);
+        check_idcode("TAP reset in a shift");
+        select_instruction(IR_BIST, "BIST select");
+        tap.shift_dr(128, 128'h0, captured);
+        if (captured !== 128'h0) fail($sformatf("BIST register not cleared by the TAP reset: %h", captured));
+      end
+    join
+    drain("phase 1");
+  endtask
+
+  // TAP instructions and registers
+  task automatic run_tap();
+    logic [127:0] captured;
+    logic [127:0] pattern;
+    logic [3:0] ir_captured;
+    logic [127:0] status;
+    realtime update_time;
+    realtime done_time;
+
+    $display("[tap] IDCODE after reset");
+    check_idcode("after reset");
+    tap.shift_dr(64, {96'h0, 32'h5A5A_C3C3}, captured);
+    if (captured[31:0] !== IDCODE || captured[63:32] !== 32'h5A5A_C3C3) begin
+      fail($sformatf("IDCODE register is not 32 bits: read %h", captured[63:0]));
+    end
+
+    $display("[tap] IR capture and bypass codes");
+    pattern = 128'h0000_0000_0000_0000_0000_0000_0000_B5E3;
+    for (int code = 0; code < 16; code++) begin
+      if (code == IR_IDCODE || code == IR_SCAN || code == IR_BIST) continue;
+      tap.shift_ir(4'(code), ir_captured);
+      if (ir_captured !== 4'b0101) fail($sformatf("IR captured %b, expected 0101", ir_captured));
+      tap.shift_dr(16, pattern, captured);
+      if (captured[15:0] !== {pattern[14:0], 1'b0}) begin
+        fail($sformatf("code %h: bypass read %h for %h, expected a one-bit delay", code, captured[15:0],
+                       pattern[15:0]));
+      end
+    end
+
+    $display("[tap] SCAN register");
+    select_instruction(IR_SCAN, "SCAN select");
+    tap.shift_dr(1, 128'h1, captured);
+    if (captured[0] !== 1'b0) fail("SCAN register not zero after reset");
+    tap.shift_dr(1, 128'h0, captured);
+    if (captured[0] !== 1'b1) fail("SCAN register did not read back 1");
+    tap.shift_dr(1, 128'h0, captured);
+    if (captured[0] !== 1'b0) fail("SCAN register did not read back 0");
+    tap.shift_dr(8, 128'h6C, captured);
+    if (captured[7:0] !== 8'hD8) fail($sformatf("SCAN register is not one bit: read %h", captured[7:0]));
+
+    $display("[tap] BIST register");
+    select_instruction(IR_BIST, "BIST select");
+    tap.shift_dr(128, bist_word(1'b0, 12'h000), captured);
+    if (captured !== 128'h0) fail($sformatf("BIST register not zero after reset: %h", captured));
+    bist_start(12'h5A3, update_time);
+    tap.shift_dr(128, bist_word(1'b1, 12'hFFF), captured);
+    if (captured[1:0] !== 2'b10) fail($sformatf("BIST not running after a start: %h", captured));
+    if (captured[123:112] !== 12'h5A3) fail($sformatf("BIST mask during the run %h, expected 5A3", captured[123:112]));
+    bist_wait(12'h5A3, "masked BIST", status, done_time);
+    check_bist_status(status, 1'b1, 1'b0, 12'h000, 96'h0, 12'h5A3, "masked BIST");
+    $display("[tap] masked BIST done in %0d cycles", cycles_between(update_time, done_time));
+    tap.shift_dr(128, bist_word(1'b0, 12'h5A3), status);
+    check_bist_status(status, 1'b1, 1'b0, 12'h000, 96'h0, 12'h5A3, "status held");
+
+    bist_start(12'h000, update_time);
+    bist_wait(12'h000, "empty BIST", status, done_time);
+    check_bist_status(status, 1'b1, 1'b0, 12'h000, 96'h0, 12'h000, "empty BIST");
+
+    $display("[tap] Test-Logic-Reset by TMS");
+    select_instruction(IR_SCAN, "SCAN select");
+    tap.shift_dr(1, 128'h1, captured);
+    select_instruction(IR_BYPASS, "BYPASS select");
+    tap.reset_by_tms();
+    check_idcode("TMS reset");
+    select_instruction(IR_BIST, "BIST select");
+    tap.shift_dr(128, 128'h0, captured);
+    if (captured !== 128'h0) fail($sformatf("BIST register not cleared by the TMS reset: %h", captured));
+    select_instruction(IR_SCAN, "SCAN select");
+    tap.shift_dr(1, 128'h1, captured);
+    if (captured[0] !== 1'b0) fail("SCAN register not cleared by the TMS reset");
+
+    $display("[tap] trst_n");
+    select_instruction(IR_BYPASS, "BYPASS select");
+    tap.reset_by_trst();
+    tap.idle(1);
+    check_idcode("trst_n");
+    select_instruction(IR_SCAN, "SCAN select");
+    tap.shift_dr(1, 128'h0, captured);
+    if (captured[0] !== 1'b0) fail("SCAN register not cleared by trst_n");
+  endtask
+
+  // Add a table entry to the readback list once
+  function automatic void add_readback(inout logic [23:0] seen[$], input logic [23:0] entry);
+    foreach (seen[s]) if (seen[s] == entry) return;
+    seen.push_back(entry);
+  endfunction
+
+  // Configuration packet of reads and its expected reply, for entries known to hold zero
+  function automatic void append_zero_reads(input logic [23:0] entries[$]);
+    logic [255:0] command;
+    logic [63:0] tag_word;
+    logic [63:0] reason;
+    int reads;
+
+    reads = entries.size();
+    reason = '0;
+    reason[63:56] = 8'h02;
+    reason[43:40] = 4'(reads);
+    expected_flits.push_back({4'b0000, reason});
+    for (int r = 0; r < reads; r++) begin
+      command = '0;
+      command[255:248] = 8'h02;
+      command[247:224] = entries[r];
+      command[223:208] = 16'hC000 + 16'(r);
+      input_beats.push_back({8'd0, 2'b00, r == reads - 1, 5'd0, 64'h8000_0000_0000_0000, command});
+      tag_word = '0;
+      tag_word[63:48] = 16'hC000 + 16'(r);
+      tag_word[47:24] = entries[r];
+      expected_flits.push_back({4'b0000, tag_word});
+      expected_flits.push_back({4'b0000, 64'h0});
+      expected_flits.push_back({3'b000, r == reads - 1, 64'h0});
+    end
+    index_streams();
+  endfunction
+
+  // Check whether the loaded vectors write a table entry (template writes go to both copies)
+  function automatic bit entry_written(input logic [23:0] entry);
+    logic [255:0] data;
+    for (int i = 0; i < input_beats.size(); i++) begin
+      data = input_beats[i][255:0];
+      if (input_beats[i][319] && data[255:248] == 8'h01 && data[247:240] == entry[23:16]) begin
+        if (data[231:224] == entry[7:0] && (entry[23:16] == 8'd2 || data[239:232] == entry[15:8])) return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Read back up to eight entries written by the loaded vectors, which a BIST run has cleared
+  function automatic void append_readback();
+    logic [255:0] data;
+    logic [23:0] seen[$];
+
+    for (int i = 0; i < input_beats.size(); i++) begin
+      data = input_beats[i][255:0];
+      if (input_beats[i][319] && data[255:248] == 8'h01) begin
+        if ((data[247:240] == 8'd0 && data[239:232] < 8'd4) || (data[247:240] == 8'd1 && data[239:232] < 8'd2)) begin
+          add_readback(seen, data[247:224]);
+        end
+        if (data[247:240] == 8'd2) begin
+          add_readback(seen, {8'd2, 8'd0, data[231:224]});
+          add_readback(seen, {8'd2, 8'd1, data[231:224]});
+        end
+      end
+    end
+    while (seen.size() > 8) void'(seen.pop_back());
+    if (seen.size() == 0) begin
+      fail("readback: the vectors write no table entry");
+      return;
+    end
+    append_zero_reads(seen);
+    $display("[%s] reading back %0d written entries, expecting zeros", test_name, seen.size());
+  endfunction
+
+  // Read eight entries that the loaded vectors never write, giving a 25-flit reply of zeros
+  function automatic void append_unwritten_reads();
+    logic [23:0] entries[$];
+    logic [23:0] entry;
+    logic [7:0] index;
+    index = 8'hFF;
+    for (int r = 0; r < 8; r++) begin
+      do begin
+        entry = {8'(r % 3), 8'(r % 2), index};
+        index--;
+      end while (entry_written(entry));
+      entries.push_back(entry);
+    end
+    append_zero_reads(entries);
+  endfunction
+
+  // BIST after traffic, then the table clear, and a core reset and a TAP reset during a run
+  task automatic run_bist();
+    logic [127:0] captured;
+    logic [127:0] status;
+    realtime update_time;
+    realtime done_time;
+    int bist_cycles;
+
+    // Park the start in Pause-DR, then send traffic
+    select_instruction(IR_BIST, "BIST select");
+    tap.shift_dr_to_pause(128, bist_word(1'b1, 12'hFFF), captured);
+    append_case("workload", "");
+    driver_enable = 1'b1;
+    while (input_position < input_beats.size()) @(posedge clk);
+
+    // Start while the last headers are held inside by forwarding
+    hout_mode = HOUT_STALLED;
+    tap.update_from_pause();
+    update_time = tap.update_time;
+    repeat (32) @(posedge clk);
+    input_closed_check = 1'b1;
+    append_readback();
+    repeat (68) @(posedge clk);
+    hout_mode = HOUT_READY;
+    repeat (2460) @(posedge clk);
+    input_closed_check = 1'b0;
+    bist_wait(12'hFFF, "BIST after traffic", status, done_time);
+    bist_cycles = cycles_between(update_time, done_time);
+    $display("FIGURE bist_cycles %0d", bist_cycles);
+    check_bist_status(status, 1'b1, 1'b0, 12'h000, 96'h0, 12'hFFF, "BIST after traffic");
+
+    // Read back zeros, then write the tables again and repeat the traffic
+    drain("traffic and readback");
+    append_case("workload", "");
+    drain("traffic after BIST");
+
+    // Core reset during a run
+    $display("[bist] core reset during BIST");
+    bist_start(12'hFFF, update_time);
+    repeat (600) @(posedge clk);
+    core_reset(20, 0, "during BIST");
+    check_ready_rise("core reset during BIST");
+    bist_wait(12'hFFF, "BIST ended by a core reset", status, done_time);
+    if (status[0] !== 1'b1 || status[2] !== 1'b1) begin
+      fail($sformatf("core reset during BIST: done %b aborted %b, expected 1 and 1", status[0], status[2]));
+    end
+    clear_streams();
+    append_case("workload", "");
+    drain("traffic after the core reset");
+
+    // TAP reset during a run
+    $display("[bist] TAP reset during BIST");
+    bist_start(12'hFFF, update_time);
+    repeat (600) @(posedge clk);
+    tap.reset_by_trst();
+    tap.idle(1);
+    check_idcode("TAP reset during BIST");
+    append_case("workload", "");
+    drain("traffic after the TAP reset", 6000);
+    select_instruction(IR_BIST, "BIST select");
+    tap.shift_dr(128, 128'h0, status);
+    if (status[1] !== 1'b0 || status[15:4] !== 12'h0) fail($sformatf("BIST still running after a TAP reset: %h", status));
+  endtask
+
+  // BIST with one stuck-at bit per macro, then a masked run and a clean run
+  task automatic run_bist_fault();
+    logic [127:0] status;
+    logic [95:0] addresses;
+    realtime update_time;
+    realtime done_time;
+    int unsigned draw;
+    int depth;
+    int width;
+
+    addresses = '0;
+    draw = seed * 32'h9E37_79B9 + 32'h1234_5678;
+    for (int m = 0; m < MACROS; m++) begin
+      depth = (m >= 8) ? 64 : 256;
+      width = (m == 4 || m == 5 || m >= 8) ? 64 : 128;
+      ogw_fault_pkg::fault_active[m] = 1'b1;
+      ogw_fault_pkg::fault_address[m] = int'(next_random(draw) % depth);
+      ogw_fault_pkg::fault_bit[m] = int'(next_random(draw) % width);
+      ogw_fault_pkg::fault_value[m] = next_random(draw) % 2;
+      addresses[8 * m +: 8] = 8'(ogw_fault_pkg::fault_address[m]);
+      $display("[bist_fault] macro %0d stuck at %0d at address %0d bit %0d", m, ogw_fault_pkg::fault_value[m],
+               ogw_fault_pkg::fault_address[m], ogw_fault_pkg::fault_bit[m]);
+    end
+
+    select_instruction(IR_BIST, "BIST select");
+    bist_start(12'hFFF, update_time);
+    bist_wait(12'hFFF, "BIST with faults", status, done_time);
+    $display("FIGURE bist_cycles %0d", cycles_between(update_time, done_time));
+    check_bist_status(status, 1'b1, 1'b0, 12'hFFF, addresses, 12'hFFF, "BIST with faults");
+
+    $display("[bist_fault] masked run on the class and template macros");
+    bist_start(12'h0F0, update_time);
+    bist_wait(12'h0F0, "masked BIST with faults", status, done_time);
+    check_bist_status(status, 1'b1, 1'b0, 12'h0F0, addresses & {32'h0, 32'hFFFF_FFFF, 32'h0}, 12'h0F0,
+                      "masked BIST with faults");
+
+    $display("[bist_fault] clean run after the faults are removed");
+    for (int m = 0; m < MACROS; m++) ogw_fault_pkg::fault_active[m] = 1'b0;
+    bist_start(12'hFFF, update_time);
+    bist_wait(12'hFFF, "BIST without faults", status, done_time);
+    check_bist_status(status, 1'b1, 1'b0, 12'h000, 96'h0, 12'hFFF, "BIST without faults");
+  endtask
+
+  // Select and run
+  initial begin
+    $timeformat(-9, 3, "", 0);
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", case_root));
+    trace = $test$plusargs("trace");
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    random_gap = seed * 32'h0101_0101 + 32'h2545_F491;
+    random_ready = seed * 32'h0202_0202 + 32'h9E37_79B9;
+    random_credit = seed * 32'h0303_0303 + 32'h7F4A_7C15;
+    $display("[%s] seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+
+    power_up();
+    case (test_name)
+      "workload": run_workload();
+      "long": run_long();
+      "mixed": run_vectors("mixed");
+      "punt": run_punt();
+      "config": run_vectors("config");
+      "backpressure": run_backpressure();
+      "credits": run_credits();
+      "reset": run_reset();
+      "bist": run_bist();
+      "bist_fault": run_bist_fault();
+      "tap": run_tap();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
