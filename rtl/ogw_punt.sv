@@ -1,0 +1,214 @@
+// Punt port
+
+module ogw_punt (
+  input  logic          clk,
+  input  logic          reset,
+  input  logic          scan_en,
+
+  input  logic          header_valid,
+  input  logic [7:0]    header_reason,
+  input  logic [3:0]    header_beats,
+  input  logic [4:0]    header_empty,
+  input  logic [63:0]   header_meta,
+  output logic          header_ready,
+  input  logic          write_valid,
+  input  logic [2:0]    write_beat,
+  input  logic [255:0]  write_data,
+  input  logic          write_last,
+  input  logic          reply_request_valid,
+  output logic          reply_request_ready,
+
+  input  logic          reply_valid,
+  input  logic [4:0]    reply_flits,
+  output logic [4:0]    reply_select,
+  input  logic [63:0]   reply_flit,
+  output logic          reply_release,
+
+  output logic          punt_valid,
+  output logic [63:0]   punt_data,
+  output logic          punt_last,
+  input  logic          punt_credit,
+
+  output logic          idle
+);
+
+  localparam logic [4:0] CREDITS = 5'd16;
+
+  logic [255:0] buffer [8];
+  logic [7:0]   beat_clock;
+
+  logic [1:0]   queue_reply;
+  logic [1:0]   queue_write;
+  logic [1:0]   queue_read;
+  logic         queue_empty;
+  logic         active_reply;
+
+  logic         header_held;
+  logic         header_complete;
+  logic [7:0]   reason;
+  logic [3:0]   beats;
+  logic [4:0]   empty;
+  logic [63:0]  meta;
+  logic         reply_queued;
+
+  logic [5:0]   flit_index;
+  logic [5:0]   flit_count;
+  logic         sendable;
+  logic         send;
+  logic         send_last;
+  logic         reply_skip;
+  logic         message_done;
+  logic [63:0]  flit;
+  logic [4:0]   buffer_flit;
+  logic [255:0] buffer_beat;
+
+  logic [4:0]   credits;
+
+  // Hold the punted header beats, each beat behind its own clock gate
+  // A beat register is written only by the output stage while it fills a claimed buffer, so its gate enable is the
+  // write strobe of that beat and nothing else.
+  for (genvar b = 0; b < 8; b++) begin : g_beat
+    ogw_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (write_valid & (write_beat == 3'(b))),
+      .test_enable (scan_en),
+      .gated_clk   (beat_clock[b])
+    );
+
+    logic [255:0] beat_data;
+
+    always_ff @(posedge beat_clock[b]) begin
+      beat_data <= write_data;
+    end
+
+    assign buffer[b] = beat_data;
+  end
+
+  // Queue the messages in arrival order
+  // The buffer holds one punted header and the configuration store one reply, so two entries are enough.
+  assign header_ready = ~header_held;
+  assign reply_request_ready = ~reply_queued;
+  assign queue_empty = queue_write == queue_read;
+  assign active_reply = queue_reply[queue_read[0]];
+
+  always_ff @(posedge clk) begin
+    if (header_valid || reply_request_valid) begin
+      queue_reply[queue_write[0]] <= reply_request_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (header_valid) begin
+      reason <= header_reason;
+      beats <= header_beats;
+      empty <= header_empty;
+      meta <= header_meta;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      queue_write <= 2'd0;
+      queue_read <= 2'd0;
+      header_held <= 1'b0;
+      header_complete <= 1'b0;
+      reply_queued <= 1'b0;
+    end else begin
+      if (header_valid || reply_request_valid) begin
+        queue_write <= queue_write + 2'd1;
+      end
+      if (message_done) begin
+        queue_read <= queue_read + 2'd1;
+      end
+      if (header_valid) begin
+        header_held <= 1'b1;
+      end else if (message_done && !active_reply) begin
+        header_held <= 1'b0;
+      end
+      if (write_valid && write_last) begin
+        header_complete <= 1'b1;
+      end else if (message_done && !active_reply) begin
+        header_complete <= 1'b0;
+      end
+      if (reply_request_valid) begin
+        reply_queued <= 1'b1;
+      end else if (message_done && active_reply) begin
+        reply_queued <= 1'b0;
+      end
+    end
+  end
+
+  // Send one flit a cycle while a credit is left
+  // A reply without reads has no flits and only releases the configuration store.
+  assign flit_count = active_reply ? 6'(reply_flits) : {beats, 2'b00} + 6'd2;
+  assign sendable = ~queue_empty & (active_reply ? reply_valid : header_complete);
+  assign reply_skip = sendable & active_reply & (reply_flits == 5'd0);
+  assign send = sendable & ~reply_skip & (credits != 5'd0);
+  assign send_last = send & (flit_index == flit_count - 6'd1);
+  assign message_done = send_last | reply_skip;
+  assign reply_release = active_reply & message_done;
+  assign reply_select = flit_index[4:0];
+
+  // Count the flits, and the buffer flits two behind so that no subtraction sits in front of the flit select
+  always_ff @(posedge clk) begin
+    if (reset || message_done) begin
+      flit_index <= 6'd0;
+      buffer_flit <= 5'd30;
+    end else if (send) begin
+      flit_index <= flit_index + 6'd1;
+      buffer_flit <= buffer_flit + 5'd1;
+    end
+  end
+
+  // Select the flit: reason word, metadata, then the beats byte 0 first
+  assign buffer_beat = buffer[buffer_flit[4:2]];
+
+  always_comb begin
+    if (active_reply) begin
+      flit = reply_flit;
+    end else if (flit_index == 6'd0) begin
+      flit = {8'h01, reason, 4'd0, beats, 3'd0, empty, 32'd0};
+    end else if (flit_index == 6'd1) begin
+      flit = meta;
+    end else begin
+      flit = buffer_beat[255 - 64 * buffer_flit[1:0] -: 64];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      punt_valid <= 1'b0;
+    end else begin
+      punt_valid <= send;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send) begin
+      punt_data <= flit;
+      punt_last <= send_last;
+    end
+  end
+
+  // Count the credits, returned one per punt_credit cycle and never above 16
+  // The send decision reads only the registered count, so the late punt_credit input only reaches the counter.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      credits <= CREDITS;
+    end else if (send && !punt_credit) begin
+      credits <= credits - 5'd1;
+    end else if (!send && punt_credit && (credits != CREDITS)) begin
+      credits <= credits + 5'd1;
+    end
+  end
+
+  assign idle = queue_empty & ~punt_valid;
+
+  // Only one message arrives in a cycle
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      one_message: assert (!(header_valid && reply_request_valid));
+    end
+  end
+
+endmodule
