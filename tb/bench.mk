@@ -8,10 +8,11 @@ BENCH_PERIOD_NS := 0.943
 
 # Design and model sources, package first; BENCH_DUT and BENCH_MODELS can point at other files
 BENCH_DUT ?= $(filter-out rtl/ogw_pkg.sv,$(wildcard rtl/*.sv))
-BENCH_MODELS ?= tb/models/ogw_fault_pkg.sv $(filter-out tb/models/ogw_fault_pkg.sv,$(wildcard tb/models/*.sv))
+BENCH_MODELS ?= tb/models/ogw_fault_pkg.sv $(filter-out tb/models/ogw_fault_pkg.sv tb/models/asap7_cells.sv,$(wildcard tb/models/*.sv))
 
-# Kit cells that the RTL instantiates (clock gates, hand-placed buffers), read from the installed platform
-BENCH_CELLS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
+# Kit cells that the RTL instantiates (clock gates, hand-placed buffers) come from behavioural models, because the kit's
+# gate-level clock gate races the ungated flip-flops on the same edge in some Verilator builds
+BENCH_CELLS := tb/models/asap7_cells.sv
 BENCH_SOURCES := tb/ogw_tap_driver.sv tb/tenon_ogw_tb.sv
 BENCH_FILES := rtl/ogw_pkg.sv $(BENCH_MODELS) $(BENCH_CELLS) $(BENCH_DUT) $(BENCH_SOURCES)
 BENCH_BINARY := $(BENCH_DIR)/obj/V$(BENCH_TOP)
