@@ -112,7 +112,8 @@ which are asynchronous.
    * - ``tdo``
      - out
      - 1
-     - TAP data out, changes on the falling edge of ``tck``.
+     - TAP data out, changes on the falling edge of ``tck``. It is driven low outside Shift-IR and Shift-DR, because the
+       block has no three-state pins; the chip's pad gives the inactive state.
 
 Header in
 =========
@@ -458,8 +459,8 @@ Resets
        return to 16, and a running BIST ends with an aborted status. The reset is released on the second ``clk`` edge after
        ``rst_n`` rises. The tables are then cleared in 256 cycles, after which ``hin_ready`` rises. The TAP is not affected.
    * - ``trst_n`` or Test-Logic-Reset
-     - The IR selects IDCODE, the SCAN and BIST registers clear, and a running BIST stops. The core clears its tables as after
-       any BIST run. Traffic is not otherwise affected.
+     - The IR selects IDCODE, the SCAN and BIST registers clear, and a running BIST stops. If a run was stopped, the core
+       clears its tables as after any BIST run. Traffic is not otherwise affected.
 
 Your integration resets the ingress parser, forwarding and the punt consumer together with the block.
 

@@ -23,7 +23,8 @@ module ogw_option_engine
   input  logic                       result_ready,
   output logic [WINDOW_WORDS*32-1:0] finished_area_0,
   output logic [WINDOW_WORDS*32-1:0] finished_area_1,
-  input  logic [1:0]                 area_release,
+  output logic [WINDOW_WORDS*32-1:0] finished_area_2,
+  input  logic [2:0]                 area_release,
 
   input  logic                       class_command_valid,
   input  config_command_t            class_command,
@@ -235,6 +236,7 @@ module ogw_option_engine
     .result_ready             (result_ready),
     .finished_area_0          (finished_area_0),
     .finished_area_1          (finished_area_1),
+    .finished_area_2          (finished_area_2),
     .area_release             (area_release),
     .idle                     (rewriter_idle)
   );

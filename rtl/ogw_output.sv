@@ -23,7 +23,8 @@ module ogw_output
 
   input  logic [WINDOW_WORDS*32-1:0]  finished_area_0,
   input  logic [WINDOW_WORDS*32-1:0]  finished_area_1,
-  output logic [1:0]                  area_release,
+  input  logic [WINDOW_WORDS*32-1:0]  finished_area_2,
+  output logic [2:0]                  area_release,
 
   output logic                        buffer_read_enable,
   output logic [5:0]                  buffer_read_address,
@@ -106,7 +107,8 @@ module ogw_output
     logic        rewrite;
     logic        patch;
     logic        area_held;
-    logic        area_select;
+    logic [1:0]  area_select;
+    logic [3:0]  area_last_beat;
     logic [7:0]  reason;
     logic        changed;
     logic        critical;
@@ -133,7 +135,7 @@ module ogw_output
     logic [5:0]  head_end;
     logic [5:0]  area_end;
     logic [2:0]  tail_shift;
-    logic        area_select;
+    logic [2:0]  area_select;
     logic [2:0]  area_chunk;
     logic        area_release;
     logic [4:0]  freed;
@@ -339,7 +341,8 @@ module ogw_output
   logic [4:0]   skid_empty;
   logic [63:0]  skid_meta;
   logic         release_pending;
-  logic [1:0]   area_release_next;
+  logic         skid_next;
+  logic [2:0]   area_release_next;
 
   // Tell whether a queue pointer lies behind another one
   function automatic logic behind(input logic [2:0] pointer, input logic [2:0] ahead);
@@ -716,6 +719,7 @@ module ogw_output
     params_next.new_sum = result.new_sum;
     params_next.delta = 9'd0;
     params_next.area_end = 9'(option_start(next_packet.ipv6, next_packet.vlan)) + {1'b0, result.new_length, 2'b00};
+    params_next.area_last_beat = (result.new_length == 6'd0) ? 4'd0 : 4'((params_next.area_end - 9'd1) >> 5);
     params_next.new_bytes = next_packet.tail_base + {1'b0, result.new_length, 2'b00};
     params_next.tail_offset = 5'd0;
     if (params_next.rewrite) begin
@@ -1139,9 +1143,15 @@ module ogw_output
     command_next.head_end = current.head_end;
     command_next.area_end = current.area_end;
     command_next.tail_shift = current.whole ? 3'd0 : params.delta[4:2];
-    command_next.area_select = params.area_select;
+    command_next.area_select = 3'b001 << params.area_select;
     command_next.area_chunk = current.area_chunk;
-    command_next.area_release = params.area_held & finishing;
+
+    // Release the area after the last beat that reads it, so the option engine can refill it sooner
+    if (params.rewrite) begin
+      command_next.area_release = params.area_held & (sequence_index == params.area_last_beat);
+    end else begin
+      command_next.area_release = params.area_held & finishing;
+    end
     command_next.freed = head_place.first_position + 5'(current.free);
     if (params.punt) begin
       command_next.beat = (sequence_index < 4'(head_plan.heads)) ? 3'(sequence_index)
@@ -1239,7 +1249,9 @@ module ogw_output
     tail_beat = window[255 + 32 * s0.tail_shift -: 256];
 
     // Take two neighbouring 32-byte chunks of the area, chunk 0 in the top bits, and shift them to the beat
-    area = s0.area_select ? finished_area_1 : finished_area_0;
+    area = finished_area_0 & {WINDOW_WORDS*32{s0.area_select[0]}}
+         | finished_area_1 & {WINDOW_WORDS*32{s0.area_select[1]}}
+         | finished_area_2 & {WINDOW_WORDS*32{s0.area_select[2]}};
     low_chunk = 2'(s0.area_chunk - 3'd1);
     high_chunk = 2'(s0.area_chunk);
     pair = {area[~low_chunk], area[~high_chunk]};
@@ -1294,16 +1306,26 @@ module ogw_output
     end
   end
 
+  // Release an area in the cycle in which the merge stage reads it for the last time
+  // The register is loaded from the merge stage's next state, so the release leaves a flip-flop without
+  // waiting a cycle. That next state includes the skid decision, so hout_ready also reaches this register.
+  assign skid_next = ~main_take & (skid_valid | s2_valid);
+
   always_comb begin
-    area_release_next = 2'd0;
-    if (advance && s0_valid && s0.area_release) begin
-      area_release_next[s0.area_select] = 1'b1;
+    area_release_next = 3'd0;
+    if (issue) begin
+      area_release_next = {3{command_next.area_release}} & command_next.area_select;
+    end else if (!advance && s0_valid && s0.area_release) begin
+      area_release_next = s0.area_select;
+    end
+    if (skid_next) begin
+      area_release_next = 3'd0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      area_release <= 2'd0;
+      area_release <= 3'd0;
     end else begin
       area_release <= area_release_next;
     end
@@ -1418,12 +1440,16 @@ module ogw_output
   assign punt_write_last = advance & s1_valid & ~s1_hout & s1_last;
 
   assign idle = (write_pointer == head_pointer) & ~loaded & ~s0_valid & ~s1_valid & ~hout_valid & ~read_pending
-              & ~udp_final_pending & ~release_pending & (area_release == 2'd0);
+              & ~udp_final_pending & ~release_pending & (area_release == 3'd0);
 
   // Check the invariants the beat pipeline relies on
   always_ff @(posedge clk) begin
     if (!reset) begin
       slots_bounded: assert (5'(issued_count - freed_count) <= SLOTS);
+      area_release_at_merge: assert (area_release == ({3{advance & s0_valid & s0.area_release}} & s0.area_select));
+      if (issue_forward && params.rewrite && (current.area_end > current.head_end)) begin
+        area_read_before_release: assert (sequence_index <= params.area_last_beat);
+      end
       if (advance && loaded && params.forward && (sequence_index != 4'd0)) begin
         beats_back_to_back: assert (issue_forward);
       end

@@ -73,7 +73,7 @@ package ogw_pkg;
     logic        punt;
     logic [7:0]  reason;
     logic        changed;
-    logic        area_select;
+    logic [1:0]  area_select;
     logic [5:0]  new_length;
     logic        critical;
     logic [15:0] old_sum;

@@ -36,7 +36,9 @@ module ogw_rewriter
   input  logic [3:0]                 packet_template_commands,
 
   input  logic                       tunnel_valid,
+  // verilator lint_off UNUSEDSIGNAL
   input  tunnel_t                    tunnel,
+  // verilator lint_on UNUSEDSIGNAL
   output logic                       tunnel_ready,
 
   input  logic                       template_command_valid,
@@ -54,13 +56,15 @@ module ogw_rewriter
   input  logic                       result_ready,
   output logic [WINDOW_WORDS*32-1:0] finished_area_0,
   output logic [WINDOW_WORDS*32-1:0] finished_area_1,
-  input  logic [1:0]                 area_release,
+  output logic [WINDOW_WORDS*32-1:0] finished_area_2,
+  input  logic [2:0]                 area_release,
 
   output logic                       idle
 );
 
   localparam int WORDS = WINDOW_WORDS;
   localparam int RESULT_DEPTH = 4;
+  localparam int AREAS = 3;
 
   typedef enum logic [1:0] {
     TEMPLATE_IDLE,
@@ -73,7 +77,7 @@ module ogw_rewriter
     logic       first;
     logic       final_slot;
     logic       built;
-    logic       area;
+    logic [1:0] area;
     logic       option;
     logic       strip;
     logic       rewrite;
@@ -155,7 +159,7 @@ module ogw_rewriter
   logic            issue_final;
   logic            first_slot;
   logic            built;
-  logic            area;
+  logic [1:0]      area;
   logic            insert0;
   logic            insert1;
   logic [7:0]      insert0_template;
@@ -182,8 +186,8 @@ module ogw_rewriter
   logic            template_valid;
   logic            plan_valid;
   logic [2:0]      in_flight;
-  logic            next_area;
-  logic [1:0]      area_busy;
+  logic [1:0]      next_area;
+  logic [AREAS-1:0] area_busy;
 
   // Template copies
   logic [7:0]      copy_address [2];
@@ -226,7 +230,7 @@ module ogw_rewriter
   logic            write_valid;
   logic            write_final;
   logic            write_built;
-  logic            write_area;
+  logic [1:0]      write_area;
   logic            write_insert0;
   logic            write_insert1;
   logic [1:0]      write_kind;
@@ -291,7 +295,7 @@ module ogw_rewriter
   // Packet start at the template stage
   assign start_hit     = packet_kind == KIND_GENEVE & tunnel.hit;
   assign start_built   = start_hit & packet_eligible;
-  assign area_ready    = ~start_hit | ~area_busy[next_area];
+  assign area_ready    = ~start_hit | ~area_busy[next_area] | area_release[next_area];
   assign start         = template_state == TEMPLATE_IDLE & item_valid & packet_valid &
                          tunnel_valid & result_credit & area_ready;
   assign packet_ready  = start;
@@ -435,23 +439,24 @@ module ogw_rewriter
     end
   end
 
-  // Every Geneve tunnel hit takes the next area, built or not, and holds it until the output stage
-  // releases it
+  // Every Geneve tunnel hit takes the next area in rotation, built or not, and holds it until the
+  // output stage releases it. A packet may start on an area in its release cycle, because its first
+  // area write comes three cycles after the start and the output stage has then merged its last read.
   always_ff @(posedge clk) begin
     if (reset) begin
-      next_area     <= 1'b0;
+      next_area     <= '0;
       area_busy     <= '0;
       in_flight     <= '0;
       result_credit <= 1'b1;
     end else begin
-      for (int a = 0; a < 2; a++) begin
+      for (int a = 0; a < AREAS; a++) begin
         if (area_release[a]) begin
           area_busy[a] <= 1'b0;
         end
       end
       if (start & start_hit) begin
         area_busy[next_area] <= 1'b1;
-        next_area <= ~next_area;
+        next_area <= (next_area == 2'(AREAS - 1)) ? 2'd0 : next_area + 2'd1;
       end
       in_flight     <= in_flight + 3'(start) - 3'(push);
       result_credit <= in_flight + 3'(result_count) + 3'(start) - 3'(result_valid & result_ready) <
@@ -667,13 +672,13 @@ module ogw_rewriter
                           insert0_word[x % 4] & {32{insert0_select[x] & ~insert1_select[x]}} |
                           insert1_word[x % 4] & {32{insert1_select[x]}};
 
-    for (genvar a = 0; a < 2; a++) begin : g_area
+    for (genvar a = 0; a < AREAS; a++) begin : g_area
       logic        gated_clk;
       logic [31:0] word;
 
       ogw_clock_gate u_clock_gate (
         .clk         (clk),
-        .enable      (word_write[x] & write_area == 1'(a)),
+        .enable      (word_write[x] & write_area == 2'(a)),
         .test_enable (scan_en),
         .gated_clk   (gated_clk)
       );
@@ -685,6 +690,7 @@ module ogw_rewriter
 
     assign finished_area_0[WORDS*32-1-32*x -: 32] = g_area[0].word;
     assign finished_area_1[WORDS*32-1-32*x -: 32] = g_area[1].word;
+    assign finished_area_2[WORDS*32-1-32*x -: 32] = g_area[2].word;
   end
 
   // Sums of the old area and of the kept words share one tree over the window
@@ -854,6 +860,13 @@ module ogw_rewriter
   );
 
   assign window_release = plan_valid & plan_slot.final_slot;
+
+  // Check that the output stage releases only areas that are held
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      area_release_held: assert ((area_release & ~area_busy) == '0);
+    end
+  end
 
   assign idle = template_state == TEMPLATE_IDLE & ~template_valid & ~plan_valid & ~write_valid &
                 ~result_valid;

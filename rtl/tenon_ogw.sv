@@ -91,7 +91,8 @@ module tenon_ogw (
   logic                            result_ready;
   logic [WINDOW_WORDS*32-1:0]      finished_area_0;
   logic [WINDOW_WORDS*32-1:0]      finished_area_1;
-  logic [1:0]                      area_release;
+  logic [WINDOW_WORDS*32-1:0]      finished_area_2;
+  logic [2:0]                      area_release;
 
   // Header buffer
   logic                            buffer_read_enable;
@@ -341,6 +342,7 @@ module tenon_ogw (
     .result_ready           (result_ready),
     .finished_area_0        (finished_area_0),
     .finished_area_1        (finished_area_1),
+    .finished_area_2        (finished_area_2),
     .area_release           (area_release),
     .class_command_valid    (class_command_valid),
     .class_command          (class_command),
@@ -377,6 +379,7 @@ module tenon_ogw (
     .result_ready         (result_ready),
     .finished_area_0      (finished_area_0),
     .finished_area_1      (finished_area_1),
+    .finished_area_2      (finished_area_2),
     .area_release         (area_release),
     .buffer_read_enable   (buffer_read_enable),
     .buffer_read_address  (buffer_read_address),

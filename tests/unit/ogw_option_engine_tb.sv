@@ -25,7 +25,8 @@ module ogw_option_engine_tb;
   logic                       result_ready;
   logic [WINDOW_WORDS*32-1:0] finished_area_0;
   logic [WINDOW_WORDS*32-1:0] finished_area_1;
-  logic [1:0]                 area_release;
+  logic [WINDOW_WORDS*32-1:0] finished_area_2;
+  logic [2:0]                 area_release;
   logic                       class_command_valid;
   config_command_t            class_command;
   logic                       class_command_ready;
@@ -57,6 +58,7 @@ module ogw_option_engine_tb;
     .result_ready           (result_ready),
     .finished_area_0        (finished_area_0),
     .finished_area_1        (finished_area_1),
+    .finished_area_2        (finished_area_2),
     .area_release           (area_release),
     .class_command_valid    (class_command_valid),
     .class_command          (class_command),
@@ -749,9 +751,9 @@ module ogw_option_engine_tb;
 
   // Results: compare with the model. Every Geneve tunnel hit holds an area. The output stage copies
   // the area when it takes the result and releases it then, or a while later.
-  int         release_countdown [2];
+  int         release_countdown [3];
   int         release_delay;
-  logic [1:0] late_release;
+  logic [2:0] late_release;
   logic       release_now;
   logic       head_holds_area;
 
@@ -761,7 +763,7 @@ module ogw_option_engine_tb;
   end
 
   assign release_now  = result_valid & result_ready & head_holds_area & (release_delay == 0);
-  assign area_release = late_release | {release_now & result.area_select, release_now & ~result.area_select};
+  assign area_release = late_release | ({2'd0, release_now} << result.area_select);
 
   always @(posedge clk) begin
     Packet       p;
@@ -772,10 +774,11 @@ module ogw_option_engine_tb;
       late_release         <= '0;
       release_countdown[0] = -1;
       release_countdown[1] = -1;
+      release_countdown[2] = -1;
       release_delay        = 0;
     end else begin
       late_release <= '0;
-      for (int a = 0; a < 2; a++) begin
+      for (int a = 0; a < 3; a++) begin
         if (release_countdown[a] == 1) begin
           late_release[a] <= 1'b1;
         end
@@ -816,7 +819,11 @@ module ogw_option_engine_tb;
           release_delay = $urandom_range(0, release_delay_max);
         end
         if (p.check_built && p.expected.changed && result.changed) begin
-          area = result.area_select ? finished_area_1 : finished_area_0;
+          case (result.area_select)
+            2'd0:    area = finished_area_0;
+            2'd1:    area = finished_area_1;
+            default: area = finished_area_2;
+          endcase
           for (int x = 0; x < p.new_area.size(); x++) begin
             word = area[WINDOW_WORDS*32-1-32*x -: 32];
             if (word !== p.new_area[x]) begin
