@@ -20,7 +20,9 @@ severity, the fix or the reason for none, and the test or run that covers it. Ru
      - Back-to-back four-beat, four-option headers at cycles 0, 4 and 8. With two option windows, each held for about 11
        cycles from fill to compaction, the third header finds no window until cycle 14, about one header every 6 cycles.
      - high
-     - Four windows in rotation and two finished-area registers used alternately by the output.
+     - Four windows in rotation. As built, two finished-area registers still gave 6.9 cycles a header, because a Geneve hit
+       holds its area for about 12 cycles. Three finished-area registers in rotation, released after the last beat that
+       reads them, give 4.0.
      - ``workload`` (FIGURE packet_cycles), ``long`` (FIGURE slot_ratio)
    * - R2
      - Four rewritten options on a tunnel that names two inserts need six template reads. One 32-byte template read a cycle

@@ -1,0 +1,1034 @@
+==============
+Tenon-OGW plan
+==============
+
+Tenon-OGW terminates and re-originates VXLAN-GPE and Geneve tunnels for one of the eight pipelines of the switch. It
+takes packet headers from the ingress parser on the west edge, looks up the tunnel, walks the Geneve options and keeps,
+strips, rewrites or inserts them, fixes the outer lengths and checksums, and hands the header to forwarding on the east
+edge. Headers that it cannot process, and the replies to configuration reads, leave on the punt port on the south edge.
+Everything that you can see at the ports and in the test registers is specified in *Tenon-OGW interface*. This document
+describes how the block is built: its units and data flow, its timing in cycles, its clocks and test logic, its
+floorplan and the budgets behind them.
+
+The block is one flat level, ``tenon_ogw``, in ASAP7 at 1.06 GHz (0.943 ns) at SS, 0.63 V, 100 C. Under the top level
+there is one module per unit. The option engine (``ogw_option_engine``) groups the four units that work on the option
+area: the windows, the walker, the class lookup and the rewriter. Every SRAM, clock gate and synchronizer sits behind a
+wrapper.
+
+Units and memories
+==================
+
+The flip-flop counts below come from the synthesized netlist of the current RTL, counted by instance path, so each unit
+includes its FIFOs and the BIST collars of its macros. The netlist has 19,643 flip-flops, 174 clock gates and 12 macros.
+46 flip-flops carry no instance path and are not assigned to a unit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 10 18
+
+   * - Module
+     - Job
+     - Flip-flops
+     - Macros
+   * - ``tenon_ogw``
+     - Top level. Gates ``hin_ready``, ``hout_valid`` and ``punt_valid`` with the synchronized reset and holds the two
+       buffers that the mode constraints set by case analysis.
+     -
+     -
+   * - ``ogw_input``
+     - Takes beats, enforces the four-cycle slot, holds a first beat that cannot start in a skid register, counts the
+       packets in flight and allocates header buffer beats.
+     - 625
+     -
+   * - ``ogw_header_buffer``
+     - Ring of 64 beats of 256 bits, written in arrival order and released in order.
+     - 37
+     - 4 x ``fakeregfile_64x64`` (macros 8 to 11)
+   * - ``ogw_parser``
+     - Parses each packet from the beat stream and queues one token per packet for three readers.
+     - 1,169
+     -
+   * - ``ogw_command_decode``
+     - Decodes the opcode, table and way of a configuration beat.
+     -
+     -
+   * - ``ogw_token_fifo``
+     - FIFO of eight tokens with independent readers, used by the parser and the tunnel lookup.
+     -
+     -
+   * - ``ogw_tunnel_lookup``
+     - Hashes the key for each way, reads the four ways, registers the data, compares, and executes tunnel commands.
+     - 1,177
+     - 4 x ``fakeram_256x128`` (macros 0 to 3)
+   * - ``ogw_option_engine``
+     - Groups the window, walker, class lookup and rewriter.
+     -
+     -
+   * - ``ogw_window``
+     - Four option windows of 128 bytes in rotation, loaded through a byte rotator.
+     - 4,113
+     -
+   * - ``ogw_walker``
+     - Walks one option a cycle and passes a packet token to the rewriter.
+     - 166
+     -
+   * - ``ogw_class_lookup``
+     - Hashes each option's class and type, reads both ways, compares, and executes class commands.
+     - 389
+     - 2 x ``fakeram_256x64`` (macros 4 and 5)
+   * - ``ogw_option_queue``
+     - Small FIFO between the option engine's units.
+     -
+     -
+   * - ``ogw_rewriter``
+     - Places one option a cycle into the new option area, reads templates, holds the three finished-area registers, forms
+       the option sums and executes template commands.
+     - 4,361
+     - 2 x ``fakeram_256x128`` (macros 6 and 7)
+   * - ``ogw_carry_save_reduce``
+     - End-around-carry adder trees for the one's-complement sums.
+     -
+     -
+   * - ``ogw_output``
+     - Fetches beats from the header buffer, realigns the tail, merges the new option area, patches lengths and
+       checksums, drives ``hout_*`` and moves punted headers into the punt buffer.
+     - 3,564
+     -
+   * - ``ogw_punt``
+     - Punt buffer of eight beats, message queue, serialiser and credit counter.
+     - 2,215
+     -
+   * - ``ogw_config``
+     - Stores the commands of the one configuration packet in flight, hands them to the table owners and assembles the
+       reply.
+     - 1,446
+     -
+   * - ``ogw_table_init``
+     - Clears every table index after a core reset and after each BIST run.
+     - 9
+     -
+   * - ``ogw_bist_controller``
+     - March C- sequencer and the run handshake with the TAP.
+     - 51
+     -
+   * - ``ogw_bist_collar``
+     - One per macro: pin multiplexers, comparator, fail flag and first failing address.
+     -
+     -
+   * - ``ogw_tap``
+     - IEEE 1149.1 TAP with the IDCODE, BYPASS, SCAN and BIST registers.
+     - 271
+     -
+   * - ``ogw_sram_256x128``, ``ogw_sram_256x64``, ``ogw_regfile_64x64``
+     - Macro wrappers with the collar. In scan mode they return the write data in place of the macro output.
+     -
+     -
+   * - ``ogw_clock_gate``
+     - ``ICGx1`` with its test enable on ``scan_en``.
+     -
+     -
+   * - ``ogw_synchronizer``
+     - Two-flop synchronizer (scan mode and BIST request on ``clk``, BIST done on ``tck``).
+     - 2 each
+     -
+   * - ``ogw_reset_synchronizer``
+     - Asserts the core reset at once and releases it on the second ``clk`` edge.
+     - 2
+     -
+
+Most of the storage is in four places: the four option windows (4 x 1,024 bits), the three finished-area registers (3 x
+1,024 bits), the punt buffer (8 x 256 bits) and the output stage's five beat slots (5 x 256 bits).
+
+Data flow
+=========
+
+Tokens in arrival order
+-----------------------
+
+Every unit handles packets in arrival order and passes one token per packet to the unit behind it, so no unit ever
+reorders or searches.
+
+``ogw_input`` takes a first beat only when every unit behind can take a new packet: at least four cycles after the
+previous first beat, with an option window free, with fewer than eight packets in flight, outside a table clear and, for
+a configuration packet, with no other configuration packet in flight. A first beat that cannot start waits in the skid
+register, so ``hin_ready`` depends on registers only. Eight packets of at most eight beats fill the 64-beat ring
+exactly, so the ring never overflows. The registered beat stream writes each beat into the header buffer and feeds the
+parser, the windows and the configuration store.
+
+The parser writes one token per packet at its last beat into a FIFO of eight with three independent readers: the tunnel
+lookup, the walker and the output stage. The tunnel lookup queues one result per packet for two readers, the rewriter
+and the output stage. The walker sends the rewriter one packet token and sends the class lookup one item per option of a
+walked Geneve header, or a single item for any other packet. The class lookup passes each item on with its action, and
+the rewriter passes one option result per packet to the output stage. The output stage releases a packet's header buffer
+beats once its last beat has left.
+
+Option windows
+--------------
+
+There are four option windows of 128 bytes (``OPTION_WINDOW_BYTES``), each organised as 32 words of 4 bytes. Every
+packet takes the next window in rotation with its first beat, and the rewriter releases the oldest window when the
+packet's last slot passes its plan stage. The option area starts at byte 50, 54, 70 or 74, which beat 0 tells. Each
+later beat is rotated so that window byte j lands at beat byte j mod 32, and is written into the window through five
+clock-gated segments per 32-byte group (80 clock gates in all). The walker reads the length fields of its window, and
+the rewriter reads the oldest window.
+
+The walker steps one option a cycle. It selects the 5-bit length field at the current word offset, adds one plus the
+length to the offset, and compares the remaining words with the option end. Each option becomes an item with its key,
+offset, size and end. The class lookup hashes the key for each way, reads both ways in the cycle in which it takes the
+item, registers the read data next to the macros and compares in the next cycle.
+
+Option placement
+----------------
+
+The rewriter builds the new option area one option per cycle at a running write pointer. A kept option is rotated from
+its window offset to the write pointer, by whole groups of eight words in the plan stage and by zero to seven words in
+the write stage, and written into the area from the pointer upward. A rewritten option is replaced by its template of
+one to four words. A stripped option writes nothing. The two insert templates are placed after the last option. Words
+that an option writes beyond its own end are overwritten by the next option, and only the first ``N`` words of the area
+are sent.
+
+The first plan moved the kept words with a five-stage compaction network that shifted by 1, 2, 4, 8 and 16 words,
+smallest first. That network loses a kept word behind a lengthening rewrite. With options of 4, 1, 1 and 2 words, where
+A is stripped, B kept, C rewritten to two words and D kept, B moves by 4 and D by 3, and D lands on B at the shift-by-2
+stage (case S1 of the *Plan review record*). Placement at a running pointer handles keeps, strips and rewrites of any
+length in any order.
+
+A packet that the rewriter builds (a Geneve tunnel hit whose option area fits the window and the packet) takes at least
+four slots, one per option and bubbles up to four, so that both insert sums reach the template sum before the new area's
+sum is formed. Rewrite templates are read from copy 0 in the option's own slot, and insert templates from copy 1 in the
+second and third slots. The two identical copies therefore give two template reads a cycle.
+
+The rewriter also forms the one's-complement sums that the UDP checksum update needs: the sum of the old option area in
+the packet's first slot, and the sum of the new area from the kept words and the templates. Both pass through one
+carry-save tree over the window. The output stage adds the header words.
+
+Finished areas
+--------------
+
+The rewriter writes the new area into one of three finished-area registers of 1,024 bits, taken in turn by each Geneve
+tunnel hit, with each word behind its own clock gate. The output stage reads the area while it merges the packet's beats
+and releases it in the cycle of the last beat that reads it. The rewriter may take an area again in its release cycle,
+because its first write to the area comes three cycles after it starts. A Geneve tunnel hit waits at the rewriter while
+the next area is still held.
+
+An area is held for about 12 cycles, from the rewriter's start to the output's last read. Two areas would carry one
+header every 6 to 7 cycles (the first build measured 6.93 in ``workload``), so three are needed for one header every 4
+cycles. The figure has no margin: one more cycle of area life measured 4.25.
+
+Output realignment
+------------------
+
+The output stage fetches one beat a cycle from the header buffer into five beat slots. For a Geneve header the head
+beats but the last are read as soon as its token arrives, and the rest once the tunnel result is known. Other packets
+are read at once. On a Geneve hit the beats that hold nothing but old options are left out, so the tail beats follow the
+head beats. A sequencer then issues one outgoing beat a cycle through three stages:
+
+1. The command stage picks the slots and the area chunks that the beat needs.
+2. The merge stage takes the head bytes (at most 22 bytes of a beat, since the option area starts at byte 50 to 74), the
+   new option bytes from two neighbouring 32-byte chunks of the finished area, and the tail bytes, shifted by the option
+   delta in steps of 4 bytes across two neighbouring slots.
+3. The patch stage writes the IP length, the IPv4 header checksum, the UDP length and checksum, the Geneve word with
+   ``opt_len`` and the C bit, and the VNI.
+
+The output register has a skid register beside it, so ``hout_ready`` reaches only those two registers and their clock
+gates.
+
+Punt buffer
+-----------
+
+A punted header is not forwarded, so the header buffer's read port is free during its own slot. The output stage claims
+the punt buffer, reads the beats that it had left out straight into it, and passes the head beats into it through the
+beat pipeline without a patch. The punt buffer holds eight beats of 256 bits, each behind its own clock gate. The
+serialiser sends the reason word, the metadata and then the beats, one 64-bit flit a cycle while it holds a credit. A
+message queue of two entries keeps punted headers and configuration replies in arrival order. The output stage waits at
+a second punted header until the first has been sent from the punt buffer.
+
+Configuration
+-------------
+
+A configuration packet takes a slot like a header and is consumed. The configuration store keeps the commands of the one
+configuration packet in flight and hands them to the table owners in beat order, the tunnel table first. Each owner
+executes the commands for its own table when the configuration packet is its current token.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 62
+
+   * - Table
+     - Owner
+     - Executes its commands when
+   * - Tunnel
+     - ``ogw_tunnel_lookup``
+     - the packet's parse token is current, one command a cycle, after which the token passes.
+   * - Class
+     - ``ogw_class_lookup``
+     - the packet's item is current. Items behind it wait.
+   * - Template
+     - ``ogw_rewriter``
+     - the slots of every packet ahead have left the template, plan and write stages. A write goes to both copies.
+
+Packets ahead of a configuration packet have therefore made every read of an entry before it is written, packets behind
+it read the new entry, and a write never meets a read on a single-port macro. Reads return two or three cycles after
+their command into the store, which offers the reply to the punt port after the last command.
+
+Throughput and latency
+======================
+
+Cycle table
+-----------
+
+The table follows the header that the testbench uses for its latency figure: four beats, IPv6 with a VLAN tag, four
+options that are all rewritten, and a tunnel entry with two inserts. Cycle 0 is the cycle in which the first beat is
+taken. An IPv4 header takes the same cycles. Only the number of head beats fetched before the tunnel result differs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Cycle
+     - Unit
+     - Event
+   * - 0 to 3
+     - input
+     - Beats 0 to 3 are taken at the port.
+   * - 1 to 4
+     - input, header buffer
+     - Each beat is on the registered beat stream and written into the header buffer.
+   * - 1
+     - window
+     - Beat 0 takes the next window and gives the option start.
+   * - 2 to 4
+     - window
+     - Beats 1 to 3 are rotated into the window.
+   * - 4
+     - parser
+     - The last beat is parsed and the token is written.
+   * - 5
+     - parser, walker, tunnel lookup
+     - The token reaches its three readers and the window is complete. The walker starts with option 0 and the tunnel
+       lookup takes the key.
+   * - 5 to 8
+     - walker
+     - One option a cycle. The items reach the class lookup in cycles 6 to 9.
+   * - 6
+     - tunnel lookup
+     - The four ways are read from addresses registered next to the macros.
+   * - 6 and 7
+     - output
+     - Beats 0 and 1 are fetched from the header buffer, the head beats that need no tunnel result.
+   * - 6 to 9
+     - class lookup
+     - Both ways are read for options 0 to 3.
+   * - 7
+     - tunnel lookup
+     - The way data is registered.
+   * - 8
+     - tunnel lookup
+     - The ways are compared and the result is queued.
+   * - 9 to 12
+     - class lookup
+     - The actions of options 0 to 3 reach the rewriter.
+   * - 9 to 12
+     - rewriter
+     - One slot a cycle. The rewrite templates are read from copy 0 in each slot, the insert templates from copy 1 in
+       cycles 10 and 11.
+   * - 10
+     - output
+     - The fetch plan is made from the tunnel result and the remaining beats are read.
+   * - 11 to 14
+     - rewriter
+     - The plan stage sets the write pointer and rotates by groups of eight words. The old area's sum starts in
+       cycle 11.
+   * - 12 to 15
+     - rewriter
+     - The write stage rotates by single words and writes the area. The inserts are placed in cycle 15.
+   * - 14
+     - rewriter
+     - The window is released.
+   * - 16
+     - output
+     - The option result arrives and the output stage takes it.
+   * - 17
+     - output
+     - Command stage of beat 0. The length and checksum values are stepped alongside.
+   * - 18
+     - output
+     - Merge stage of beat 0.
+   * - 19
+     - output
+     - Patch stage of beat 0, into the output register.
+   * - 20
+     - port
+     - ``hout_valid`` rises with beat 0. Beats 1 to 3 follow in cycles 21 to 23.
+
+The specification allows 24 cycles, and the testbench measures 20.
+
+Throughput
+----------
+
+A packet costs ``max(4, beats in, beats out, options)`` cycles. The input takes one beat a cycle in a slot of at least
+four cycles, the walker and the class lookup take one option a cycle, the rewriter issues one slot a cycle with at least
+four slots for a built packet, and the output stage sends one beat a cycle. The sign-off function checks
+(``make signoff-function``) on the current RTL measure:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 15 15
+
+   * - Figure
+     - Run
+     - Specification
+     - Measured
+   * - ``packet_cycles``
+     - ``workload``, back-to-back four-beat, four-option headers
+     - at most 4.0
+     - 4.000
+   * - ``slot_ratio``
+     - ``long``, five to eight beats or up to 31 options
+     - at most 1.0
+     - 0.9026
+   * - ``latency_cycles``
+     - ``workload``, lone header
+     - at most 24
+     - 20
+
+The throughput meets the specification with no margin in ``workload``. The three finished-area registers set the rate
+(see Finished areas). The option windows do not limit it. Each is held from cycle 1 to cycle 14 and can take a new first
+beat in cycle 15, so four of them carry one header every 3.75 cycles.
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+There are two clocks and no generated or divided clocks. ``clk`` runs everything but the TAP, at 0.943 ns in every mode
+except scan shift, where the tester drives it at 8 ns. ``tck`` runs the TAP at 20 ns and is asynchronous to ``clk``.
+Setup uncertainty is 30 ps and hold uncertainty 8 ps on both clocks in every mode. Cells and nets are derated by 5%
+early and late, and the SRAM macros by 10% because their views are typical only. The 174 clock gates are ``ICGx1`` cells
+with the test enable on ``scan_en``, so every gated register shifts.
+
+Modes
+-----
+
+Each mode has its own constraint file. The case-analysis points are the output of the buffer after the scan mode
+synchronizer (``u_scan_mode_buffer``), the ``scan_en`` port and the output of the buffer that carries the BIST selection
+to every collar (``u_bist_active_buffer``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 10 14 12 14 28
+
+   * - Mode
+     - ``clk``
+     - ``tck``
+     - Scan mode
+     - ``scan_en``
+     - BIST active
+     - Port delays
+   * - ``func``
+     - 0.943 ns
+     - 20 ns
+     - 0
+     - 0
+     - 0
+     - Interface budgets. ``scan_in`` held at 0, ``scan_out`` untimed.
+   * - ``shift``
+     - 8 ns
+     - 20 ns
+     - 1
+     - free
+     - free
+     - 3.5 ns on every core pin.
+   * - ``capture``
+     - 0.943 ns
+     - 20 ns
+     - 1
+     - 0
+     - free
+     - As in ``func``.
+   * - ``bist``
+     - 0.943 ns
+     - 20 ns
+     - 0
+     - 0
+     - 1
+     - As in ``func``.
+   * - ``jtag``
+     - 0.943 ns
+     - 20 ns
+     - 0
+     - 0
+     - free
+     - As in ``func``.
+
+In ``shift`` only the scan mode is set. Held at 1, ``scan_en`` would leave its own tree to every scan enable pin
+untimed, and an ``ICGx1`` whose test enable is held at 1 passes no rising edge in the timer, so every gated register
+would go untimed too. In ``capture`` and ``jtag`` the BIST selection stays free, because a capture pattern can load any
+state into the BIST controller and the TAP's crossings are timed with a run both starting and ending.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 40 26
+
+   * - Signal
+     - Direction
+     - Scheme
+     - Bound
+   * - BIST run request
+     - ``tck`` to ``clk``
+     - Two-flop synchronizer in the BIST controller.
+     - 0.943 ns maximum delay, hold cut
+   * - Macro mask
+     - ``tck`` to ``clk``
+     - Set with the request and held by the TAP until done. The controller samples it after the synchronized request.
+     - 0.943 ns, hold cut
+   * - Scan mode
+     - ``tck`` to ``clk``
+     - Two-flop synchronizer ahead of the case-analysis buffer. Static during test.
+     - 0.943 ns, hold cut
+   * - BIST done
+     - ``clk`` to ``tck``
+     - Two-flop synchronizer in the TAP.
+     - 0.943 ns, hold cut
+   * - BIST status
+     - ``clk`` to ``tck``
+     - Aborted, fail and first failing addresses are stable from before done rises until the TAP drops the request.
+       The TAP takes them once done has crossed.
+     - 0.943 ns, hold cut
+   * - ``rst_n``
+     - pin to ``clk``
+     - Reset synchronizer, asserted at once and released on the second ``clk`` edge.
+     - 0.943 ns from the pin, hold cut
+
+The bound of one core period keeps the two stages of each synchronizer within a cycle of each other, and leaves the
+sampled mask and status settled at least a cycle before they are used.
+
+Resets
+------
+
+The effect of each reset at the ports is given in *Tenon-OGW interface*, section Resets. Inside the block they act as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Reset
+     - Inside the block
+   * - ``rst_n`` alone
+     - The synchronizer's output falls at once and gates ``hin_ready``, ``hout_valid`` and ``punt_valid`` low directly.
+       Every control register of the ``clk`` domain takes its reset value on the next ``clk`` edge, so every pointer,
+       queue and valid bit is cleared and every packet in flight is dropped. Data registers keep stale values that no
+       valid bit points to. The credit counter returns to 16. The release comes on the second ``clk`` edge after
+       ``rst_n`` rises. ``ogw_table_init`` then clears every table index in 256 cycles while the input stays closed.
+       A BIST controller that still sees the TAP's request reports the run as aborted after the clear. The TAP keeps
+       its state.
+   * - ``trst_n`` alone
+     - The TAP goes to Test-Logic-Reset asynchronously. The IR selects IDCODE, scan mode falls and reaches the core
+       through its synchronizer, and the BIST request and status clear. A BIST controller that was draining or running
+       then starts a table clear, opens the input when it ends and returns to idle. The ``clk`` pipeline is not
+       otherwise affected.
+
+In the ``bist`` run of the testbench, after a core reset during BIST, ``hin_ready`` rises on the 260th ``clk`` edge
+after the release.
+
+Test
+====
+
+Scan
+----
+
+Synthesis maps every register to a plain flip-flop. At the end of the floorplan stage each ``DFFHQN`` or ``DFFLQN``
+flip-flop is rebuilt, under its own name, as the ``SDFH`` or ``SDFL`` of the same drive with its scan enable on
+``scan_en``. In the current netlist 19,370 flip-flops are swapped.
+
+After global placement the scan flip-flops are stitched in placement order into sixteen chains. The core is cut west to
+east into sixteen columns of equal flip-flop count, one per chain, and each column is walked up and down in an even
+number of lanes about 3 um wide, so that every chain starts and ends near its own pins on the south edge. Each chain has
+a buffer at ``scan_in`` and at ``scan_out``. ``SDFH`` has only an inverting output, so every stage of a chain inverts.
+A ``DLLx1`` lockup latch (``DHLx1`` after a falling-edge flip-flop) goes wherever a chain changes clock root or edge.
+Every chain flip-flop is on the rising edge of ``clk``, through buffers and clock gates only, so none is needed. The
+placement (``make place``) of the current RTL gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Target
+     - Placement run
+   * - Flip-flops on the chains
+     -
+     - 19,370
+   * - Chain length
+     - within 2%
+     - 1,210 to 1,211
+   * - Lockup latches
+     -
+     - 0
+   * - Scan wiring, flip-flop to flip-flop
+     -
+     - 29,271 um
+   * - Scan wiring against the half-perimeter wirelength after global placement (743,937 um)
+     - under 5% of routed wirelength
+     - 3.9%, an estimate
+
+The TAP (271 flip-flops) and the reset synchronizer (2) stay off the chains. The TAP holds the scan mode during test, so
+it must not shift. The reset synchronizer has an asynchronous reset, like 137 of the TAP's flip-flops, and the kit has
+no scan flip-flop with one.
+
+In scan mode the SRAM wrappers return their write data in place of the macro output, so that no unknown value is
+captured. You enter scan mode through the TAP's SCAN register. The scan mode passes a two-flop synchronizer on ``clk``,
+so ``clk`` must run for at least two cycles after the update before you shift.
+
+The specification's limit on scan wiring counts the routed signal wirelength, so the figure above only estimates it
+until the block is routed.
+
+BIST
+----
+
+``ogw_bist_controller`` runs March C- on the selected macros in parallel. The elements are up w0, up r0 w1, up r1 w0,
+down r0 w1, down r1 w0 and up r0, which is 10 operations per address and 2,560 cycles for 256 addresses. The 64-word
+header buffer banks skip addresses 64 and up within the same sequence. The controller registers each operation and
+broadcasts it through the BIST buffer to the twelve collars. A selected collar drives its macro's pins, compares the
+read data with all ones or all zeros in the next cycle, and keeps a fail flag and the first failing address until the
+next start.
+
+The run handshake with the TAP is a four-phase exchange across the two crossings:
+
+1. The TAP raises the request with the macro mask when bit 0 of the BIST register is updated to 1 and no run is in
+   progress.
+2. The controller, once the request has crossed, takes the mask, closes the input, waits until the pipeline is empty,
+   runs the March and clears the tables (256 cycles).
+3. The controller raises done. The TAP takes the status once done has crossed and drops the request.
+4. The controller drops done and returns to idle.
+
+A request that falls early, after a TAP reset, stops the run and starts the table clear. A core reset during a run ends
+it as aborted. In the ``bist`` and ``bist_fault`` runs the testbench measures 5,483 and 5,737 ``clk`` cycles from the
+start to done as read through the TAP, against a limit of 50,000.
+
+TAP
+---
+
+``ogw_tap`` follows IEEE 1149.1 with a 4-bit instruction register that captures 0101. One 128-bit shift register serves
+every data register, and ``tdo`` changes on the falling edge of ``tck`` and is low outside Shift-IR and Shift-DR. The
+instructions, the IDCODE value and the layout of the BIST register are given in *Tenon-OGW interface*, section Test
+access port.
+
+Floorplan
+=========
+
+Size
+----
+
+``make synth`` on the current RTL gives 113,348 cells (113,336 standard cells and 12 macros) and 25,381 um2, of which
+5,740 um2 are sequential. This is well over the plan's estimate of about 50,000 cells, and the 19,643 flip-flops are
+well over the estimate of about 12,000. The size check's ceiling is 1.5 times 100,000 cells, so the netlist still passes
+it.
+
+The floorplan stage of the same run counts 27,022 um2 with the macros and with the 1,422 um2 that the scan flip-flops
+add. The macros take 10,768 um2 (six 16.72 x 84 um, two 16.72 x 42 um and four 8.36 x 28 um), which leaves 16,254 um2 of
+standard cells against the plan's 9,800 um2. The outline follows from 53% utilization over the core less the 900 um2
+keep-out, at 1.5:1:
+
+.. code-block:: text
+
+   core area  = 27,022 / 0.53 + 900        = 51,885 um2
+   core width = sqrt(1.5 x 51,885)         = 279.0 um
+
+The height is rounded to a multiple of 2.16 um, which is both a multiple of the 0.27 um row and of the 0.048 um M4
+pitch, so that macros flush with the north edge have their pins on track. The width is then rounded to the 0.054 um
+site.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Plan
+     - Current
+   * - Core
+     - 244 x 163 um
+     - 278.64 x 185.76 um
+   * - Die, with a 2.16 um margin
+     -
+     - 282.96 x 190.08 um
+   * - Utilization, core less keep-out
+     - 53%
+     - 53.1%
+
+The 53% covers the synthesized cells with their scan flip-flops. The clock tree and timing repair come on top of it. The
+outline is fixed from the measured cell area at RTL freeze, so until then the core width follows each synthesis.
+
+Keep-out
+--------
+
+The 30 x 30 um keep-out for the process monitor is centred on the core's vertical centre line and a third down from the
+north edge of the core, from (126.48, 111.00) to (156.48, 141.00) um. It carries a placement blockage and M1 to M4
+routing obstructions, and the 112 rows that cross it are cut into a west and an east part, so that no cell or rail lies
+in it.
+
+Macros
+------
+
+The macros fill an 84 um band along the north edge, from y = 103.92 um up, and the keep-out lies inside that band
+between the west and east groups. Every macro has a 1 um halo. In R0 a macro's pins are on its west side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 10 22 20
+
+   * - Macro
+     - Instance
+     - Orient
+     - Lower left (um)
+     - Pins face
+   * - 0
+     - ``u_tunnel_lookup.u_way_0.u_macro``
+     - MY
+     - (2.160, 103.920)
+     - east, way 1
+   * - 1
+     - ``u_tunnel_lookup.u_way_1.u_macro``
+     - R0
+     - (28.896, 103.920)
+     - west, way 0
+   * - 2
+     - ``u_tunnel_lookup.u_way_2.u_macro``
+     - MY
+     - (45.648, 103.920)
+     - east, way 3
+   * - 3
+     - ``u_tunnel_lookup.u_way_3.u_macro``
+     - R0
+     - (72.384, 103.920)
+     - west, way 2
+   * - 4
+     - ``u_option_engine.u_class_lookup.u_way_0.u_macro``
+     - R0
+     - (166.512, 145.920)
+     - west, keep-out
+   * - 5
+     - ``u_option_engine.u_class_lookup.u_way_1.u_macro``
+     - R0
+     - (166.512, 103.920)
+     - west, keep-out
+   * - 6
+     - ``u_option_engine.u_rewriter.u_copy_0.u_macro``
+     - MY
+     - (183.264, 103.920)
+     - east, copy 1
+   * - 7
+     - ``u_option_engine.u_rewriter.u_copy_1.u_macro``
+     - R0
+     - (210.000, 103.920)
+     - west, copy 0
+   * - 8
+     - ``u_header_buffer.u_bank_0.u_macro``
+     - MY
+     - (114.768, 39.072)
+     - east, bank 1
+   * - 9
+     - ``u_header_buffer.u_bank_1.u_macro``
+     - R0
+     - (133.152, 39.072)
+     - west, bank 0
+   * - 10
+     - ``u_header_buffer.u_bank_2.u_macro``
+     - MY
+     - (141.552, 39.072)
+     - east, bank 3
+   * - 11
+     - ``u_header_buffer.u_bank_3.u_macro``
+     - R0
+     - (159.936, 39.072)
+     - west, bank 2
+
+The placement follows the data flow:
+
+- The tunnel ways sit at the west end of the band, near the parser and the input, as two mirrored pairs. The pins of
+  each pair face a shared 10 um channel, so that the 4 x 128 bits of read data reach their registers and the way
+  compare over a short distance.
+- The class ways are stacked just east of the keep-out, with their pins facing it across a 10 um channel, above the
+  walker and the windows.
+- The template copies sit east of the class ways as a mirrored pair around a 10 um channel, above the rewriter.
+- The header buffer banks sit in the middle of the south band, between the input stage in the west and the output stage
+  in the east, as two mirrored pairs around 10 um channels.
+
+The main header path runs west to east through the south band, 101.76 um tall, below the macros and the keep-out. The
+band keeps 37 um free between the tunnel ways and the keep-out and 54 um east of the template copies.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 8 62
+
+   * - Interface
+     - Edge
+     - Layer
+     - Placement
+   * - Header in, 328 pins
+     - west
+     - M4
+     - Spread evenly from y = 2.66 to 102.92 um, over the south band.
+   * - Header out, 328 pins
+     - east
+     - M4
+     - As header in.
+   * - ``clk``, ``rst_n``, ``scan_en``
+     - south
+     - M5
+     - At the centre (x = 141.48 um), ``rst_n`` 2.4 um east and ``scan_en`` 2.4 um west of ``clk``.
+   * - Scan chains
+     - south
+     - M5
+     - ``scan_in[k]`` and ``scan_out[k]`` 1.92 um apart at the centre of chain k's column, on a 17.415 um pitch.
+   * - TAP
+     - south
+     - M5
+     - From 30 to 25 um west of the centre.
+   * - Punt, 67 pins
+     - south
+     - M5
+     - From 5 to 35 um east of the centre.
+
+Routing layers
+--------------
+
+Signals route on M2 to M7, with the cells' own pins on M1, and the clock on M4 to M7. The supply uses the M1 and M2
+rails and the M8 and M9 mesh. M3 to M7 carry nothing of the supply but via stacks.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Layer
+     - Direction
+     - Shapes
+   * - M1, M2
+     - horizontal
+     - Rails on every row, 0.018 um wide.
+   * - M8
+     - horizontal
+     - Straps 0.4 um wide, each exactly over a rail of its own net, every 2.7 um for each net.
+   * - M9
+     - vertical
+     - Straps 1.2 um wide, every 6.0 um for each net, VDD and VSS alternating 3.0 um apart. They are the block's supply
+       pins.
+   * - Stacks
+     -
+     - From the M2 rails to every M9 strap of the same net (two columns of cuts), from the M8 straps to M9 (3 x 10
+       cuts where no rail stack is centred), and from the macros' M4 supply pins to M9.
+
+An M8 strap that covered a rail of the other net would cut that rail off from its M9 stacks, so each M8 strap follows a
+rail of its own net and is cut around the other net's stack pads, which it clears by 0.05 um. The widths and pitches are
+derived in the IR budget below.
+
+Bumps
+-----
+
+The bumps are on a 50 um checkerboard of 25 um pads, VDD and VSS alternating, so bumps of one rail are 71 um apart. The
+grid is anchored with a VDD bump at the centre of the core's width and the middle of the macro band, so one row of bumps
+lies over the macros. Fifteen bumps fit the die, in rows at y = 45.92, 95.92 and 145.92 um and columns at x = 41.48 to
+241.48 um. Each pad has four or five M9 straps of its own net under it. The IR analysis feeds each rail over each pad's
+footprint, at points every 2.5 um along every strap under the pad, never at a single point.
+
+Budgets
+=======
+
+Port budgets
+------------
+
+Port delays count from the mean clock arrival at the block's registers. The budget inside the block is the clock period
+less the outside delay and the 30 ps setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 14 18 18 18
+
+   * - Interface
+     - Clock
+     - Period
+     - Outside
+     - Inside
+   * - Header in (``hin_*``)
+     - ``clk``
+     - 943 ps
+     - 380 ps
+     - 533 ps
+   * - Header out (``hout_*``)
+     - ``clk``
+     - 943 ps
+     - 450 ps
+     - 463 ps
+   * - Punt (``punt_*``)
+     - ``clk``
+     - 943 ps
+     - 520 ps
+     - 393 ps
+   * - Scan and every core pin, ``shift``
+     - ``clk``
+     - 8 ns
+     - 3.5 ns
+     - 4.47 ns
+   * - ``tms``, ``tdi``, ``trst_n``
+     - ``tck``
+     - 20 ns
+     - 9 ns
+     - 10.97 ns
+   * - ``tdo``, from the falling edge
+     - ``tck``
+     - 10 ns
+     - 9 ns
+     - 0.97 ns
+
+Every output port drives 4 fF, and the punt outputs 10 fF because their consumer is distant. Every input is driven by a
+``BUFx2``. The port handshakes are built for these budgets. ``hin_ready`` comes from registers through a few gates and
+the reset gate, ``hout_valid`` and ``punt_valid`` from a register through the reset gate, and ``punt_credit`` reaches
+only the credit counter, never the send decision.
+
+Walker recurrence
+-----------------
+
+The walker's recurrence closes in one cycle. From the offset register it selects a 5-bit length field out of 32 words in
+each of the four windows at once, picks the walker's window with a 4-to-1 select driven by a register, compares the
+length with the remaining words and adds one plus the length to the offset. The path is a 32-to-1 and a 4-to-1 select of
+5 bits, a 5-bit compare and a 5-bit add, against 913 ps less the 5% derate, about 870 ps. No timing figure of the
+current netlist exists yet.
+
+SRAM read paths
+---------------
+
+These figures rest on the typical-only macro views and are estimates. The macros read in 218 ps, 240 ps with the 10%
+derate, and need 50 ps of setup. Every macro's read data is registered next to the macro before any compare: the tunnel
+way data, the class way data, the template data and the output stage's beat slots. That leaves 943 - 30 - 240 = 673 ps
+for the wrapper's scan-mode selection, the wire and the register's setup. Toward the macro the tunnel addresses are
+registered next to the macros. The class and template addresses come from a registered item through a hash or a queue
+and a selection, within 943 - 30 - 50 = 863 ps.
+
+Hold at macro inputs
+--------------------
+
+The macros need 50 ps of hold, to which the 8 ps hold uncertainty adds. The registers next to the macros have short
+paths, so hold repair must add delay there at the fast corner. The flow repairs hold with a 15 ps margin. The macros'
+clock pins will join the register tree rather than a tree of their own, so that the skew between a register and its
+macro stays small. No clock tree exists yet, because the flow ends at placement.
+
+IR drop
+-------
+
+Static drop scales with the current, so the specification's 3% at 1.25 times the workload's power is 3 / 1.25 = 2.4% at
+the workload's power. The IR check uses the typical corner, 0.7 V, so the budget is 16.8 mV per rail. The grid was
+derived against the plan's figure of about 85 mW: 44 mW of macros (5, 3 and 2 mW per 256x128, 256x64 and 64x64 macro)
+and about 40 mW of clock and logic. The derivation takes 40 mW of the macros in the north band, where the per-macro
+figures give 36 mW. These figures are estimates, and the clock and logic share will grow with the cell count.
+
+.. code-block:: text
+
+   current          85 mW / 0.7 V                         = 121 mA
+   density          121 mA over 243 x 162 um              = 3.1e-6 A/um2
+   per bump         one bump of a rail per 5,000 um2      = 15.4 mA
+   mesh drop        I Rs / 2 pi (ln(40 / 12.5) - 1/2)      = 1.7e-3 Rs volts
+   north band       about 1.5 times the mean density
+
+The density was taken over the plan's outline, so it is conservative for the larger core at the same power. The budget
+is split as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 40 20
+
+   * - Part
+     - Budget
+     - Design
+     - Estimate
+   * - M8 and M9 mesh
+     - 10 mV
+     - Needs at most 3.8 ohm/sq in each direction in the north band. M9 gives 2.0 ohm/sq, M8 2.3 ohm/sq.
+     - 3.5 mV mean, 5 mV in the north band
+   * - Via stacks
+     - 6.8 mV
+     - About 10 uA through V2 to V8 per stack, two columns of cuts, about 40 ohm.
+     - 0.4 mV
+   * - M1 and M2 rails
+     - with the stacks
+     - About 28 ohm/um in parallel, fed by a stack every 6.0 um.
+     - 0.2 mV
+   * - Total
+     - 16.8 mV
+     -
+     - about 5.6 mV
+
+The stacks block only about 0.15 um of M3, M5 and M7 under each strap, about 5% of those layers. The drop of the top
+level adds to the block's, so the margin between the block's measured drop and 16.8 mV is what the top level may use
+(see *Tenon-OGW integration notes*).
+
+Cell mix and scan wiring
+------------------------
+
+SLVT cells may make up at most 35% of the cells. The synthesized netlist has 13.4% SLVT (15,224 cells), 19.3% LVT and
+67.3% RVT, before timing repair. Scan-only wiring must stay under 5% of the routed signal wirelength. Before routing it
+is estimated at 3.9% (see Scan).
+
+Figures against the plan
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 22 26
+
+   * - Figure
+     - Plan or specification
+     - Current
+     - From
+   * - Cells
+     - about 50,000
+     - 113,348
+     - synthesis
+   * - Flip-flops
+     - about 12,000
+     - 19,643
+     - synthesis
+   * - Standard-cell area
+     - about 9,800 um2
+     - 16,254 um2, before clock tree and repair
+     - floorplan stage
+   * - Core
+     - 244 x 163 um
+     - 278.64 x 185.76 um
+     - floorplan stage
+   * - Scan chain length
+     - about 750
+     - 1,210 to 1,211
+     - placement run
+   * - ``packet_cycles``
+     - at most 4.0
+     - 4.000
+     - ``make signoff-function``
+   * - ``slot_ratio``
+     - at most 1.0
+     - 0.9026
+     - ``make signoff-function``
+   * - ``latency_cycles``
+     - at most 24
+     - 20
+     - ``make signoff-function``
+   * - BIST cycles
+     - at most 50,000
+     - 5,737
+     - ``make signoff-function``
+   * - SLVT share
+     - at most 35%
+     - 13.4%, before repair
+     - synthesis
+
+Timing, IR drop and scan wiring have no measured figure yet, because the flow does not go past placement.
