@@ -1,0 +1,115 @@
+# Tenon-OGW physical flow stages
+
+FLOW_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_DIR   := $(FLOW_ROOT)/flow
+FLOW_BUILD ?= $(FLOW_ROOT)/build/flow
+export FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
+
+# Sources: every RTL file, the package first
+RTL_FILES ?= $(FLOW_ROOT)/rtl/ogw_pkg.sv $(filter-out %/ogw_pkg.sv,$(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv)))
+FLOW_SDC  ?= $(FLOW_ROOT)/constraints/func.sdc
+
+# Pin the thread count so that runs compare
+override NUM_CORES := 8
+
+# The platform overwrites DONT_USE_CELLS, so it is given on the command line
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+FLOW_RESULTS   := $(FLOW_BUILD)/results/asap7/tenon_ogw/base
+FLOW_LOGS      := $(FLOW_BUILD)/logs/asap7/tenon_ogw/base
+FLOW_STAMPS    := $(FLOW_BUILD)/stamps
+FLOW_CHAINS    := $(FLOW_BUILD)/scan_chains.json
+FLOW_LAYOUT    := $(FLOW_BUILD)/tenon_ogw_place.png
+PLACED_ODB     := $(FLOW_RESULTS)/3_place.odb
+
+FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
+	WORK_HOME=$(FLOW_BUILD) \
+	NUM_CORES=$(NUM_CORES) \
+	'DONT_USE_CELLS=$(DONT_USE_CELLS)' \
+	'RTL_FILES=$(RTL_FILES)' \
+	FLOW_SDC=$(FLOW_SDC) \
+	SCAN_CHAIN_FILE=$(FLOW_CHAINS) \
+	BUMP_FILE_STEM=$(FLOW_BUILD)/bumps
+
+FLOW_OPENROAD = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+
+# Stop on unconstrained endpoints, unmatched constraints, illegal macros and open supplies
+FLOW_PLACE_CHECKS = CHECK_DB=$(PLACED_ODB) CHECK_SDC=$(FLOW_SDC) CHECK_STAGE=place $(FLOW_OPENROAD) $(FLOW_DIR)/flow_checks.tcl
+
+# Stage keys: a digest of each stage's input files and settings, chained through the stages
+FLOW_TOOL_VERSIONS  := $(shell openroad -version 2>/dev/null; yosys -V 2>/dev/null)
+FLOW_STAGE_SETTINGS := $(NUM_CORES) $(DONT_USE_CELLS) $(RTL_FILES) $(FLOW_SDC) $(FLOORPLAN_CORE_WIDTH) $(FLOW_TOOL_VERSIONS)
+flow_digest = $(shell { cat $(1) 2>/dev/null; printf '%s\n' '$(2)'; } | sha256sum | cut -d' ' -f1)
+
+FLOW_SYNTH_INPUTS     := $(RTL_FILES) $(FLOW_SDC)
+FLOW_FLOORPLAN_INPUTS := $(FLOW_SDC) $(FLOW_DIR)/config.mk $(FLOW_DIR)/stage_settings.tcl $(FLOW_DIR)/floorplan_lib.tcl \
+	$(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/macros.tcl \
+	$(FLOW_DIR)/keepout.tcl $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/pdn_mesh.tcl $(FLOW_DIR)/pdn_checks.tcl
+FLOW_PLACE_INPUTS     := $(FLOW_DIR)/config.mk $(FLOW_DIR)/stage_settings.tcl $(FLOW_DIR)/scan_stitch.tcl
+
+# Synthesis sees only the design, source, synthesis and macro sections of the settings
+FLOW_SYNTH_SETTINGS := $(shell awk '/^\# /{keep = /^\# (Design|Sources|Synthesis|Macro views)/} keep' $(FLOW_DIR)/config.mk)
+
+FLOW_SYNTH_KEY     := $(call flow_digest,$(FLOW_SYNTH_INPUTS),$(FLOW_STAGE_SETTINGS) $(FLOW_SYNTH_SETTINGS))
+FLOW_FLOORPLAN_KEY := $(call flow_digest,$(FLOW_FLOORPLAN_INPUTS),$(FLOW_SYNTH_KEY))
+FLOW_PLACE_KEY     := $(call flow_digest,$(FLOW_PLACE_INPUTS),$(FLOW_FLOORPLAN_KEY))
+
+# Run a stage unless its key and database are unchanged: stage, key, database, ORFS targets
+define flow_run_stage
+mkdir -p $(FLOW_STAMPS); \
+if [ -f $(3) ] && [ "$$(cat $(FLOW_STAMPS)/$(1).key 2>/dev/null)" = "$(2)" ]; then \
+  echo "$(1): inputs unchanged, keeping $(notdir $(3))"; \
+else \
+  echo "$(1): running"; \
+  rm -f $(FLOW_STAMPS)/$(1).key; \
+  flock -n $(FLOW_BUILD)/.lock $(FLOW_ORFS) $(4) || { echo "$(1): failed (or another flow run holds $(FLOW_BUILD)/.lock)"; exit 1; }; \
+  echo $(2) > $(FLOW_STAMPS)/$(1).key; \
+fi
+endef
+
+.PHONY: synth floorplan place check-floorplan check-floorplan-fault flow-checks layout-image flow-times flow-inputs
+
+flow-inputs:
+	@for file in $(RTL_FILES) $(FLOW_SDC); do \
+	  test -f $$file || { echo "missing flow input: $$file"; exit 1; }; \
+	done
+	@mkdir -p $(FLOW_BUILD)
+
+synth: flow-inputs
+	@$(call flow_run_stage,synth,$(FLOW_SYNTH_KEY),$(FLOW_RESULTS)/1_synth.odb,clean_synth synth)
+	@CHECK_DB=$(FLOW_RESULTS)/1_synth.odb CHECK_SDC=$(FLOW_SDC) CHECK_STAGE=synth $(FLOW_OPENROAD) $(FLOW_DIR)/flow_checks.tcl
+
+floorplan: synth
+	@$(call flow_run_stage,floorplan,$(FLOW_FLOORPLAN_KEY),$(FLOW_RESULTS)/2_floorplan.odb,do-floorplan)
+
+place: floorplan
+	@$(call flow_run_stage,place,$(FLOW_PLACE_KEY),$(FLOW_RESULTS)/3_place.odb,do-place)
+	@$(FLOW_PLACE_CHECKS)
+
+flow-checks:
+	@$(FLOW_PLACE_CHECKS)
+
+check-floorplan:
+	@CHECK_DB=$(PLACED_ODB) CHECK_CONFIG=$(FLOW_DIR)/config.mk CHECK_CHAINS=$(FLOW_CHAINS) \
+	  $(FLOW_OPENROAD) $(FLOW_ROOT)/scripts/check_floorplan.tcl
+
+# Show check_floorplan failing on a placed database with a macro moved into the keep-out
+check-floorplan-fault:
+	@FAULT_INPUT=$(PLACED_ODB) FAULT_OUTPUT=$(FLOW_BUILD)/faults/macro_in_keepout.odb \
+	  $(FLOW_OPENROAD) $(FLOW_ROOT)/tests/faults/macro_in_keepout.tcl
+	@if CHECK_DB=$(FLOW_BUILD)/faults/macro_in_keepout.odb CHECK_CONFIG=$(FLOW_DIR)/config.mk CHECK_CHAINS=$(FLOW_CHAINS) \
+	  $(FLOW_OPENROAD) $(FLOW_ROOT)/scripts/check_floorplan.tcl; then \
+	  echo "check-floorplan-fault: FAIL, the check passed a macro in the keep-out"; exit 1; \
+	else \
+	  echo "check-floorplan-fault: PASS, the check rejected the macro in the keep-out"; \
+	fi
+
+layout-image:
+	@IMAGE_DB=$(PLACED_ODB) IMAGE_SHAPES=$(FLOW_BUILD)/3_place.shapes $(FLOW_OPENROAD) $(FLOW_DIR)/layout_image.tcl
+	@IMAGE_SHAPES=$(FLOW_BUILD)/3_place.shapes IMAGE_FILE=$(FLOW_LAYOUT) $(PYTHON_EXE) $(FLOW_DIR)/layout_image.py
+
+# Print each step's run time and peak memory
+flow-times:
+	@grep -H "Elapsed time" $(FLOW_LOGS)/*.log | sed -e 's|.*/||' -e 's/:Elapsed time:/ /'

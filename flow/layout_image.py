@@ -1,0 +1,56 @@
+"""Placed layout picture, drawn with KLayout from the shapes that flow/layout_image.tcl writes."""
+
+import os
+
+import klayout.db as db
+import klayout.lay as lay
+
+shapes_path = os.environ["IMAGE_SHAPES"]
+image_path = os.environ["IMAGE_FILE"]
+
+# Kind: layer number, frame colour, fill colour, dither pattern (0 solid, 1 hollow)
+styles = {
+    "die": (1, 0x000000, 0xFFFFFF, 1),
+    "core": (2, 0x808080, 0xFFFFFF, 1),
+    "cell": (3, 0x9DB4CF, 0xC9D8EA, 0),
+    "tap": (4, 0xB0B0B0, 0xB0B0B0, 0),
+    "scan_flop": (5, 0xD08A2E, 0xF2B25C, 0),
+    "macro": (6, 0x1F3F8F, 0x5C7FD6, 0),
+    "keepout": (7, 0xB00000, 0xFF9090, 2),
+    "pin": (8, 0x007000, 0x00B000, 0),
+}
+
+# Build a flat layout with one layer a kind
+layout = db.Layout()
+layout.dbu = 0.001
+top = layout.create_cell("tenon_ogw")
+layers = {kind: layout.layer(number, 0) for kind, (number, *_rest) in styles.items()}
+with open(shapes_path) as shapes:
+    for line in shapes:
+        kind, *numbers = line.split()
+        x0, y0, x1, y1 = (float(value) for value in numbers)
+        top.shapes(layers[kind]).insert(db.DBox(x0, y0, x1, y1))
+
+view = lay.LayoutView()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+index = view.create_layout(True)
+view.active_cellview().layout().assign(layout)
+view.active_cellview().cell = view.active_cellview().layout().top_cell()
+
+# Style each kind, drawing the keep-out and the pins over the cells
+for kind in ("die", "core", "cell", "tap", "scan_flop", "macro", "keepout", "pin"):
+    number, frame, fill, pattern = styles[kind]
+    node = lay.LayerPropertiesNode()
+    node.source = f"{number}/0@1"
+    node.name = kind
+    node.frame_color = frame
+    node.fill_color = fill
+    node.dither_pattern = pattern
+    node.width = 1
+    view.insert_layer(view.end_layers(), node)
+
+view.max_hier()
+view.zoom_fit()
+view.save_image(image_path, 1600, 1080)
+print(f"layout image: {image_path}")
