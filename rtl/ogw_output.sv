@@ -1408,14 +1408,21 @@ module ogw_output
   always_ff @(posedge hout_clock) begin
     if (skid_valid) begin
       hout_data <= skid_data;
-      hout_last <= skid_last;
       hout_empty <= skid_empty;
       hout_meta <= skid_meta;
     end else begin
       hout_data <= patched;
-      hout_last <= s1_last;
       hout_empty <= s1_empty;
       hout_meta <= patch_meta;
+    end
+  end
+
+  // Reset the last flag, so that no control output is unknown after reset
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      hout_last <= 1'b0;
+    end else if (main_take & (skid_valid | s2_valid)) begin
+      hout_last <= skid_valid ? skid_last : s1_last;
     end
   end
 

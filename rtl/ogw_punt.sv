@@ -186,6 +186,13 @@ module ogw_punt (
   always_ff @(posedge clk) begin
     if (send) begin
       punt_data <= flit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      punt_last <= 1'b0;
+    end else if (send) begin
       punt_last <= send_last;
     end
   end

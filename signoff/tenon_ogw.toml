@@ -1,0 +1,53 @@
+# Tenon-OGW sign-off configuration
+include = ["signoff/tenon_ogw.limits.toml", "signoff/tenon_ogw.bumps.toml"]
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/flow/results/asap7/tenon_ogw/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/tenon_ogw/base/6_final.odb"
+gds = "build/flow/results/asap7/tenon_ogw/base/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+[[mode]]
+name = "jtag"
+sdc = ["constraints/jtag.sdc"]
+
+# Macros and their behavioural models
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/ogw_fault_pkg.sv", "tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/ogw_fault_pkg.sv", "tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/ogw_fault_pkg.sv", "tb/models/fakeregfile_64x64.sv"]
+
+# Scan added in the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and stitched into sixteen chains after global placement"
+
+[power]
+workload = "test=workload"
