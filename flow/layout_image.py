@@ -52,5 +52,7 @@ for kind in ("die", "core", "cell", "tap", "scan_flop", "macro", "keepout", "pin
 
 view.max_hier()
 view.zoom_fit()
-view.save_image(image_path, 1600, 1080)
+width = int(os.environ.get("IMAGE_WIDTH", "1600"))
+height = int(os.environ.get("IMAGE_HEIGHT", "1080"))
+view.save_image(image_path, width, height)
 print(f"layout image: {image_path}")

@@ -1,0 +1,47 @@
+====
+Runs
+====
+
+Each row is one run of the flow or of a check that decided something. The records below the table give the tool's own
+lines, the diagnosis and what followed. Figures at the slow corner (SS, 0.63 V, 100 C) with the SDC of the ``func`` mode.
+The SRAM views are typical only, so every timing figure that passes through a macro is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 12 10 10 8 8 8 14
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - ``synth-1``
+     - ``a35e1f9``, two finished areas
+     - placement
+     - -86.5
+     - not kept
+     - not run
+     - not run
+     - not run
+     - 113,348 cells, 53.23%
+   * - ``place-2``
+     - ``9ef2f3b``, three finished areas
+     - placement
+     - -54.6
+     - -1,890
+     - not run
+     - not run
+     - not run
+     - 116,796 cells, 53.97%
+
+Records
+=======
+
+- `First synthesis and cell count <synth-1.rst>`_
+- `Throughput fix <throughput.rst>`_
+- `Second placement <place-2.rst>`_
+- `Reset check of the netlist <xcheck.rst>`_
