@@ -585,10 +585,11 @@ module ogw_rewriter
     end
 
     // Rotate by whole groups of eight words here and by single words in the write stage
+    // Wrap the index with % rather than a 5-bit cast, which keeps the int's sign and puts words 16 to 31 out of range.
     always_comb begin
       coarse_word[x] = '0;
       for (int k = 0; k < 4; k++) begin
-        coarse_word[x] |= source_word[5'(x + 8 * k)] & {32{rotate[4:3] == 2'(k)}};
+        coarse_word[x] |= source_word[(x + 8 * k) % WORDS] & {32{rotate[4:3] == 2'(k)}};
       end
     end
 
@@ -645,7 +646,7 @@ module ogw_rewriter
     always_comb begin
       rotated_word[x] = '0;
       for (int k = 0; k < 8; k++) begin
-        rotated_word[x] |= coarse[5'(x + k)] & {32{write_rotate[k]}};
+        rotated_word[x] |= coarse[(x + k) % WORDS] & {32{write_rotate[k]}};
       end
     end
   end
