@@ -457,8 +457,8 @@ Resets
    * - ``rst_n`` (core)
      - ``hin_ready``, ``hout_valid`` and ``punt_valid`` fall at once. Every packet in flight is dropped, the punt credits
        return to 16, and a running BIST ends with an aborted status. The reset is released on the second ``clk`` edge after
-       ``rst_n`` rises. The tables are then cleared in 256 cycles, after which ``hin_ready`` rises: it is first high in the
-       cycle that follows the 260th ``clk`` edge after ``rst_n`` rises. The TAP is not affected.
+       ``rst_n`` rises. The tables are then cleared in 256 cycles, after which ``hin_ready`` rises, so that the first beat is taken on the 260th
+       ``clk`` edge after ``rst_n`` rises. The TAP is not affected.
    * - ``trst_n`` or Test-Logic-Reset
      - The IR selects IDCODE, the SCAN and BIST registers clear, and a running BIST stops. If a run was stopped, the core
        clears its tables as after any BIST run. Traffic is not otherwise affected.
@@ -536,7 +536,6 @@ Scan test
 =========
 
 Writing 1 to the SCAN register puts the block in scan mode, in which the SRAM wrappers return their write data in place of
-the macro output. Lookups then give no useful result, and a configuration read of the tunnel table returns the data field
-of its own command instead of the entry. With ``scan_en`` high, each of the sixteen chains shifts from ``scan_in[k]`` to ``scan_out[k]`` on the rising
+the macro output. Lookups and configuration reads then return no stored entry. With ``scan_en`` high, each of the sixteen chains shifts from ``scan_in[k]`` to ``scan_out[k]`` on the rising
 edge of ``clk`` at up to 125 MHz. The chain lengths, their order and their inversions are given in the chain definition file
 that comes with the layout. The TAP and the reset synchronizers are not on the chains.

@@ -430,6 +430,59 @@ def standard_tables(run, tunnel_ways=True):
     return profile
 
 
+# Tunnel addressing and clear checks
+#
+# Nine tunnel entries in each way, at an index and at the eight indices one bit away from it, so that an index bit
+# held at 0 or at 1 makes two of them share a word, and a clear that misses an index leaves one of them. They are
+# drawn from their own generator, so the traffic of a run does not move when they are added, and each entry is valid
+# but sits away from its key's hash index, so no lookup can hit it.
+
+CLEAR_INDICES = (0x5A, 0xC6, 0x93, 0x2E)
+CLEAR_META = 0x0C1E_A400
+
+
+def clear_check_entries():
+    rng = random.Random(0x0C1EA2)
+    entries = []
+    for way, index in enumerate(CLEAR_INDICES):
+        for slot in [index] + [index ^ (1 << bit) for bit in range(8)]:
+            while True:
+                entry = m.TunnelEntry(True, rng.random() < 0.5, rng.random() < 0.5, rng.getrandbits(24), True,
+                                      rng.getrandbits(24), True, rng.getrandbits(8), True, rng.getrandbits(8))
+                if m.tunnel_hash(way, entry.key()) != slot:
+                    break
+            entries.append((way, slot, entry.encode()))
+    return entries
+
+
+def clear_check_packets(run, opcode, label):
+    entries = clear_check_entries()
+    results = []
+    for first in range(0, len(entries), m.MAX_BEATS):
+        beats = []
+        for number, (way, index, value) in enumerate(entries[first : first + m.MAX_BEATS], first):
+            data = value if opcode == m.OPCODE_WRITE else 0
+            beats.append(m.command_beat(opcode, m.TABLE_TUNNEL, way, index, 0x0C00 + number, data))
+        packet = m.configuration_packet(beats, CLEAR_META + first)
+        results.append(run.send(packet, expect={"outcome": "config"}, label=label))
+    return results
+
+
+def clear_check_writes(run):
+    clear_check_packets(run, m.OPCODE_WRITE, "addressing check writes")
+
+
+def clear_check_reads(run, cleared):
+    """Read the entries back, which hold what was written, or zeros after a clear."""
+    expected = [value for _, _, value in clear_check_entries()]
+    seen = []
+    for result in clear_check_packets(run, m.OPCODE_READ, "addressing check reads"):
+        flits = result.flits[1:]
+        seen += [(flits[3 * r + 1] << 64) | flits[3 * r + 2] for r in range(len(flits) // 3)]
+    if seen != ([0] * len(expected) if cleared else expected):
+        raise AssertionError(f"{run.name}: the addressing check entries do not read back as intended")
+
+
 def tunnel_header(run, entry, options=(), inner_length=None, vlan=None, **fields):
     rng = run.rng
     if inner_length is None:
@@ -1099,6 +1152,7 @@ def build_reset(run):
     rng = run.rng
 
     # Traffic before the reset
+    clear_check_writes(run)
     profile = standard_tables(run)
     run.flush()
     for number in range(40):
@@ -1110,6 +1164,7 @@ def build_reset(run):
 
     # Traffic after the reset
     run.reset()
+    clear_check_reads(run, cleared=True)
     g4 = profile.tunnels["g4"]
     run.read(m.TABLE_TUNNEL, 0, m.tunnel_hash(0, g4.key()))
     run.read(m.TABLE_CLASS, 0, m.class_hash(0, m.class_key(*profile.keep[0])))
@@ -1124,6 +1179,53 @@ def build_reset(run):
         run.send(random_traffic(run, second, allow_punt=number % 10 == 3), gap=rng.choice([0, 0, 2]), label="traffic")
 
 
+# Run: bist
+#
+# The last packet is a six-beat header of 31 options, which the bench holds back and sends as the BIST start is
+# updated, so that the start arrives while the options are walked.
+
+def build_bist(run):
+    rng = run.rng
+    clear_check_writes(run)
+    clear_check_reads(run, cleared=False)
+
+    # One-word templates, and classes that rewrite, keep and strip
+    rewrite_keys = []
+    for number in range(6):
+        index = 0x60 + number
+        run.write_template(index, template_value(rng, 0x0D00, 0x50 + number, 0x00))
+        key = (0x0D10, 0x60 + number)
+        run.write_class(m.ClassEntry(True, key[0], key[1], m.ACTION_REWRITE, index), number % 2)
+        rewrite_keys.append(key)
+    keep_keys = [(0x0D20, 0x01), (0x0D21, 0x02)]
+    strip_keys = [(0x0D30, 0x01), (0x0D31, 0x02)]
+    for number, key in enumerate(keep_keys):
+        run.write_class(m.ClassEntry(True, key[0], key[1], m.ACTION_KEEP, 0), number)
+    for number, key in enumerate(strip_keys):
+        run.write_class(m.ClassEntry(True, key[0], key[1], m.ACTION_STRIP, 0), number)
+    keys = rewrite_keys + keep_keys + strip_keys
+    tunnel = m.TunnelEntry(True, True, False, 0x00D000, True, 0x00D0FF)
+    run.write_tunnel(tunnel, 2)
+    run.flush()
+
+    # Headers ahead
+    for _ in range(4):
+        options = options_for(run, [rng.choice(keys) for _ in range(rng.randrange(1, 6))])
+        packet = run.header(tunnel_header(run, tunnel, options, rng.randrange(0, 40)))
+        run.send(packet, expect={"outcome": "forward", "hit": True}, label="ahead")
+
+    # Header of 31 options in six beats
+    for _ in range(2000):
+        options = options_for(run, [rng.choice(keys) for _ in range(31)], [0] * 31)
+        packet = run.header(tunnel_header(run, tunnel, options, rng.randrange(0, 19), vlan=False))
+        result = run.peek(packet)
+        if len(packet.beats) == 6 and result.outcome == "forward" and result.changed:
+            break
+    else:
+        raise RuntimeError("no six-beat header of 31 options fits")
+    run.send(packet, expect={"outcome": "forward", "hit": True, "options": 31}, label="walked header")
+
+
 # Generate every run
 
 RUNS = {
@@ -1134,6 +1236,7 @@ RUNS = {
     "config": (build_config, 15),
     "backpressure": (build_backpressure, 16),
     "reset": (build_reset, 17),
+    "bist": (build_bist, 18),
 }
 
 

@@ -37,6 +37,15 @@ The SRAM views are typical only, so every timing figure that passes through a ma
      - not run
      - not run
      - 116,796 cells, 53.97%
+   * - ``place-3``
+     - ``4fb4757``, last flags reset
+     - placement (CI run)
+     - -115.4
+     - -13,016
+     - not run
+     - not run
+     - not run
+     - 116,787 cells, 53.93%
 
 Records
 =======
@@ -45,3 +54,4 @@ Records
 - `Throughput fix <throughput.rst>`_
 - `Second placement <place-2.rst>`_
 - `Reset check of the netlist <xcheck.rst>`_
+- `CI run through placement <place-3.rst>`_

@@ -113,9 +113,19 @@ interface ogw_tap_driver (
 
   // Leave Pause-DR through Update-DR for Run-Test/Idle
   task automatic update_from_pause();
+    pause_to_update();
+    update_to_idle();
+  endtask
+
+  // Move from Pause-DR into Update-DR, returning on the rising edge half a period before the update
+  task automatic pause_to_update();
     logic unused;
     step(1'b1, 1'b0, unused);
     step(1'b1, 1'b0, unused);
+  endtask
+
+  // Update on the falling edge in Update-DR, then enter Run-Test/Idle
+  task automatic update_to_idle();
     @(negedge tck);
     update_time = $realtime;
     tms = 1'b0;

@@ -95,6 +95,7 @@ module tenon_ogw_tb;
   real period_ns = 0.943;
   longint watchdog_cycles = 400000;
   logic trace = 1'b0;
+  int walk_lead_cycles = 12;
 
   // Error count and the first mismatch
   int errors = 0;
@@ -142,6 +143,7 @@ module tenon_ogw_tb;
   int           input_packets_taken = 0;
   longint       input_first_cycle[$];
   longint       last_packet_cycle = -100;
+  realtime      last_beat_time = 0.0;
 
   // Closed-input window check
   logic         input_closed_check = 1'b0;
@@ -284,6 +286,7 @@ module tenon_ogw_tb;
       if (hin_last) begin
         beat_in_packet = 0;
         input_packets_taken++;
+        last_beat_time = $realtime;
       end else begin
         beat_in_packet++;
       end
@@ -415,7 +418,12 @@ module tenon_ogw_tb;
           fail($sformatf("%s: extra flit %h", where, punt_data));
         end else begin
           expected = expected_flits[punt_position];
-          if (punt_data !== expected[63:0]) begin
+          // Bit 67 marks a flit that must differ from the stored value, as in scan mode
+          if (expected[67]) begin
+            if (punt_data === expected[63:0]) begin
+              fail($sformatf("%s field data: the stored value %h came back in scan mode", where, punt_data));
+            end
+          end else if (punt_data !== expected[63:0]) begin
             fail($sformatf("%s field data: expected %h got %h", where, expected[63:0], punt_data));
           end
           if (punt_last !== expected[64]) begin
@@ -704,6 +712,8 @@ module tenon_ogw_tb;
   endtask
 
   // Wait for hin_ready after a core reset and check its delay
+  // The delay counts clk edges from the rise of rst_n to the first edge that samples hin_ready high, which is the first
+  // edge that can take a beat. It must be exactly 260, with the release on the second edge and the table clear.
   task automatic check_ready_rise(input string label);
     longint delay;
     int waited;
@@ -719,8 +729,8 @@ module tenon_ogw_tb;
     end
     delay = ready_rise_cycle - ready_release_cycle + 1;
     $display("[%s] %s: hin_ready rose on clk edge %0d after the release", test_name, label, delay);
-    if (delay < 256 || delay > 270) fail($sformatf("%s: hin_ready rose %0d cycles after the release, not 256 to 270",
-                                                   label, delay));
+    if (delay != 260) fail($sformatf("%s: hin_ready rose on clk edge %0d after the release, not on edge 260", label,
+                                     delay));
   endtask
 
   // Offer the first beat of the input stream at once, ignoring its gap
@@ -1046,6 +1056,47 @@ module tenon_ogw_tb;
     drain("phase 1");
   endtask
 
+  // Tunnel reads do not return the stored entry in scan mode, and return it again after it
+  task automatic check_scan_reads();
+    logic [127:0] captured;
+    logic [23:0] entries[$];
+    logic [127:0] fields[$];
+    logic [127:0] expected[$];
+    logic [127:0] entry;
+
+    $display("[tap] tunnel reads in scan mode");
+    entry = 128'h8123_4567_89AB_CDEF_0F1E_2D3C_4B5A_6978;
+    driver_enable = 1'b1;
+
+    // Write an entry and read it back
+    entries.push_back(24'h00_02_77);
+    fields.push_back(entry);
+    append_writes(entries, fields);
+    fields = '{128'h0};
+    expected = '{entry};
+    append_reads(entries, fields, expected);
+    drain("tunnel entry written", 4000, 20);
+
+    // Write another entry, so that the configuration store no longer holds the first one's data
+    append_writes('{24'h00_00_10}, '{128'h0123_4567_89AB_CDEF_FEDC_BA98_7654_3210});
+    drain("second tunnel entry written", 4000, 20);
+
+    // Read the first in scan mode, where the wrappers return write data in place of the entry
+    tap.shift_dr(1, 128'h1, captured);
+    fields = '{128'h5A5A_0F0F_C3C3_9696_A5A5_F0F0_3C3C_6969};
+    append_reads(entries, fields, expected);
+    expected_flits[expected_flits.size() - 1][67] = 1'b1;
+    expected_flits[expected_flits.size() - 2][67] = 1'b1;
+    drain("reads in scan mode", 4000, 20);
+
+    // Leave scan mode and read the entry again
+    tap.shift_dr(1, 128'h0, captured);
+    if (captured[0] !== 1'b1) fail("SCAN register did not hold scan mode during the reads");
+    fields = '{128'h5A5A_0F0F_C3C3_9696_A5A5_F0F0_3C3C_6969};
+    append_reads(entries, fields, expected);
+    drain("read after scan mode", 4000, 20);
+  endtask
+
   // TAP instructions and registers
   task automatic run_tap();
     logic [127:0] captured;
@@ -1085,6 +1136,7 @@ module tenon_ogw_tb;
     if (captured[0] !== 1'b0) fail("SCAN register did not read back 0");
     tap.shift_dr(8, 128'h6C, captured);
     if (captured[7:0] !== 8'hD8) fail($sformatf("SCAN register is not one bit: read %h", captured[7:0]));
+    check_scan_reads();
 
     $display("[tap] BIST register");
     select_instruction(IR_BIST, "BIST select");
@@ -1133,8 +1185,10 @@ module tenon_ogw_tb;
     seen.push_back(entry);
   endfunction
 
-  // Configuration packet of reads and its expected reply, for entries known to hold zero
-  function automatic void append_zero_reads(input logic [23:0] entries[$]);
+  // Configuration packet of up to eight reads and its expected reply
+  //   entries are {table, way, index}, fields the data field of each read command, expected the entries returned
+  function automatic void append_reads(input logic [23:0] entries[$], input logic [127:0] fields[$],
+                                       input logic [127:0] expected[$]);
     logic [255:0] command;
     logic [63:0] tag_word;
     logic [63:0] reason;
@@ -1150,13 +1204,38 @@ module tenon_ogw_tb;
       command[255:248] = 8'h02;
       command[247:224] = entries[r];
       command[223:208] = 16'hC000 + 16'(r);
+      command[127:0] = fields[r];
       input_beats.push_back({8'd0, 2'b00, r == reads - 1, 5'd0, 64'h8000_0000_0000_0000, command});
       tag_word = '0;
       tag_word[63:48] = 16'hC000 + 16'(r);
       tag_word[47:24] = entries[r];
       expected_flits.push_back({4'b0000, tag_word});
-      expected_flits.push_back({4'b0000, 64'h0});
-      expected_flits.push_back({3'b000, r == reads - 1, 64'h0});
+      expected_flits.push_back({4'b0000, expected[r][127:64]});
+      expected_flits.push_back({3'b000, r == reads - 1, expected[r][63:0]});
+    end
+    index_streams();
+  endfunction
+
+  // Configuration packet of reads, for entries known to hold zero
+  function automatic void append_zero_reads(input logic [23:0] entries[$]);
+    logic [127:0] zeros[$];
+    foreach (entries[r]) zeros.push_back('0);
+    append_reads(entries, zeros, zeros);
+  endfunction
+
+  // Configuration packet of up to eight writes, which returns nothing
+  function automatic void append_writes(input logic [23:0] entries[$], input logic [127:0] values[$]);
+    logic [255:0] command;
+    int writes;
+
+    writes = entries.size();
+    for (int w = 0; w < writes; w++) begin
+      command = '0;
+      command[255:248] = 8'h01;
+      command[247:224] = entries[w];
+      command[223:208] = 16'hD000 + 16'(w);
+      command[127:0] = values[w];
+      input_beats.push_back({8'd0, 2'b00, w == writes - 1, 5'd0, 64'h8000_0000_0000_0001, command});
     end
     index_streams();
   endfunction
@@ -1173,12 +1252,13 @@ module tenon_ogw_tb;
     return 1'b0;
   endfunction
 
-  // Read back up to eight entries written by the loaded vectors, which a BIST run has cleared
-  function automatic void append_readback();
+  // Read back up to limit entries written by the loaded vectors from beat first on, which a BIST run has cleared
+  function automatic void append_readback(input int first = 0, input int limit = 8);
     logic [255:0] data;
     logic [23:0] seen[$];
+    logic [23:0] chunk[$];
 
-    for (int i = 0; i < input_beats.size(); i++) begin
+    for (int i = first; i < input_beats.size(); i++) begin
       data = input_beats[i][255:0];
       if (input_beats[i][319] && data[255:248] == 8'h01) begin
         if ((data[247:240] == 8'd0 && data[239:232] < 8'd4) || (data[247:240] == 8'd1 && data[239:232] < 8'd2)) begin
@@ -1190,13 +1270,21 @@ module tenon_ogw_tb;
         end
       end
     end
-    while (seen.size() > 8) void'(seen.pop_back());
+    while (seen.size() > limit) void'(seen.pop_back());
     if (seen.size() == 0) begin
       fail("readback: the vectors write no table entry");
       return;
     end
-    append_zero_reads(seen);
     $display("[%s] reading back %0d written entries, expecting zeros", test_name, seen.size());
+
+    // Send eight reads a packet
+    foreach (seen[i]) begin
+      chunk.push_back(seen[i]);
+      if (chunk.size() == 8 || i == seen.size() - 1) begin
+        append_zero_reads(chunk);
+        chunk.delete();
+      end
+    end
   endfunction
 
   // Read eight entries that the loaded vectors never write, giving a 25-flit reply of zeros
@@ -1277,6 +1365,120 @@ module tenon_ogw_tb;
     select_instruction(IR_BIST, "BIST select");
     tap.shift_dr(128, 128'h0, status);
     if (status[1] !== 1'b0 || status[15:4] !== 12'h0) fail($sformatf("BIST still running after a TAP reset: %h", status));
+
+    check_bist_during_walk();
+  endtask
+
+  // Start BIST while a 31-option header is walked, then read back tunnel entries that only the table clear zeroes
+  // The mask leaves out the tunnel ways, so March C- does not overwrite the entries that the readback checks.
+  task automatic check_bist_during_walk();
+    logic [335:0] held[$];
+    logic [127:0] captured;
+    logic [127:0] status;
+    realtime update_time;
+    realtime done_time;
+    int first;
+    int ahead_beats;
+    int waited;
+
+    $display("[bist] BIST start during the walk of a 31-option header");
+    first = input_beats.size();
+    append_case("bist", "");
+
+    // Hold back the last header and send the rest
+    while (input_beats.size() > input_packet_start[input_packet_start.size() - 1]) begin
+      held.push_front(input_beats.pop_back());
+    end
+    ahead_beats = output_packet_start[output_packet_start.size() - 1];
+    waited = 0;
+    while ((input_position < input_beats.size() || output_position < ahead_beats
+            || punt_position < expected_flits.size()) && waited < 4000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 4000) fail("BIST during a walk: the headers ahead did not leave");
+    repeat (20) @(posedge clk);
+
+    // Offer the header walk_lead_cycles before the update, which falls three tck periods after this falling edge
+    if (walk_lead_cycles < 0 || walk_lead_cycles * period_ns > 60.0) begin
+      fail($sformatf("BIST during a walk: a lead of %0d cycles does not fit three tck periods", walk_lead_cycles));
+      return;
+    end
+    select_instruction(IR_BIST, "BIST select");
+    tap.shift_dr_to_pause(128, bist_word(1'b1, 12'hFF0), captured);
+    @(negedge tck);
+    fork
+      begin
+        tap.pause_to_update();
+        tap.update_to_idle();
+      end
+      begin
+        #(60.0 - walk_lead_cycles * period_ns);
+        foreach (held[i]) input_beats.push_back(held[i]);
+      end
+    join
+    update_time = tap.update_time;
+    if (input_position < input_beats.size() || last_beat_time > update_time) begin
+      fail("BIST during a walk: the header was not taken whole before the start");
+    end else begin
+      $display("[bist] last beat of the header taken %0d cycles before the start", cycles_between(last_beat_time,
+                                                                                               update_time));
+    end
+
+    // Check that the header left ahead of the run and that the run passed
+    bist_wait(12'hFF0, "BIST during a walk", status, done_time);
+    $display("[bist] BIST during a walk done in %0d cycles", cycles_between(update_time, done_time));
+    check_bist_status(status, 1'b1, 1'b0, 12'h000, 96'h0, 12'hFF0, "BIST during a walk");
+    if (output_position < expected_beats.size()) fail("BIST during a walk: done before the walked header left");
+    append_readback(first, 256);
+    drain("walked header and readback");
+  endtask
+
+  // Order in which March C- first reads a stuck-at bit wrong
+  // A bit stuck at 1 is first read wrong by 'up r0 w1', one stuck at 0 by 'up r1 w0', both in ascending order.
+  function automatic int first_detection(input int address, input bit value, input int depth);
+    return (value ? 1 : 2) * depth + address;
+  endfunction
+
+  // BIST with two stuck-at bits per macro, at different addresses, reporting the first one that fails
+  //   both stuck at 1: the lower address fails first
+  //   stuck at 0 below stuck at 1: the upper address fails first, in the second element
+  task automatic check_two_faults(input bit both_high, inout int unsigned draw);
+    logic [127:0] status;
+    logic [95:0] addresses;
+    realtime update_time;
+    realtime done_time;
+    int depth;
+    int width;
+    int low;
+    int high;
+    int first;
+
+    $display("[bist_fault] two faults per macro, %s", both_high ? "both stuck at 1" : "stuck at 0 below stuck at 1");
+    addresses = '0;
+    for (int m = 0; m < MACROS; m++) begin
+      depth = (m >= 8) ? 64 : 256;
+      width = (m == 4 || m == 5 || m >= 8) ? 64 : 128;
+      low = int'(next_random(draw) % (depth - 1));
+      high = low + 1 + int'(next_random(draw) % (depth - 1 - low));
+      ogw_fault_pkg::fault_active[m] = 1'b1;
+      ogw_fault_pkg::fault_address[m] = 8'(low);
+      ogw_fault_pkg::fault_bit[m] = 7'(next_random(draw) % width);
+      ogw_fault_pkg::fault_value[m] = both_high;
+      ogw_fault_pkg::second_fault_active[m] = 1'b1;
+      ogw_fault_pkg::second_fault_address[m] = 8'(high);
+      ogw_fault_pkg::second_fault_bit[m] = 7'(next_random(draw) % width);
+      ogw_fault_pkg::second_fault_value[m] = 1'b1;
+      if (first_detection(low, both_high, depth) < first_detection(high, 1'b1, depth)) first = low;
+      else first = high;
+      addresses[8 * m +: 8] = 8'(first);
+      $display("[bist_fault] macro %0d stuck at %0d at address %0d bit %0d, and at 1 at address %0d bit %0d", m,
+               ogw_fault_pkg::fault_value[m], low, ogw_fault_pkg::fault_bit[m], high,
+               ogw_fault_pkg::second_fault_bit[m]);
+    end
+    bist_start(12'hFFF, update_time);
+    bist_wait(12'hFFF, "BIST with two faults per macro", status, done_time);
+    check_bist_status(status, 1'b1, 1'b0, 12'hFFF, addresses, 12'hFFF, "BIST with two faults per macro");
   endtask
 
   // BIST with one stuck-at bit per macro, then a masked run and a clean run
@@ -1315,8 +1517,14 @@ module tenon_ogw_tb;
     check_bist_status(status, 1'b1, 1'b0, 12'h0F0, addresses & {32'h0, 32'hFFFF_FFFF, 32'h0}, 12'h0F0,
                       "masked BIST with faults");
 
+    check_two_faults(1'b1, draw);
+    check_two_faults(1'b0, draw);
+
     $display("[bist_fault] clean run after the faults are removed");
-    for (int m = 0; m < MACROS; m++) ogw_fault_pkg::fault_active[m] = 1'b0;
+    for (int m = 0; m < MACROS; m++) begin
+      ogw_fault_pkg::fault_active[m] = 1'b0;
+      ogw_fault_pkg::second_fault_active[m] = 1'b0;
+    end
     bist_start(12'hFFF, update_time);
     bist_wait(12'hFFF, "BIST without faults", status, done_time);
     check_bist_status(status, 1'b1, 1'b0, 12'h000, 96'h0, 12'hFFF, "BIST without faults");
@@ -1330,6 +1538,7 @@ module tenon_ogw_tb;
     void'($value$plusargs("cases=%s", case_root));
     trace = $test$plusargs("trace");
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    void'($value$plusargs("walk_lead_cycles=%d", walk_lead_cycles));
     random_gap = seed * 32'h0101_0101 + 32'h2545_F491;
     random_ready = seed * 32'h0202_0202 + 32'h9E37_79B9;
     random_credit = seed * 32'h0303_0303 + 32'h7F4A_7C15;

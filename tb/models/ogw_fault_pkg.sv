@@ -8,6 +8,12 @@ package ogw_fault_pkg;
   bit [ogw_pkg::MACRO_COUNT-1:0][6:0]  fault_bit = '0;
   bit [ogw_pkg::MACRO_COUNT-1:0]       fault_value = '0;
 
+  // Second stuck-at bit per macro, for first-fail address checks
+  bit [ogw_pkg::MACRO_COUNT-1:0]       second_fault_active = '0;
+  bit [ogw_pkg::MACRO_COUNT-1:0][7:0]  second_fault_address = '0;
+  bit [ogw_pkg::MACRO_COUNT-1:0][6:0]  second_fault_bit = '0;
+  bit [ogw_pkg::MACRO_COUNT-1:0]       second_fault_value = '0;
+
   // Find a token in an instance path
   function automatic bit contains(string text, string token);
     for (int i = 0; i + token.len() <= text.len(); i++) begin
@@ -51,12 +57,18 @@ package ogw_fault_pkg;
     return -1;
   endfunction
 
-  // Apply the stuck-at bit of a macro to a word read from it
+  // Apply the stuck-at bits of a macro to a word read from it
   function automatic logic [127:0] apply(int number, logic [7:0] address, logic [127:0] word);
     logic [127:0] result;
     result = word;
-    if ((number >= 0) && (number < ogw_pkg::MACRO_COUNT) && fault_active[number] && (fault_address[number] == address)) begin
+    if ((number < 0) || (number >= ogw_pkg::MACRO_COUNT)) begin
+      return result;
+    end
+    if (fault_active[number] && (fault_address[number] == address)) begin
       result[fault_bit[number]] = fault_value[number];
+    end
+    if (second_fault_active[number] && (second_fault_address[number] == address)) begin
+      result[second_fault_bit[number]] = second_fault_value[number];
     end
     return result;
   endfunction
