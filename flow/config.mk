@@ -38,10 +38,10 @@ export HOLD_SLACK_MARGIN = 15
 # Derates and layer resistance, applied whenever a stage loads the design
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/stage_settings.tcl
 
-# Floorplan: the plan's core was 244 um wide for its 50,000-cell estimate. The width is set from the measured
-# synthesized area (27,022 um2 with macros and scan flops, reported by flow/floorplan.tcl) so that the core less the
-# keep-out is filled to 53%, until the outline is frozen with the RTL.
-export FLOORPLAN_CORE_WIDTH ?= 279
+# Floorplan: the plan's core was 244 um wide for its 50,000-cell estimate. Until the outline is frozen with the RTL,
+# flow/floorplan.tcl sets the width from the measured synthesized area (macros and scan flops included) so that the
+# core less the keep-out is filled to 53%. A number in microns fixes it.
+export FLOORPLAN_CORE_WIDTH ?= auto
 export FLOORPLAN_ASPECT      = 1.5
 export FLOORPLAN_MARGIN      = 2.16
 export KEEPOUT_SIZE          = 30
@@ -70,6 +70,21 @@ export PIN_LAYER_SOUTH       = M5
 export PLACE_DENSITY          = 0.60
 export SKIP_REPORT_METRICS    = 1
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
+
+# Clock tree: BUFx12 in LVT, the flops' own flavor, at every level, with clock wires estimated on M5
+# (flow/clock_tree.tcl). One strong buffer keeps the delay per level even and the leaf slew well under the 60 ps
+# limit. The macros' clock pins join the register tree afterwards, and flow/cts.tcl then reads the constraints
+# again and repairs timing.
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL            = $(FLOW_DIR)/clock_tree.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl
+
+# Global routing: flow/route.tcl sets the layer adjustments, and stops the flow ahead of detailed routing while any
+# overflow remains. The router is allowed to finish with congestion so that the stage can draw the congestion map.
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
+export GLOBAL_ROUTE_ARGS     = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # Scan
 export SCAN_CHAINS  = 16

@@ -19,8 +19,7 @@ proc snap_up { value step } {
 }
 
 # Derive the core outline from the core width and the aspect ratio
-proc floorplan_core_size { } {
-  set width $::env(FLOORPLAN_CORE_WIDTH)
+proc floorplan_core_size { width } {
   set aspect $::env(FLOORPLAN_ASPECT)
   set height [expr { round($width / $aspect / $::floorplan_height_step) * $::floorplan_height_step }]
   set width [expr { round($height * $aspect / $::floorplan_site_width) * $::floorplan_site_width }]

@@ -113,3 +113,38 @@ layout-image:
 # Print each step's run time and peak memory
 flow-times:
 	@grep -H "Elapsed time" $(FLOW_LOGS)/*.log | sed -e 's|.*/||' -e 's/:Elapsed time:/ /'
+
+# Stages from the clock tree on
+
+# Thread count from the clock tree on, pinned like NUM_CORES and part of the keys; a run that shares the machine may
+# give fewer
+ROUTE_CORES ?= $(NUM_CORES)
+
+FLOW_CTS_INPUTS   := $(FLOW_SDC) $(FLOW_DIR)/config.mk $(FLOW_DIR)/stage_settings.tcl $(FLOW_DIR)/clock_tree.tcl \
+	$(FLOW_DIR)/cts.tcl
+FLOW_GRT_INPUTS   := $(FLOW_DIR)/config.mk $(FLOW_DIR)/stage_settings.tcl $(FLOW_DIR)/route.tcl
+FLOW_ROUTE_INPUTS := $(FLOW_DIR)/config.mk $(FLOW_DIR)/stage_settings.tcl
+FLOW_FINAL_INPUTS := $(FLOW_DIR)/config.mk $(FLOW_DIR)/stage_settings.tcl
+
+FLOW_CTS_KEY   := $(call flow_digest,$(FLOW_CTS_INPUTS),$(FLOW_PLACE_KEY) $(ROUTE_CORES))
+FLOW_GRT_KEY   := $(call flow_digest,$(FLOW_GRT_INPUTS),$(FLOW_CTS_KEY))
+FLOW_ROUTE_KEY := $(call flow_digest,$(FLOW_ROUTE_INPUTS),$(FLOW_GRT_KEY))
+FLOW_FINAL_KEY := $(call flow_digest,$(FLOW_FINAL_INPUTS),$(FLOW_ROUTE_KEY))
+
+.PHONY: cts grt route final
+
+cts: place
+	@$(call flow_run_stage,cts,$(FLOW_CTS_KEY),$(FLOW_RESULTS)/4_cts.odb,NUM_CORES=$(ROUTE_CORES) do-cts)
+
+grt: cts
+	@$(call flow_run_stage,grt,$(FLOW_GRT_KEY),$(FLOW_RESULTS)/5_1_grt.odb,NUM_CORES=$(ROUTE_CORES) do-5_1_grt)
+
+# Route in detail and add the filler cells on the global routes that grt saved
+route: grt
+	@$(call flow_run_stage,route,$(FLOW_ROUTE_KEY),$(FLOW_RESULTS)/5_route.odb,NUM_CORES=$(ROUTE_CORES) \
+	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# Run the final report, with extraction, and write the GDS
+final: route
+	@$(call flow_run_stage,final,$(FLOW_FINAL_KEY),$(FLOW_RESULTS)/6_final.gds,NUM_CORES=$(ROUTE_CORES) \
+	  do-final do-gds)

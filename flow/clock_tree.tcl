@@ -1,0 +1,30 @@
+# Clock tree set-up
+
+# Estimate clock wires on M5, where the tree mostly runs. The platform's clock estimate of 51 ohm/um is near M2's,
+# and M5 has 19, so the stock figure overstates the insertion delay that the tree builder balances against.
+set_wire_rc -clock -layer M5
+
+# Take the macros' clock pins off their nets, so that the tree builder gives the macros no tree of their own.
+# flow/cts.tcl joins each pin to the register tree once the tree is built.
+set ::macro_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [[$inst getMaster] getType] ne "BLOCK" } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || ![$iterm isInputSignal] } {
+      continue
+    }
+    set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if { $pin eq "NULL" || ![get_property $pin is_clock] } {
+      continue
+    }
+    lappend ::macro_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
+    $iterm disconnect
+  }
+}
+if { [llength $::macro_clock_pins] == 0 } {
+  utl::error FLW 951 "No macro clock pin found"
+}
+puts "clock tree: [llength $::macro_clock_pins] macro clock pins taken off their nets until the tree is built"

@@ -1,0 +1,78 @@
+# Global routing settings and checks
+
+# This file is both the PRE and the POST hook of global routing, which run in one session.
+if { ![info exists ::global_route_settings_applied] } {
+  set ::global_route_settings_applied 1
+
+  # Keep part of each layer's tracks for the detailed router, most on M2 and M3, where it reaches the cells' pins
+  # past the rails and the supply stacks, and less on M5 to M7, which global routing leaves nearly empty otherwise
+  foreach {layer adjustment} {M2 0.4 M3 0.3 M4 0.25 M5 0.2 M6 0.2 M7 0.2} {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+
+  # Capture the router's output, which holds its congestion report by layer
+  utl::teeStringBegin
+  return
+}
+
+set router_log [utl::teeStringEnd]
+
+# Read the overflow by layer from the last congestion report of the run
+set report_start [string last "Final congestion report" $router_log]
+if { $report_start < 0 } {
+  utl::error FLW 961 "The global router printed no congestion report"
+}
+set overflow_by_layer [dict create]
+set total_overflow 0
+foreach line [split [string range $router_log $report_start end] "\n"] {
+  if { [regexp {^(M\d+)\s+(\d+)\s+(\d+)\s+([\d.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $line -> layer resource demand usage \
+    horizontal vertical overflow] } {
+    dict set overflow_by_layer $layer [list $resource $demand $usage $horizontal $vertical $overflow]
+    incr total_overflow $overflow
+  } elseif { [string match Total* $line] } {
+    break
+  }
+}
+if { [dict size $overflow_by_layer] == 0 } {
+  utl::error FLW 962 "The global router's congestion report has no layer lines"
+}
+set report [open $::env(REPORTS_DIR)/5_1_grt_overflow.rpt w]
+puts $report [format "%-6s %10s %10s %8s %8s %8s %9s" Layer Resource Demand Usage "Max H" "Max V" Overflow]
+dict for {layer figures} $overflow_by_layer {
+  lassign $figures resource demand usage horizontal vertical overflow
+  puts $report [format "%-6s %10d %10d %7.2f%% %8d %8d %9d" $layer $resource $demand $usage $horizontal $vertical $overflow]
+}
+puts $report "Total overflow $total_overflow"
+close $report
+puts "global route: overflow by layer"
+puts [exec cat $::env(REPORTS_DIR)/5_1_grt_overflow.rpt]
+
+# Draw the congestion map over the macros and the keep-out
+set congestion_image $::env(REPORTS_DIR)/5_1_grt_congestion.png
+gui::show [join [list \
+  {gui::set_display_controls "*" visible false} \
+  {gui::set_display_controls "Instances/Macro" visible true} \
+  {gui::set_display_controls "Misc/Instances/Blockages" visible true} \
+  {gui::set_display_controls "Heat Maps/Routing Congestion" visible true} \
+  {gui::set_heatmap Routing ShowLegend 1} \
+  {gui::fit} \
+  "save_image -resolution 0.25 $congestion_image"] "\n"] false
+puts "global route: congestion map in $congestion_image"
+
+# Report timing on the global routes
+foreach corner $::env(CORNERS) {
+  set scene [sta::find_scene $corner]
+  puts [format "global route: %s corner, setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $corner \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+}
+report_checks -path_delay max -scenes slow -group_path_count 10 -format end
+report_checks -path_delay max -scenes slow -fields {fanout cap slew} -digits 1
+report_checks -path_delay min -scenes fast -group_path_count 10 -format end
+report_design_area
+
+# Stop ahead of detailed routing while any overflow remains, and keep the database for its diagnosis
+if { $total_overflow > 0 } {
+  write_db $::env(RESULTS_DIR)/5_1_grt-overflow.odb
+  utl::error FLW 963 "Global routing left an overflow of $total_overflow; see $congestion_image"
+}
