@@ -14,8 +14,9 @@ other cells in grey, the process-monitor keep-out in red.
 ## Status
 
 The design is **not signed off**. The RTL, the testbench, the constraints of all five modes and the flow through
-placement are in place, and every bench run passes. The clock tree, routing, GDS and the full `signoff run` are not done
-yet, and the RTL is not frozen.
+placement are in place, and ten of the eleven bench runs pass; the eleventh (`tap`) is a listed miss. The clock tree,
+routing, GDS and the full `signoff run` are not done yet, and the RTL is not frozen. Figures below come from commit
+`4a5f599` and later for the bench and from the runs named for the layout.
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
@@ -27,12 +28,14 @@ yet, and the RTL is not frozen.
 | Utilization over the core less the keep-out | 53% | 53.97% | run `place-2` |
 | Aspect | 1.5:1 | 1.500 (278.64 x 185.76 um core) | run `place-2` |
 | SLVT share | at most 35% | 6.5% after placement | run `place-2` |
-| Setup at SS, `func`, after placement | 0.943 ns | WNS -54.6 ps before repair | run `place-2` |
+| Setup at SS, `func`, after placement | 0.943 ns | WNS -54.6 ps and -115.4 ps before repair | runs `place-2`, `place-3` |
 | Scan chains | 16, lengths within 2% | 16 of 1,275 to 1,276, shift simulation passes | run `place-2`, `make scan-sim` |
 | Scan-only wiring | under 5% of routed wirelength | not measured (no routing) | |
 | Timing in all five modes | clean | not measured (no clock tree or routing) | |
 | Static IR drop | 2.4% per rail at the workload | not measured | |
 | Coverage, lines and branches | at least 90% | passes | `signoff run --only coverage` |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 27 of 30 and 20 of 20 with the `tap` run's scan-mode read off; the check stops while `tap` fails | `signoff run --only mutants` |
+| Four-state reset check, scan shift | pass | pass | run `place-3` |
 
 ### Closed
 - Ports, memories, clocks and the interface specification (`doc/interface.rst`), the plan (`doc/plan.rst`) and the review
@@ -47,9 +50,12 @@ yet, and the RTL is not frozen.
 - The cell count is 2.3 times the plan's estimate, and the option window depth is not yet a working parameter, so it
   cannot be moved toward 96 bytes (`runs/synth-1.rst`).
 - Clock tree, routing, fill and GDS; the full sign-off in every mode and corner; IR drop; the hand-off views.
-- Mutants: the RTL as Yosys reads it fails run `long` while every run passes when Verilator compiles the RTL, so the
-  mutant check cannot start (`signoff/pending`).
-- Placed setup is 54.6 ps short before repair.
+- The `tap` run fails: in scan mode a tunnel configuration read returns the stored entry, although the SRAM wrappers
+  should return their write data (`tb/pending`). The mutant check stops on that run (`signoff/pending`).
+- Placed setup is 115 ps short before repair in the CI run, on the output stage's merge register and the punt data
+  register (`runs/place-3.rst`).
+- CI takes about 77 minutes against the 20 aimed at: global placement takes 15, the early sign-off 11 and the scan shift
+  simulation 10.
 - The block is one level, so flat timing across a hierarchy does not apply.
 
 ## Tools
