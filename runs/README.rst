@@ -46,6 +46,15 @@ The SRAM views are typical only, so every timing figure that passes through a ma
      - not run
      - not run
      - 116,787 cells, 53.93%
+   * - ``route-trial``
+     - ``9ef2f3b``, copy of ``place-2``
+     - global route
+     - -97.8
+     - -176
+     - met (+18.1 slow, +12.1 fast)
+     - 0
+     - not run
+     - 116,796 cells before the tree
 
 Records
 =======
@@ -55,3 +64,4 @@ Records
 - `Second placement <place-2.rst>`_
 - `Reset check of the netlist <xcheck.rst>`_
 - `CI run through placement <place-3.rst>`_
+- `Clock tree and global route trial <route-trial.rst>`_
