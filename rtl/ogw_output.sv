@@ -99,6 +99,23 @@ module ogw_output
     logic [4:0]  first_position;
   } placement_t;
 
+  // Fields of the loaded packet that the beat sequencer reads, registered when the packet loads
+  typedef struct packed {
+    kind_t       kind;
+    logic        ipv6;
+    logic        vlan;
+    logic        tail_exists;
+    logic [3:0]  beats;
+    logic [4:0]  empty;
+    logic [5:0]  buffer_address;
+    logic [1:0]  heads;
+    logic [2:0]  skip;
+    logic [3:0]  positions;
+    logic [3:0]  tail_position;
+    logic [2:0]  base_slot;
+    logic [4:0]  first_position;
+  } loaded_t;
+
   // Per-packet values taken with the option result
   typedef struct packed {
     logic        forward;
@@ -117,8 +134,9 @@ module ogw_output
     logic [15:0] new_sum;
     logic [8:0]  delta;
     logic [8:0]  area_end;
-    logic [8:0]  new_bytes;
     logic [4:0]  tail_offset;
+    logic [3:0]  beats_out;
+    logic [4:0]  empty_out;
   } params_t;
 
   // Output beat command
@@ -136,7 +154,6 @@ module ogw_output
     logic [5:0]  area_end;
     logic [2:0]  tail_shift;
     logic [2:0]  area_select;
-    logic [2:0]  area_chunk;
     logic        area_release;
     logic [4:0]  freed;
   } command_t;
@@ -153,7 +170,8 @@ module ogw_output
     logic [2:0]  high_slot;
     logic [5:0]  head_end;
     logic [5:0]  area_end;
-    logic [2:0]  area_chunk;
+    logic [11:0] low_area;
+    logic [11:0] high_area;
     logic [3:0]  free;
   } candidate_t;
 
@@ -167,7 +185,7 @@ module ogw_output
   packet_t      head;
   plan_t        head_plan;
   packet_t      prepare_packet;
-  placement_t   head_place;
+  placement_t   next_place;
   // verilator lint_on UNUSEDSIGNAL
 
   // Packet queue
@@ -226,10 +244,10 @@ module ogw_output
   logic [8:0]   next_old_bytes;
   logic         load;
   logic [1:0]   head_entry;
+  loaded_t      loaded_packet;
+  loaded_t      loaded_next;
   logic [1:0]   head_layout;
   logic [7:0]   head_start;
-  logic [3:0]   beats_out;
-  logic [4:0]   empty_out;
   logic [3:0]   sequence_index;
   candidate_t   candidate;
   candidate_t   candidate_next;
@@ -310,6 +328,7 @@ module ogw_output
 
   // Gated clocks of the wide registers
   logic         params_clock;
+  logic         area_clock;
   logic         sums_0_clock;
   logic         sums_1_clock;
   logic         header_clock;
@@ -323,6 +342,9 @@ module ogw_output
   logic         advance;
   logic         s0_valid;
   command_t     s0;
+  logic [255:0] area_next;
+  logic [255:0] s0_area;
+  logic         s0_fresh;
   logic         s1_valid;
   logic         s1_hout;
   logic         s1_last;
@@ -341,7 +363,6 @@ module ogw_output
   logic [4:0]   skid_empty;
   logic [63:0]  skid_meta;
   logic         release_pending;
-  logic         skid_next;
   logic [2:0]   area_release_next;
 
   // Tell whether a queue pointer lies behind another one
@@ -629,7 +650,7 @@ module ogw_output
 
   // Drive the read port from the punt transfer or the fetch
   assign buffer_read_enable = direct_read | fetch_read;
-  assign buffer_read_address = direct_read ? head.buffer_address + 6'(direct_beat)
+  assign buffer_read_address = direct_read ? loaded_packet.buffer_address + 6'(direct_beat)
                                            : fetch_packet.buffer_address + 6'(fetch_beat);
 
   // Read data
@@ -683,18 +704,19 @@ module ogw_output
 
   // Option result and packet parameters
 
+  // Read only the wide header fields from the loaded packet's queue entry
   assign head_entry = head_pointer[1:0];
   assign head = packet_queue[head_entry];
   assign head_plan = plan_queue[head_entry];
-  assign head_place = placement_queue[head_entry];
-  assign head_layout = {head.ipv6, head.vlan};
-  assign head_start = option_start(head.ipv6, head.vlan);
+  assign head_layout = {loaded_packet.ipv6, loaded_packet.vlan};
+  assign head_start = option_start(loaded_packet.ipv6, loaded_packet.vlan);
 
   // Take the next packet's result once the current packet issues its last beat
   assign next_pointer = loaded ? head_pointer + 3'd1 : head_pointer;
   assign next_entry = next_pointer[1:0];
   assign next_packet = packet_queue[next_entry];
   assign next_plan = plan_queue[next_entry];
+  assign next_place = placement_queue[next_entry];
   assign next_has_plan = behind(next_pointer, plan_pointer);
   assign next_started = fetch_started(fetch_pointer, fetch_count, next_pointer);
   assign result_ready = next_has_plan & next_started & (~loaded | finishing);
@@ -704,6 +726,7 @@ module ogw_output
   assign next_tail_words = {1'b0, result.new_length} - next_plan.tail_key;
 
   always_comb begin
+    logic [8:0] new_bytes;
     params_next.configuration = next_packet.kind == KIND_CONFIG;
     params_next.punt = result.punt & ~params_next.configuration;
     params_next.forward = ~params_next.configuration & ~result.punt;
@@ -720,12 +743,33 @@ module ogw_output
     params_next.delta = 9'd0;
     params_next.area_end = 9'(option_start(next_packet.ipv6, next_packet.vlan)) + {1'b0, result.new_length, 2'b00};
     params_next.area_last_beat = (result.new_length == 6'd0) ? 4'd0 : 4'((params_next.area_end - 9'd1) >> 5);
-    params_next.new_bytes = next_packet.tail_base + {1'b0, result.new_length, 2'b00};
+    new_bytes = next_packet.tail_base + {1'b0, result.new_length, 2'b00};
     params_next.tail_offset = 5'd0;
+    params_next.beats_out = next_packet.beats;
+    params_next.empty_out = next_packet.empty;
     if (params_next.rewrite) begin
       params_next.delta = {1'b0, result.new_length, 2'b00} - next_old_bytes;
       params_next.tail_offset = {next_tail_words[6], next_tail_words[6:3]};
+      params_next.beats_out = new_bytes[8:5] + 4'(new_bytes[4:0] != 5'd0);
+      params_next.empty_out = 5'd0 - new_bytes[4:0];
     end
+  end
+
+  // Copy the fields that the beat sequencer reads, so that none of its paths starts at the queue pointers
+  always_comb begin
+    loaded_next.kind = next_packet.kind;
+    loaded_next.ipv6 = next_packet.ipv6;
+    loaded_next.vlan = next_packet.vlan;
+    loaded_next.tail_exists = next_packet.tail_exists;
+    loaded_next.beats = next_packet.beats;
+    loaded_next.empty = next_packet.empty;
+    loaded_next.buffer_address = next_packet.buffer_address;
+    loaded_next.heads = next_plan.heads;
+    loaded_next.skip = next_plan.skip;
+    loaded_next.positions = next_plan.positions;
+    loaded_next.tail_position = next_plan.tail_position;
+    loaded_next.base_slot = next_place.base_slot;
+    loaded_next.first_position = next_place.first_position;
   end
 
   ogw_clock_gate u_params_gate (
@@ -737,6 +781,7 @@ module ogw_output
 
   always_ff @(posedge params_clock) begin
     params <= params_next;
+    loaded_packet <= loaded_next;
   end
 
   always_ff @(posedge clk) begin
@@ -758,15 +803,11 @@ module ogw_output
   // Count the loaded packet's positions in the slots, negative while beats of earlier packets are still landing
   always_ff @(posedge clk) begin
     if (load) begin
-      head_landed <= landed_now - placement_queue[next_entry].first_position;
+      head_landed <= landed_now - next_place.first_position;
     end else begin
       head_landed <= head_landed + 5'(arriving);
     end
   end
-
-  // Size the new packet
-  assign beats_out = params.rewrite ? params.new_bytes[8:5] + 4'(params.new_bytes[4:0] != 5'd0) : head.beats;
-  assign empty_out = params.rewrite ? 5'd0 - params.new_bytes[4:0] : head.empty;
 
   // Header sums of the packet that gets its result next
 
@@ -905,7 +946,7 @@ module ogw_output
   // the steps in moving cycles keeps them at least two moves behind the last beat of the packet ahead.
   assign length_fire = advance & loaded & params.forward & ~length_done & (~params.patch | sums_0_done);
   assign header_fire = advance & loaded & params.forward & length_done & ~header_done
-                     & (~params.patch | head.ipv6 | sums_1_done);
+                     & (~params.patch | loaded_packet.ipv6 | sums_1_done);
   assign udp_fire = advance & loaded & params.patch & length_done & sums_1_done & ~udp_done;
   assign udp_final_fire = advance & udp_final_pending;
 
@@ -940,12 +981,12 @@ module ogw_output
 
   always_comb begin
     meta_next = {8'd0, head.meta[55:0]};
-    if (head.kind == KIND_GENEVE) begin
+    if (loaded_packet.kind == KIND_GENEVE) begin
       meta_next[59:58] = 2'd2;
-    end else if (head.kind == KIND_GPE) begin
+    end else if (loaded_packet.kind == KIND_GPE) begin
       meta_next[59:58] = 2'd1;
     end
-    if ((head.kind == KIND_GENEVE) || (head.kind == KIND_GPE)) begin
+    if ((loaded_packet.kind == KIND_GENEVE) || (loaded_packet.kind == KIND_GPE)) begin
       meta_next[63] = ~head_plan.hit;
       meta_next[62] = head_plan.hit;
       meta_next[61] = params.rewrite & params.changed;
@@ -1019,16 +1060,17 @@ module ogw_output
     if (sequence_index == 4'd0) begin
       current.need = 4'd0;
       current.need_data = 1'b1;
-      current.last = beats_out == 4'd1;
-      current.empty = (beats_out == 4'd1) ? empty_out : 5'd0;
+      current.last = params.beats_out == 4'd1;
+      current.empty = (params.beats_out == 4'd1) ? params.empty_out : 5'd0;
       current.whole = 1'b1;
-      current.head_slot = head_place.base_slot;
-      current.low_slot = head_place.base_slot;
-      current.high_slot = head_place.base_slot;
+      current.head_slot = loaded_packet.base_slot;
+      current.low_slot = loaded_packet.base_slot;
+      current.high_slot = loaded_packet.base_slot;
       current.head_end = 6'd0;
       current.area_end = 6'd0;
-      current.area_chunk = 3'd0;
-      current.free = (beats_out == 4'd1) ? head_plan.positions : 4'd1;
+      current.low_area = 12'd0;
+      current.high_area = 12'd0;
+      current.free = (params.beats_out == 4'd1) ? loaded_packet.positions : 4'd1;
     end
   end
 
@@ -1041,14 +1083,19 @@ module ogw_output
     logic [3:0] head_keep;
     logic       head_bytes;
     logic       tail_bytes;
+    logic [2:0] area_chunk;
     beat = sequence_index + 4'd1;
     tail_high = 5'(beat) - params.tail_offset;
-    candidate_next.last = beat == (beats_out - 4'd1);
-    candidate_next.empty = candidate_next.last ? empty_out : 5'd0;
-    candidate_next.head_slot = slot_of(head_place.base_slot, beat);
-    candidate_next.low_slot = slot_of(head_place.base_slot, tail_high[3:0] - 4'd1);
-    candidate_next.high_slot = slot_of(head_place.base_slot, tail_high[3:0]);
-    candidate_next.area_chunk = 3'(beat) + 3'd1 - 3'(head_plan.heads);
+    candidate_next.last = beat == (params.beats_out - 4'd1);
+    candidate_next.empty = candidate_next.last ? params.empty_out : 5'd0;
+    candidate_next.head_slot = slot_of(loaded_packet.base_slot, beat);
+    candidate_next.low_slot = slot_of(loaded_packet.base_slot, tail_high[3:0] - 4'd1);
+    candidate_next.high_slot = slot_of(loaded_packet.base_slot, tail_high[3:0]);
+
+    // Pick the two area chunks of this beat, one-hot over three areas of four chunks
+    area_chunk = 3'(beat) + 3'd1 - 3'(loaded_packet.heads);
+    candidate_next.low_area = 12'd1 << {params.area_select, 2'(area_chunk - 3'd1)};
+    candidate_next.high_area = 12'd1 << {params.area_select, 2'(area_chunk)};
     if (params.rewrite) begin
       candidate_next.head_end = clamp_bytes(10'(head_start) - {1'b0, beat, 5'd0});
       candidate_next.area_end = clamp_bytes({1'b0, params.area_end} - {1'b0, beat, 5'd0});
@@ -1059,8 +1106,9 @@ module ogw_output
 
     // Find the last position this beat reads
     head_bytes = candidate_next.head_end != 6'd0;
-    tail_bytes = params.rewrite & head.tail_exists & (candidate_next.area_end != 6'd32);
-    tail_need = (tail_high[4] || (tail_high[3:0] < head_plan.positions)) ? tail_high[3:0] : head_plan.positions - 4'd1;
+    tail_bytes = params.rewrite & loaded_packet.tail_exists & (candidate_next.area_end != 6'd32);
+    tail_need = (tail_high[4] || (tail_high[3:0] < loaded_packet.positions)) ? tail_high[3:0]
+                                                                              : loaded_packet.positions - 4'd1;
     candidate_next.need_data = head_bytes | tail_bytes;
     candidate_next.need = beat;
     if (tail_bytes && (!head_bytes || (tail_need > beat))) begin
@@ -1076,16 +1124,17 @@ module ogw_output
     end
 
     // Keep the positions that later beats still read
-    head_keep = ((beat + 4'd1) < 4'(head_plan.heads)) ? beat + 4'd1 : head_plan.positions;
-    tail_keep = head_plan.positions;
-    if (head.tail_exists) begin
-      tail_keep = (tail_high[4] || (tail_high[3:0] < head_plan.tail_position)) ? head_plan.tail_position : tail_high[3:0];
-      if (tail_keep > head_plan.positions - 4'd1) begin
-        tail_keep = head_plan.positions - 4'd1;
+    head_keep = ((beat + 4'd1) < 4'(loaded_packet.heads)) ? beat + 4'd1 : loaded_packet.positions;
+    tail_keep = loaded_packet.positions;
+    if (loaded_packet.tail_exists) begin
+      tail_keep = (tail_high[4] || (tail_high[3:0] < loaded_packet.tail_position)) ? loaded_packet.tail_position
+                                                                                    : tail_high[3:0];
+      if (tail_keep > loaded_packet.positions - 4'd1) begin
+        tail_keep = loaded_packet.positions - 4'd1;
       end
     end
     if (candidate_next.last) begin
-      candidate_next.free = head_plan.positions;
+      candidate_next.free = loaded_packet.positions;
     end else if (params.rewrite) begin
       candidate_next.free = (head_keep < tail_keep) ? head_keep : tail_keep;
     end else begin
@@ -1098,8 +1147,9 @@ module ogw_output
   assign first_ready = (sequence_index != 4'd0)
                      | ((length_done | length_fire)
                         & (~params.patch
-                           | ((head.ipv6 & head.vlan) ? head_landed_now(head_landed, arriving, 4'd2)
-                                                      : (sums_1_done | (sums_0_done & head_landed_before(head_landed, 4'd1))))));
+                           | ((loaded_packet.ipv6 & loaded_packet.vlan)
+                              ? head_landed_now(head_landed, arriving, 4'd2)
+                              : (sums_1_done | (sums_0_done & head_landed_before(head_landed, 4'd1))))));
   // A one-beat packet waits for its header values too, which later beats of longer packets always find ready
   assign issue_forward = advance & loaded & params.forward & data_ready & first_ready
                        & (~current.last | header_done | header_fire);
@@ -1108,7 +1158,7 @@ module ogw_output
   // Move punted beats through the same pipeline after the directly read beats
   assign issue_punt = advance & loaded & params.punt & punt_started & (direct_left == 3'd0)
                     & head_landed_now(head_landed, arriving, sequence_index);
-  assign finishing_punt = issue_punt & ((sequence_index + 4'd1) == head_plan.positions);
+  assign finishing_punt = issue_punt & ((sequence_index + 4'd1) == loaded_packet.positions);
 
   assign finishing_configuration = loaded & params.configuration & punt_reply_ready;
   assign punt_reply_valid = finishing_configuration;
@@ -1144,7 +1194,6 @@ module ogw_output
     command_next.area_end = current.area_end;
     command_next.tail_shift = current.whole ? 3'd0 : params.delta[4:2];
     command_next.area_select = 3'b001 << params.area_select;
-    command_next.area_chunk = current.area_chunk;
 
     // Release the area after the last beat that reads it, so the option engine can refill it sooner
     if (params.rewrite) begin
@@ -1152,16 +1201,16 @@ module ogw_output
     end else begin
       command_next.area_release = params.area_held & finishing;
     end
-    command_next.freed = head_place.first_position + 5'(current.free);
+    command_next.freed = loaded_packet.first_position + 5'(current.free);
     if (params.punt) begin
-      command_next.beat = (sequence_index < 4'(head_plan.heads)) ? 3'(sequence_index)
-                                                                  : 3'(sequence_index + 4'(head_plan.skip));
+      command_next.beat = (sequence_index < 4'(loaded_packet.heads)) ? 3'(sequence_index)
+                                                                      : 3'(sequence_index + 4'(loaded_packet.skip));
       command_next.patch = 1'b0;
-      command_next.high_select = 5'b00001 << slot_of(head_place.base_slot, sequence_index);
+      command_next.high_select = 5'b00001 << slot_of(loaded_packet.base_slot, sequence_index);
       command_next.tail_shift = 3'd0;
       command_next.head_end = 6'd0;
       command_next.area_end = 6'd0;
-      command_next.freed = head_place.first_position + 5'(sequence_index) + 5'd1;
+      command_next.freed = loaded_packet.first_position + 5'(sequence_index) + 5'd1;
     end
   end
 
@@ -1176,7 +1225,7 @@ module ogw_output
 
   always_ff @(posedge clk) begin
     if (finishing) begin
-      buffer_release_beats <= head.beats;
+      buffer_release_beats <= loaded_packet.beats;
     end
   end
 
@@ -1187,8 +1236,8 @@ module ogw_output
   // Claim the punt buffer, then read the left-out beats straight into it
   assign punt_header_valid = loaded & params.punt & ~punt_started & punt_header_ready;
   assign punt_header_reason = params.reason;
-  assign punt_header_beats = head.beats;
-  assign punt_header_empty = head.empty;
+  assign punt_header_beats = loaded_packet.beats;
+  assign punt_header_empty = loaded_packet.empty;
   assign punt_header_meta = head.meta;
   assign direct_read = loaded & params.punt & punt_started & (direct_left != 3'd0);
 
@@ -1228,6 +1277,54 @@ module ogw_output
     end
   end
 
+  // Take the issuing beat's area bytes: one chunk of one area for each half of a chunk pair, then the layout offset
+  // The wide area select gets a cycle of its own ahead of the merge. Chunk 0 is in the top bits of an area.
+  always_comb begin
+    logic [255:0] low_half;
+    logic [255:0] high_half;
+    // verilator lint_off UNUSEDSIGNAL
+    logic [511:0] pair;
+    // verilator lint_on UNUSEDSIGNAL
+    low_half = '0;
+    high_half = '0;
+    for (int c = 0; c < 4; c++) begin
+      low_half = low_half | (finished_area_0[WINDOW_WORDS*32-1 - 256 * c -: 256] & {256{current.low_area[c]}})
+                          | (finished_area_1[WINDOW_WORDS*32-1 - 256 * c -: 256] & {256{current.low_area[4 + c]}})
+                          | (finished_area_2[WINDOW_WORDS*32-1 - 256 * c -: 256] & {256{current.low_area[8 + c]}});
+      high_half = high_half | (finished_area_0[WINDOW_WORDS*32-1 - 256 * c -: 256] & {256{current.high_area[c]}})
+                            | (finished_area_1[WINDOW_WORDS*32-1 - 256 * c -: 256] & {256{current.high_area[4 + c]}})
+                            | (finished_area_2[WINDOW_WORDS*32-1 - 256 * c -: 256] & {256{current.high_area[8 + c]}});
+    end
+    pair = {low_half, high_half};
+    case (head_layout)
+      2'b00: area_next = pair[511 - 8 * 14 -: 256];
+      2'b01: area_next = pair[511 - 8 * 10 -: 256];
+      2'b10: area_next = pair[511 - 8 * 26 -: 256];
+      default: area_next = pair[511 - 8 * 22 -: 256];
+    endcase
+  end
+
+  // Only beats of rewritten packets read area bytes
+  ogw_clock_gate u_area_gate (
+    .clk         (clk),
+    .enable      (issue & params.rewrite),
+    .test_enable (scan_en),
+    .gated_clk   (area_clock)
+  );
+
+  always_ff @(posedge area_clock) begin
+    s0_area <= area_next;
+  end
+
+  // Mark the cycle in which s0 holds a newly issued beat
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      s0_fresh <= 1'b0;
+    end else begin
+      s0_fresh <= issue;
+    end
+  end
+
   // Merge head, new option area and realigned tail bytes
   always_comb begin
     // verilator lint_off UNUSEDSIGNAL
@@ -1236,36 +1333,15 @@ module ogw_output
     logic [175:0] head_bytes;
     logic [511:0] window;
     logic [255:0] tail_beat;
-    logic [3:0][255:0] area;
-    logic [1:0] low_chunk;
-    logic [1:0] high_chunk;
-    // verilator lint_off UNUSEDSIGNAL
-    logic [511:0] pair;
-    // verilator lint_on UNUSEDSIGNAL
-    logic [255:0] area_beat;
     head_beat = select_slot(slot_data, s0.head_select);
     head_bytes = head_beat[255:80];
     window = {select_slot(slot_data, s0.low_select), select_slot(slot_data, s0.high_select)};
     tail_beat = window[255 + 32 * s0.tail_shift -: 256];
-
-    // Take two neighbouring 32-byte chunks of the area, chunk 0 in the top bits, and shift them to the beat
-    area = finished_area_0 & {WINDOW_WORDS*32{s0.area_select[0]}}
-         | finished_area_1 & {WINDOW_WORDS*32{s0.area_select[1]}}
-         | finished_area_2 & {WINDOW_WORDS*32{s0.area_select[2]}};
-    low_chunk = 2'(s0.area_chunk - 3'd1);
-    high_chunk = 2'(s0.area_chunk);
-    pair = {area[~low_chunk], area[~high_chunk]};
-    case (s0.layout)
-      2'b00: area_beat = pair[511 - 8 * 14 -: 256];
-      2'b01: area_beat = pair[511 - 8 * 10 -: 256];
-      2'b10: area_beat = pair[511 - 8 * 26 -: 256];
-      default: area_beat = pair[511 - 8 * 22 -: 256];
-    endcase
     for (int b = 0; b < 32; b++) begin
       if ((b < HEAD_BYTES) && (6'(b) < s0.head_end)) begin
         merged[255 - 8 * b -: 8] = head_bytes[175 - 8 * b -: 8];
       end else if (6'(b) < s0.area_end) begin
-        merged[255 - 8 * b -: 8] = area_beat[255 - 8 * b -: 8];
+        merged[255 - 8 * b -: 8] = s0_area[255 - 8 * b -: 8];
       end else begin
         merged[255 - 8 * b -: 8] = tail_beat[255 - 8 * b -: 8];
       end
@@ -1306,22 +1382,9 @@ module ogw_output
     end
   end
 
-  // Release an area in the cycle in which the merge stage reads it for the last time
-  // The register is loaded from the merge stage's next state, so the release leaves a flip-flop without
-  // waiting a cycle. That next state includes the skid decision, so hout_ready also reaches this register.
-  assign skid_next = ~main_take & (skid_valid | s2_valid);
-
-  always_comb begin
-    area_release_next = 3'd0;
-    if (issue) begin
-      area_release_next = {3{command_next.area_release}} & command_next.area_select;
-    end else if (!advance && s0_valid && s0.area_release) begin
-      area_release_next = s0.area_select;
-    end
-    if (skid_next) begin
-      area_release_next = 3'd0;
-    end
-  end
+  // Release an area in the cycle after the last beat that reads it issues
+  // That beat has then taken its area bytes into s0_area, so a stall further down no longer holds the area.
+  assign area_release_next = {3{issue & command_next.area_release}} & command_next.area_select;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -1453,7 +1516,7 @@ module ogw_output
   always_ff @(posedge clk) begin
     if (!reset) begin
       slots_bounded: assert (5'(issued_count - freed_count) <= SLOTS);
-      area_release_at_merge: assert (area_release == ({3{advance & s0_valid & s0.area_release}} & s0.area_select));
+      area_release_after_issue: assert (area_release == ({3{s0_fresh & s0.area_release}} & s0.area_select));
       if (issue_forward && params.rewrite && (current.area_end > current.head_end)) begin
         area_read_before_release: assert (sequence_index <= params.area_last_beat);
       end

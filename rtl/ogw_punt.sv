@@ -38,6 +38,7 @@ module ogw_punt (
   logic [7:0]   beat_clock;
 
   logic [1:0]   queue_reply;
+  logic [1:0]   queue_reply_next;
   logic [1:0]   queue_write;
   logic [1:0]   queue_read;
   logic         queue_empty;
@@ -52,7 +53,7 @@ module ogw_punt (
   logic         reply_queued;
 
   logic [5:0]   flit_index;
-  logic [5:0]   flit_count;
+  logic         at_last;
   logic         sendable;
   logic         send;
   logic         send_last;
@@ -60,7 +61,8 @@ module ogw_punt (
   logic         message_done;
   logic [63:0]  flit;
   logic [4:0]   buffer_flit;
-  logic [255:0] buffer_beat;
+  logic [63:0]  buffer_word;
+  logic [63:0]  buffer_word_next;
 
   logic [4:0]   credits;
 
@@ -89,11 +91,24 @@ module ogw_punt (
   assign header_ready = ~header_held;
   assign reply_request_ready = ~reply_queued;
   assign queue_empty = queue_write == queue_read;
-  assign active_reply = queue_reply[queue_read[0]];
+
+  always_comb begin
+    queue_reply_next = queue_reply;
+    if (header_valid || reply_request_valid) begin
+      queue_reply_next[queue_write[0]] = reply_request_valid;
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (header_valid || reply_request_valid) begin
-      queue_reply[queue_write[0]] <= reply_request_valid;
+    queue_reply <= queue_reply_next;
+  end
+
+  // Register the kind of the message at the head of the queue
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      active_reply <= 1'b0;
+    end else begin
+      active_reply <= queue_reply_next[queue_read[0] ^ message_done];
     end
   end
 
@@ -139,30 +154,45 @@ module ogw_punt (
   end
 
   // Send one flit a cycle while a credit is left
-  // A reply without reads has no flits and only releases the configuration store.
-  assign flit_count = active_reply ? 6'(reply_flits) : {beats, 2'b00} + 6'd2;
+  // A reply without reads has no flits and only releases the configuration store. A punted header's last flit is
+  // flit 4 x beats + 1.
+  assign at_last = active_reply ? ((flit_index + 6'd1) == 6'(reply_flits)) : (flit_index == {beats, 2'b01});
   assign sendable = ~queue_empty & (active_reply ? reply_valid : header_complete);
   assign reply_skip = sendable & active_reply & (reply_flits == 5'd0);
   assign send = sendable & ~reply_skip & (credits != 5'd0);
-  assign send_last = send & (flit_index == flit_count - 6'd1);
+  assign send_last = send & at_last;
   assign message_done = send_last | reply_skip;
   assign reply_release = active_reply & message_done;
   assign reply_select = flit_index[4:0];
 
-  // Count the flits, and the buffer flits two behind so that no subtraction sits in front of the flit select
+  // Count the flits, and the buffer flits one behind
   always_ff @(posedge clk) begin
     if (reset || message_done) begin
       flit_index <= 6'd0;
-      buffer_flit <= 5'd30;
+      buffer_flit <= 5'd31;
     end else if (send) begin
       flit_index <= flit_index + 6'd1;
       buffer_flit <= buffer_flit + 5'd1;
     end
   end
 
-  // Select the flit: reason word, metadata, then the beats byte 0 first
-  assign buffer_beat = buffer[buffer_flit[4:2]];
+  // Fetch the next buffer flit while the current flit is sent
+  // Sending flit n loads buffer flit n - 1, which flit n + 1 sends, so the beat select has a cycle of its own.
+  // The header is complete before its first flit is sent, and the buffer is not written again until the message ends.
+  always_comb begin
+    buffer_word_next = '0;
+    for (int f = 0; f < 32; f++) begin
+      buffer_word_next = buffer_word_next | (buffer[f / 4][255 - 64 * (f % 4) -: 64] & {64{buffer_flit == 5'(f)}});
+    end
+  end
 
+  always_ff @(posedge clk) begin
+    if (send) begin
+      buffer_word <= buffer_word_next;
+    end
+  end
+
+  // Select the flit: reason word, metadata, then the beats byte 0 first
   always_comb begin
     if (active_reply) begin
       flit = reply_flit;
@@ -171,7 +201,7 @@ module ogw_punt (
     end else if (flit_index == 6'd1) begin
       flit = meta;
     end else begin
-      flit = buffer_beat[255 - 64 * buffer_flit[1:0] -: 64];
+      flit = buffer_word;
     end
   end
 
