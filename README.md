@@ -51,7 +51,7 @@ routing, GDS and the full `signoff run` are not done yet, and the RTL is not fro
   cannot be moved toward 96 bytes (`runs/synth-1.rst`).
 - Clock tree, routing, fill and GDS; the full sign-off in every mode and corner; IR drop; the hand-off views.
 - The `tap` run fails: in scan mode a tunnel configuration read returns the stored entry, although the SRAM wrappers
-  should return their write data (`tb/pending`). The mutant check stops on that run (`signoff/pending`).
+  should return their write data. The mutant check stops on that run. Both are listed in `signoff/pending`.
 - Placed setup is 115 ps short before repair in the CI run, on the output stage's merge register and the punt data
   register (`runs/place-3.rst`).
 - CI takes about 77 minutes against the 20 aimed at: global placement takes 15, the early sign-off 11 and the scan shift
