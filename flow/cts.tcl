@@ -51,7 +51,7 @@ proc report_macro_clocks { } {
         lappend hold_slack $slack
       }
     }
-    puts [format "clock tree: %-48s %-4s late %6.1f ps slow, early %6.1f ps fast, worst input hold slack %s ps" \
+    puts [format "clock tree: %-48s %-4s %6.1f ps after the mean slow, %6.1f ps fast, worst input hold slack %s ps" \
       $inst_name $pin_name [expr { [get_property $clock_pin arrival_max_rise] - $mean_slow }] \
       [expr { [get_property $clock_pin arrival_min_rise] - $mean_fast }] \
       [expr { [llength $hold_slack] ? [format %.1f [tcl::mathfunc::min {*}$hold_slack]] : "none" }]]

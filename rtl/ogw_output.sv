@@ -114,6 +114,9 @@ module ogw_output
     logic [3:0]  tail_position;
     logic [2:0]  base_slot;
     logic [4:0]  first_position;
+    logic        hit;
+    logic        vni_rewrite;
+    logic [23:0] vni_out;
   } loaded_t;
 
   // Per-packet values taken with the option result
@@ -170,8 +173,6 @@ module ogw_output
     logic [2:0]  high_slot;
     logic [5:0]  head_end;
     logic [5:0]  area_end;
-    logic [11:0] low_area;
-    logic [11:0] high_area;
     logic [3:0]  free;
   } candidate_t;
 
@@ -183,7 +184,6 @@ module ogw_output
   plan_t        next_plan;
   logic [6:0]   next_tail_words;
   packet_t      head;
-  plan_t        head_plan;
   packet_t      prepare_packet;
   placement_t   next_place;
   // verilator lint_on UNUSEDSIGNAL
@@ -249,8 +249,14 @@ module ogw_output
   logic [1:0]   head_layout;
   logic [7:0]   head_start;
   logic [3:0]   sequence_index;
+  logic [3:0]   next_index;
+  logic         first_beat;
   candidate_t   candidate;
   candidate_t   candidate_next;
+  logic [11:0]  low_area;
+  logic [11:0]  low_area_next;
+  logic [11:0]  high_area;
+  logic [11:0]  high_area_next;
   candidate_t   current;
   logic [4:0]   head_landed;
   logic         data_ready;
@@ -283,6 +289,13 @@ module ogw_output
   logic         sums_0_fire;
   logic         sums_1_fire;
   placement_t   prepare_place;
+  logic [1:0]   prepare_entry_next;
+  logic [14:0]  prepare_select_next;
+  logic [1:0]   prepare_layout_next;
+  logic [4:0]   prepare_select_0;
+  logic [4:0]   prepare_select_1;
+  logic [4:0]   prepare_select_2;
+  logic [1:0]   prepare_layout;
   logic [255:0] prepare_beat_0;
   logic [255:0] prepare_beat_1;
   logic [255:0] prepare_beat_2;
@@ -335,6 +348,7 @@ module ogw_output
   logic         udp_clock;
   logic         udp_final_clock;
   logic         merge_clock;
+  logic         command_clock;
   logic         skid_clock;
   logic         hout_clock;
 
@@ -704,15 +718,13 @@ module ogw_output
 
   // Option result and packet parameters
 
-  // Read only the wide header fields from the loaded packet's queue entry
+  // Read only the metadata from the loaded packet's queue entry
   assign head_entry = head_pointer[1:0];
   assign head = packet_queue[head_entry];
-  assign head_plan = plan_queue[head_entry];
   assign head_layout = {loaded_packet.ipv6, loaded_packet.vlan};
   assign head_start = option_start(loaded_packet.ipv6, loaded_packet.vlan);
 
   // Take the next packet's result once the current packet issues its last beat
-  assign next_pointer = loaded ? head_pointer + 3'd1 : head_pointer;
   assign next_entry = next_pointer[1:0];
   assign next_packet = packet_queue[next_entry];
   assign next_plan = plan_queue[next_entry];
@@ -770,6 +782,9 @@ module ogw_output
     loaded_next.tail_position = next_plan.tail_position;
     loaded_next.base_slot = next_place.base_slot;
     loaded_next.first_position = next_place.first_position;
+    loaded_next.hit = next_plan.hit;
+    loaded_next.vni_rewrite = next_plan.vni_rewrite;
+    loaded_next.vni_out = (next_plan.hit & next_plan.vni_rewrite) ? next_plan.new_vni : next_packet.vni;
   end
 
   ogw_clock_gate u_params_gate (
@@ -782,6 +797,15 @@ module ogw_output
   always_ff @(posedge params_clock) begin
     params <= params_next;
     loaded_packet <= loaded_next;
+  end
+
+  // Count the loads: the next packet is the head packet, or the one after it while a packet is loaded
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      next_pointer <= 3'd0;
+    end else if (load) begin
+      next_pointer <= next_pointer + 3'd1;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -843,14 +867,43 @@ module ogw_output
     end
   end
 
-  assign prepare_beat_0 = slot_data[prepare_place.base_slot];
-  assign prepare_beat_1 = slot_data[prepare_place.second_slot];
-  assign prepare_beat_2 = slot_data[prepare_place.third_slot];
+  // Follow the sums' queue entries into registers, so that the slot and word selects start at flip-flops
+  // The next state takes a placement or a descriptor written to the new entry in this cycle.
+  assign prepare_entry_next = reset ? 2'd0 : prepare_entry + 2'(prepare_advance);
+
+  always_comb begin
+    logic [2:0] base_slot;
+    logic [2:0] second_slot;
+    logic [2:0] third_slot;
+    base_slot = placement_queue[prepare_entry_next].base_slot;
+    second_slot = placement_queue[prepare_entry_next].second_slot;
+    third_slot = placement_queue[prepare_entry_next].third_slot;
+    if (fetch_read && (fetch_count == 4'd0) && (fetch_entry == prepare_entry_next)) begin
+      base_slot = fetch_slot;
+      second_slot = slot_of(fetch_slot, 4'd1);
+      third_slot = slot_of(fetch_slot, 4'd2);
+    end
+    prepare_select_next = {5'b00001 << third_slot, 5'b00001 << second_slot, 5'b00001 << base_slot};
+
+    prepare_layout_next = {packet_queue[prepare_entry_next].ipv6, packet_queue[prepare_entry_next].vlan};
+    if (descriptor_valid && descriptor_ready && (write_pointer[1:0] == prepare_entry_next)) begin
+      prepare_layout_next = {incoming.ipv6, incoming.vlan};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    {prepare_select_2, prepare_select_1, prepare_select_0} <= prepare_select_next;
+    prepare_layout <= prepare_layout_next;
+  end
+
+  assign prepare_beat_0 = select_slot(slot_data, prepare_select_0);
+  assign prepare_beat_1 = select_slot(slot_data, prepare_select_1);
+  assign prepare_beat_2 = select_slot(slot_data, prepare_select_2);
 
   // Sum the IPv4 header words of beat 0, leaving out the total length and the checksum
   always_comb begin
     logic [7:0][15:0] words;
-    if (prepare_packet.vlan) begin
+    if (prepare_layout[0]) begin
       words = {beat_word(prepare_beat_0, 18), beat_word(prepare_beat_0, 22), beat_word(prepare_beat_0, 24),
                beat_word(prepare_beat_0, 26), beat_word(prepare_beat_0, 30), 16'd0, 16'd0, 16'd0};
     end else begin
@@ -870,7 +923,7 @@ module ogw_output
 
   always_ff @(posedge sums_0_clock) begin
     ip_partial <= ip_partial_next;
-    case ({prepare_packet.ipv6, prepare_packet.vlan})
+    case (prepare_layout)
       2'b00: old_length <= beat_word(prepare_beat_0, 16);
       2'b01: old_length <= beat_word(prepare_beat_0, 20);
       2'b10: old_length <= beat_word(prepare_beat_0, 18);
@@ -882,7 +935,7 @@ module ogw_output
   always_comb begin
     logic [7:0][15:0] words;
     words = {ip_partial[1], ip_partial[0], beat_word(prepare_beat_1, 0), 16'd0, 16'd0, 16'd0, 16'd0, 16'd0};
-    if (prepare_packet.vlan) begin
+    if (prepare_layout[0]) begin
       words[4] = beat_word(prepare_beat_1, 2);
       words[3] = beat_word(prepare_beat_1, 4);
     end
@@ -891,7 +944,7 @@ module ogw_output
 
   // Take the UDP and tunnel words that change
   always_comb begin
-    case ({prepare_packet.ipv6, prepare_packet.vlan})
+    case (prepare_layout)
       2'b00: begin
         udp_length_word = beat_word(prepare_beat_1, 6);
         udp_checksum_word = beat_word(prepare_beat_1, 8);
@@ -987,10 +1040,10 @@ module ogw_output
       meta_next[59:58] = 2'd1;
     end
     if ((loaded_packet.kind == KIND_GENEVE) || (loaded_packet.kind == KIND_GPE)) begin
-      meta_next[63] = ~head_plan.hit;
-      meta_next[62] = head_plan.hit;
+      meta_next[63] = ~loaded_packet.hit;
+      meta_next[62] = loaded_packet.hit;
       meta_next[61] = params.rewrite & params.changed;
-      meta_next[60] = head_plan.hit & head_plan.vni_rewrite;
+      meta_next[60] = loaded_packet.hit & loaded_packet.vni_rewrite;
     end
   end
 
@@ -1012,7 +1065,7 @@ module ogw_output
 
   // Add the new UDP length, tunnel words and option sum
   assign udp_length_next = old_udp_length + {{7{params.delta[8]}}, params.delta};
-  assign vni_next = (head_plan.hit & head_plan.vni_rewrite) ? head_plan.new_vni : head.vni;
+  assign vni_next = loaded_packet.vni_out;
   assign tunnel_word_next = params.rewrite ? {old_tunnel_word[15:14], params.new_words, old_tunnel_word[7],
                                               params.critical, old_tunnel_word[5:0]}
                                            : old_tunnel_word;
@@ -1057,7 +1110,7 @@ module ogw_output
   // Describe beat 0, which holds only head bytes
   always_comb begin
     current = candidate;
-    if (sequence_index == 4'd0) begin
+    if (first_beat) begin
       current.need = 4'd0;
       current.need_data = 1'b1;
       current.last = params.beats_out == 4'd1;
@@ -1068,8 +1121,6 @@ module ogw_output
       current.high_slot = loaded_packet.base_slot;
       current.head_end = 6'd0;
       current.area_end = 6'd0;
-      current.low_area = 12'd0;
-      current.high_area = 12'd0;
       current.free = (params.beats_out == 4'd1) ? loaded_packet.positions : 4'd1;
     end
   end
@@ -1084,7 +1135,7 @@ module ogw_output
     logic       head_bytes;
     logic       tail_bytes;
     logic [2:0] area_chunk;
-    beat = sequence_index + 4'd1;
+    beat = next_index;
     tail_high = 5'(beat) - params.tail_offset;
     candidate_next.last = beat == (params.beats_out - 4'd1);
     candidate_next.empty = candidate_next.last ? params.empty_out : 5'd0;
@@ -1094,8 +1145,8 @@ module ogw_output
 
     // Pick the two area chunks of this beat, one-hot over three areas of four chunks
     area_chunk = 3'(beat) + 3'd1 - 3'(loaded_packet.heads);
-    candidate_next.low_area = 12'd1 << {params.area_select, 2'(area_chunk - 3'd1)};
-    candidate_next.high_area = 12'd1 << {params.area_select, 2'(area_chunk)};
+    low_area_next = 12'd1 << {params.area_select, 2'(area_chunk - 3'd1)};
+    high_area_next = 12'd1 << {params.area_select, 2'(area_chunk)};
     if (params.rewrite) begin
       candidate_next.head_end = clamp_bytes(10'(head_start) - {1'b0, beat, 5'd0});
       candidate_next.area_end = clamp_bytes({1'b0, params.area_end} - {1'b0, beat, 5'd0});
@@ -1144,7 +1195,7 @@ module ogw_output
 
   // Issue a beat when its positions are in the slots and the header values will be ready in time
   assign data_ready = ~current.need_data | head_landed_now(head_landed, arriving, current.need);
-  assign first_ready = (sequence_index != 4'd0)
+  assign first_ready = ~first_beat
                      | ((length_done | length_fire)
                         & (~params.patch
                            | ((loaded_packet.ipv6 & loaded_packet.vlan)
@@ -1158,7 +1209,7 @@ module ogw_output
   // Move punted beats through the same pipeline after the directly read beats
   assign issue_punt = advance & loaded & params.punt & punt_started & (direct_left == 3'd0)
                     & head_landed_now(head_landed, arriving, sequence_index);
-  assign finishing_punt = issue_punt & ((sequence_index + 4'd1) == loaded_packet.positions);
+  assign finishing_punt = issue_punt & (next_index == loaded_packet.positions);
 
   assign finishing_configuration = loaded & params.configuration & punt_reply_ready;
   assign punt_reply_valid = finishing_configuration;
@@ -1174,10 +1225,31 @@ module ogw_output
     end
   end
 
+  // Keep the beat 0 flag and the index of the following beat in their own registers
   always_ff @(posedge clk) begin
-    if (issue) begin
-      candidate <= candidate_next;
+    if (reset || load) begin
+      first_beat <= 1'b1;
+      next_index <= 4'd1;
+    end else if (issue) begin
+      first_beat <= 1'b0;
+      next_index <= next_index + 4'd1;
     end
+  end
+
+  // Load the next beat's fields and the command of the issuing beat
+  // Both registers take a new value exactly when a beat issues, so one clock gate keeps the wide issue enable off
+  // their data inputs.
+  ogw_clock_gate u_command_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (scan_en),
+    .gated_clk   (command_clock)
+  );
+
+  always_ff @(posedge command_clock) begin
+    candidate <= candidate_next;
+    low_area <= low_area_next;
+    high_area <= high_area_next;
   end
 
   always_comb begin
@@ -1210,7 +1282,7 @@ module ogw_output
       command_next.tail_shift = 3'd0;
       command_next.head_end = 6'd0;
       command_next.area_end = 6'd0;
-      command_next.freed = loaded_packet.first_position + 5'(sequence_index) + 5'd1;
+      command_next.freed = loaded_packet.first_position + 5'(next_index);
     end
   end
 
@@ -1271,14 +1343,13 @@ module ogw_output
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      s0 <= command_next;
-    end
+  always_ff @(posedge command_clock) begin
+    s0 <= command_next;
   end
 
   // Take the issuing beat's area bytes: one chunk of one area for each half of a chunk pair, then the layout offset
-  // The wide area select gets a cycle of its own ahead of the merge. Chunk 0 is in the top bits of an area.
+  // The wide area select gets a cycle of its own ahead of the merge. Chunk 0 is in the top bits of an area. The one-hot
+  // selects low_area and high_area are stale for beat 0, which takes no area bytes.
   always_comb begin
     logic [255:0] low_half;
     logic [255:0] high_half;
@@ -1288,12 +1359,12 @@ module ogw_output
     low_half = '0;
     high_half = '0;
     for (int c = 0; c < 4; c++) begin
-      low_half = low_half | (finished_area_0[WINDOW_WORDS*32-1 - 256 * c -: 256] & {256{current.low_area[c]}})
-                          | (finished_area_1[WINDOW_WORDS*32-1 - 256 * c -: 256] & {256{current.low_area[4 + c]}})
-                          | (finished_area_2[WINDOW_WORDS*32-1 - 256 * c -: 256] & {256{current.low_area[8 + c]}});
-      high_half = high_half | (finished_area_0[WINDOW_WORDS*32-1 - 256 * c -: 256] & {256{current.high_area[c]}})
-                            | (finished_area_1[WINDOW_WORDS*32-1 - 256 * c -: 256] & {256{current.high_area[4 + c]}})
-                            | (finished_area_2[WINDOW_WORDS*32-1 - 256 * c -: 256] & {256{current.high_area[8 + c]}});
+      low_half = low_half | (finished_area_0[WINDOW_WORDS*32-1 - 256 * c -: 256] & {256{low_area[c]}})
+                          | (finished_area_1[WINDOW_WORDS*32-1 - 256 * c -: 256] & {256{low_area[4 + c]}})
+                          | (finished_area_2[WINDOW_WORDS*32-1 - 256 * c -: 256] & {256{low_area[8 + c]}});
+      high_half = high_half | (finished_area_0[WINDOW_WORDS*32-1 - 256 * c -: 256] & {256{high_area[c]}})
+                            | (finished_area_1[WINDOW_WORDS*32-1 - 256 * c -: 256] & {256{high_area[4 + c]}})
+                            | (finished_area_2[WINDOW_WORDS*32-1 - 256 * c -: 256] & {256{high_area[8 + c]}});
     end
     pair = {low_half, high_half};
     case (head_layout)
@@ -1529,6 +1600,13 @@ module ogw_output
       if (finishing_forward) begin
         header_values_in_time: assert (header_done || header_fire);
       end
+      beat_registers_follow_index: assert ((first_beat == (sequence_index == 4'd0))
+                                           && (next_index == sequence_index + 4'd1));
+      next_pointer_follows_head: assert (next_pointer == (loaded ? head_pointer + 3'd1 : head_pointer));
+      prepare_selects_follow_queues: assert ((prepare_select_0 == (5'b00001 << prepare_place.base_slot))
+                                             && (prepare_select_1 == (5'b00001 << prepare_place.second_slot))
+                                             && (prepare_select_2 == (5'b00001 << prepare_place.third_slot))
+                                             && (prepare_layout == {prepare_packet.ipv6, prepare_packet.vlan}));
       if (load && (next_packet.kind == KIND_GENEVE) && next_packet.overrun) begin
         overrun_punted: assert (result.punt);
       end

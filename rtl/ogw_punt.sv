@@ -53,6 +53,13 @@ module ogw_punt (
   logic         reply_queued;
 
   logic [5:0]   flit_index;
+  logic [5:0]   reply_last;
+  logic         reply_empty;
+  logic         reply_fetch_first;
+  logic         reply_fetch_next;
+  logic [4:0]   reply_fetch;
+  logic         reply_staged;
+  logic [63:0]  reply_word;
   logic         at_last;
   logic         sendable;
   logic         send;
@@ -153,17 +160,48 @@ module ogw_punt (
     end
   end
 
+  // Register the reply length a cycle early
+  // The configuration store settles the length at least a cycle before reply_valid rises and holds it until the
+  // release, which reply_length_steady checks.
+  always_ff @(posedge clk) begin
+    reply_last <= 6'(reply_flits) - 6'd1;
+    reply_empty <= reply_flits == 5'd0;
+  end
+
   // Send one flit a cycle while a credit is left
   // A reply without reads has no flits and only releases the configuration store. A punted header's last flit is
   // flit 4 x beats + 1.
-  assign at_last = active_reply ? ((flit_index + 6'd1) == 6'(reply_flits)) : (flit_index == {beats, 2'b01});
-  assign sendable = ~queue_empty & (active_reply ? reply_valid : header_complete);
-  assign reply_skip = sendable & active_reply & (reply_flits == 5'd0);
+  assign at_last = active_reply ? (flit_index == reply_last) : (flit_index == {beats, 2'b01});
+  assign sendable = ~queue_empty & (active_reply ? reply_valid & reply_staged : header_complete);
+  assign reply_skip = ~queue_empty & active_reply & reply_valid & reply_empty;
   assign send = sendable & ~reply_skip & (credits != 5'd0);
   assign send_last = send & at_last;
   assign message_done = send_last | reply_skip;
   assign reply_release = active_reply & message_done;
-  assign reply_select = flit_index[4:0];
+
+  // Stage each reply flit a cycle ahead of its send
+  // The configuration store's flit select lies far from the port register, so reply_word takes the flit first. The
+  // first flit is fetched in the cycle before the first send and each send fetches the next one, so a reply starts a
+  // cycle later than a header would. A staged flit is not sent until a credit is left.
+  assign reply_fetch_first = ~queue_empty & active_reply & reply_valid & ~reply_empty & ~reply_staged;
+  assign reply_fetch_next = reply_fetch_first | (send & active_reply);
+  assign reply_select = reply_fetch;
+
+  always_ff @(posedge clk) begin
+    if (reset || message_done) begin
+      reply_staged <= 1'b0;
+      reply_fetch <= 5'd0;
+    end else if (reply_fetch_next) begin
+      reply_staged <= 1'b1;
+      reply_fetch <= reply_fetch + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reply_fetch_next) begin
+      reply_word <= reply_flit;
+    end
+  end
 
   // Count the flits, and the buffer flits one behind
   always_ff @(posedge clk) begin
@@ -195,7 +233,7 @@ module ogw_punt (
   // Select the flit: reason word, metadata, then the beats byte 0 first
   always_comb begin
     if (active_reply) begin
-      flit = reply_flit;
+      flit = reply_word;
     end else if (flit_index == 6'd0) begin
       flit = {8'h01, reason, 4'd0, beats, 3'd0, empty, 32'd0};
     end else if (flit_index == 6'd1) begin
@@ -241,10 +279,16 @@ module ogw_punt (
 
   assign idle = queue_empty & ~punt_valid;
 
-  // Only one message arrives in a cycle
+  // Only one message arrives in a cycle, and a reply's length is steady while it is offered
   always_ff @(posedge clk) begin
     if (!reset) begin
       one_message: assert (!(header_valid && reply_request_valid));
+      if (reply_valid) begin
+        reply_length_steady: assert ((reply_last == 6'(reply_flits) - 6'd1) && (reply_empty == (reply_flits == 5'd0)));
+      end
+      if (reply_staged) begin
+        reply_stage_follows_index: assert (active_reply && (reply_fetch == 5'(flit_index) + 5'd1));
+      end
     end
   end
 
