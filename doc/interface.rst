@@ -403,7 +403,7 @@ forwarded. Each beat holds one command; ``hin_empty`` is ignored.
    * - 223:208
      - Tag, returned with a read.
    * - 127:0
-     - Entry to write. A class entry is in bits 63 to 0.
+     - Entry to write. A class entry is in bits 63 to 0. A read in scan mode returns this field of its own beat.
    * - others
      - Reserved, write zero.
 
@@ -536,6 +536,7 @@ Scan test
 =========
 
 Writing 1 to the SCAN register puts the block in scan mode, in which the SRAM wrappers return their write data in place of
-the macro output. Lookups and configuration reads then return no stored entry. With ``scan_en`` high, each of the sixteen chains shifts from ``scan_in[k]`` to ``scan_out[k]`` on the rising
+the macro output. Lookups and configuration reads then return no stored entry, and each configuration read returns bits
+127 to 0 of its own command beat (bits 63 to 0, upper half zero, for a class read). With ``scan_en`` high, each of the sixteen chains shifts from ``scan_in[k]`` to ``scan_out[k]`` on the rising
 edge of ``clk`` at up to 125 MHz. The chain lengths, their order and their inversions are given in the chain definition file
 that comes with the layout. The TAP and the reset synchronizers are not on the chains.

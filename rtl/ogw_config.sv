@@ -302,10 +302,11 @@ module ogw_config
   end
 
   // Write command data while decoding and read data afterwards
-  // The two never meet, since an owner takes a command only after the packet's last beat. Each command beat writes
-  // the next free write slot, which holds no read data while the packet is decoded.
+  // The two never meet, since an owner takes a command only after the packet's last beat. A read's own data field
+  // goes into its read slot, so in scan mode, where the wrappers return their write data, a read returns that field
+  // and never an entry that an earlier reply left in the slot.
   assign write_enable = command_beat | read_return;
-  assign write_slot = command_beat ? ~write_count : return_slot;
+  assign write_slot = command_beat ? decode_slot : return_slot;
   assign write_data = command_beat ? beat.data[127:0] : return_data;
 
   always_ff @(posedge clk) begin
