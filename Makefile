@@ -11,7 +11,7 @@ include tests/unit/unit.mk
 include flow/flow.mk
 include scripts/checks.mk
 
-.PHONY: help ci ci-steps signoff-function signoff-early signoff
+.PHONY: help ci signoff-function signoff-early signoff signoff-full xcheck-final scan-sim-final
 
 help:
 	@echo "make vectors          regenerate tests/cases from the reference model"
@@ -33,18 +33,56 @@ signoff-early: place
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(PLACED_ODB) --out build/signoff/early
 
 # Run every CI step, report each as it ends, and fail if any failed
-CI_OWN_CHECKS := xcheck xcheck-fault scan-sim
-CI_STEPS := model-test vectors-check signoff-function place check-floorplan check-floorplan-fault signoff-early $(CI_OWN_CHECKS)
+# The sign-off function checks (6 threads) and the flow through placement (8 threads) run side by side, each into a
+# log of its own that is printed when both have ended.
+CI_FIRST        := model-test vectors-check
+CI_SIDE_BY_SIDE := signoff-function place
+CI_LAST         := check-floorplan check-floorplan-fault signoff-early
+SIGNOFF_FUNCTION_CORES := 6
 
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "=== ci: $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "=== ci: $$step passed"; \
-	  else failed=$$((failed + 1)); echo "=== ci: $$step FAILED"; fi; \
+	@mkdir -p build/ci; passed=0; failed=0; \
+	note() { if [ $$2 -eq 0 ]; then passed=$$((passed + 1)); echo "=== ci: $$1 passed"; \
+	  else failed=$$((failed + 1)); echo "=== ci: $$1 FAILED"; fi; }; \
+	for step in $(CI_FIRST); do \
+	  echo "=== ci: $$step"; $(MAKE) --no-print-directory $$step; note $$step $$?; \
+	done; \
+	for step in $(CI_SIDE_BY_SIDE); do \
+	  echo "=== ci: $$step started, log build/ci/$$step.log"; \
+	  $(MAKE) --no-print-directory $$step SIGNOFF_CORES=$(SIGNOFF_FUNCTION_CORES) > build/ci/$$step.log 2>&1 & \
+	  eval "pid_$${step//-/_}=$$!"; \
+	done; \
+	for step in $(CI_SIDE_BY_SIDE); do \
+	  eval "pid=\$$pid_$${step//-/_}"; wait $$pid; status=$$?; \
+	  echo "=== ci: $$step, last 200 lines of build/ci/$$step.log"; tail -n 200 build/ci/$$step.log; note $$step $$status; \
+	done; \
+	for step in $(CI_LAST); do \
+	  echo "=== ci: $$step"; $(MAKE) --no-print-directory $$step; note $$step $$?; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-signoff: place
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES)
+# Build to GDS and the hand-off views, run the full sign-off, then the own checks on the final design
+# Each step runs even when one before it failed, so that one run shows every miss.
+FINAL_RESULTS := build/flow/results/asap7/tenon_ogw/base
+SIGNOFF_STEPS := signoff-full check-route check-route-fault xcheck-final xcheck-fault scan-sim-final scan-sim-fault
+
+signoff: final views
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== signoff: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "=== signoff: $$step passed"; \
+	  else failed=$$((failed + 1)); echo "=== signoff: $$step FAILED"; fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Run every check of the sign-off command on the final design, and record its figures
+signoff-full:
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --record --out build/signoff/full
+
+xcheck-final:
+	@$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(abspath $(FINAL_RESULTS))/6_final.v
+
+scan-sim-final:
+	@$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(abspath $(FINAL_RESULTS))/6_final.odb

@@ -3,9 +3,13 @@ include = ["signoff/tenon_ogw.limits.toml", "signoff/tenon_ogw.bumps.toml"]
 design = "design.json"
 patience = 3
 
+# Database: the final one, or an earlier stage's with -D database=3_place while the flow runs
+[vars]
+database = "6_final"
+
 [files]
 synth = "build/flow/results/asap7/tenon_ogw/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/tenon_ogw/base/6_final.odb"
+odb = "build/flow/results/asap7/tenon_ogw/base/$database.odb"
 gds = "build/flow/results/asap7/tenon_ogw/base/6_final.gds"
 
 # Modes
