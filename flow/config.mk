@@ -7,10 +7,12 @@ export DESIGN_NAME     = tenon_ogw
 export DESIGN_NICKNAME = tenon_ogw
 export PLATFORM        = asap7
 
-# Sources, passed in by flow/flow.mk
+# Sources, passed in by flow/flow.mk, and the option window depth in bytes
 export VERILOG_FILES      = $(RTL_FILES)
 export SDC_FILE           = $(FLOW_SDC)
 export SYNTH_HDL_FRONTEND = slang
+export WINDOW_BYTES      ?= 96
+export VERILOG_DEFINES    = -D OGW_OPTION_WINDOW_BYTES=$(WINDOW_BYTES)
 
 # Synthesis
 export CORNER                 = WC

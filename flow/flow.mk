@@ -10,6 +10,9 @@ PYTHON_EXE ?= python3
 RTL_FILES ?= $(FLOW_ROOT)/rtl/ogw_pkg.sv $(filter-out %/ogw_pkg.sv,$(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv)))
 FLOW_SDC  ?= $(FLOW_ROOT)/constraints/func.sdc
 
+# Option window depth in bytes, which flow/config.mk gives synthesis as a define
+WINDOW_BYTES ?= 96
+
 # Pin the thread count so that runs compare
 override NUM_CORES := 8
 
@@ -30,6 +33,7 @@ FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	'DONT_USE_CELLS=$(DONT_USE_CELLS)' \
 	'RTL_FILES=$(RTL_FILES)' \
 	FLOW_SDC=$(FLOW_SDC) \
+	WINDOW_BYTES=$(WINDOW_BYTES) \
 	SCAN_CHAIN_FILE=$(FLOW_CHAINS) \
 	BUMP_FILE_STEM=$(FLOW_BUILD)/bumps
 
@@ -40,7 +44,8 @@ FLOW_PLACE_CHECKS = CHECK_DB=$(PLACED_ODB) CHECK_SDC=$(FLOW_SDC) CHECK_STAGE=pla
 
 # Stage keys: a digest of each stage's input files and settings, chained through the stages
 FLOW_TOOL_VERSIONS  := $(shell openroad -version 2>/dev/null; yosys -V 2>/dev/null)
-FLOW_STAGE_SETTINGS := $(NUM_CORES) $(DONT_USE_CELLS) $(RTL_FILES) $(FLOW_SDC) $(FLOORPLAN_CORE_WIDTH) $(FLOW_TOOL_VERSIONS)
+FLOW_STAGE_SETTINGS := $(NUM_CORES) $(DONT_USE_CELLS) $(RTL_FILES) $(FLOW_SDC) $(WINDOW_BYTES) $(FLOORPLAN_CORE_WIDTH) \
+	$(FLOW_TOOL_VERSIONS)
 flow_digest = $(shell { cat $(1) 2>/dev/null; printf '%s\n' '$(2)'; } | sha256sum | cut -d' ' -f1)
 
 FLOW_SYNTH_INPUTS     := $(RTL_FILES) $(FLOW_SDC)
@@ -124,14 +129,16 @@ FLOW_CTS_INPUTS   := $(FLOW_SDC) $(FLOW_DIR)/config.mk $(FLOW_DIR)/stage_setting
 	$(FLOW_DIR)/cts.tcl
 FLOW_GRT_INPUTS   := $(FLOW_DIR)/config.mk $(FLOW_DIR)/stage_settings.tcl $(FLOW_DIR)/route.tcl
 FLOW_ROUTE_INPUTS := $(FLOW_DIR)/config.mk $(FLOW_DIR)/stage_settings.tcl
+FLOW_ECO_INPUTS   := $(FLOW_DIR)/config.mk $(FLOW_DIR)/stage_settings.tcl $(FLOW_DIR)/eco.tcl
 FLOW_FINAL_INPUTS := $(FLOW_DIR)/config.mk $(FLOW_DIR)/stage_settings.tcl
 
 FLOW_CTS_KEY   := $(call flow_digest,$(FLOW_CTS_INPUTS),$(FLOW_PLACE_KEY) $(ROUTE_CORES))
 FLOW_GRT_KEY   := $(call flow_digest,$(FLOW_GRT_INPUTS),$(FLOW_CTS_KEY))
 FLOW_ROUTE_KEY := $(call flow_digest,$(FLOW_ROUTE_INPUTS),$(FLOW_GRT_KEY))
-FLOW_FINAL_KEY := $(call flow_digest,$(FLOW_FINAL_INPUTS),$(FLOW_ROUTE_KEY))
+FLOW_ECO_KEY   := $(call flow_digest,$(FLOW_ECO_INPUTS),$(FLOW_ROUTE_KEY))
+FLOW_FINAL_KEY := $(call flow_digest,$(FLOW_FINAL_INPUTS),$(FLOW_ECO_KEY))
 
-.PHONY: cts grt route final
+.PHONY: cts grt route eco final
 
 cts: place
 	@$(call flow_run_stage,cts,$(FLOW_CTS_KEY),$(FLOW_RESULTS)/4_cts.odb,NUM_CORES=$(ROUTE_CORES) do-cts)
@@ -139,12 +146,19 @@ cts: place
 grt: cts
 	@$(call flow_run_stage,grt,$(FLOW_GRT_KEY),$(FLOW_RESULTS)/5_1_grt.odb,NUM_CORES=$(ROUTE_CORES) do-5_1_grt)
 
-# Route in detail and add the filler cells on the global routes that grt saved
+# Route in detail and add the filler cells on the global routes that grt saved, and keep the routed database apart
+# for the repair that follows
 route: grt
-	@$(call flow_run_stage,route,$(FLOW_ROUTE_KEY),$(FLOW_RESULTS)/5_route.odb,NUM_CORES=$(ROUTE_CORES) \
-	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	@$(call flow_run_stage,route,$(FLOW_ROUTE_KEY),$(FLOW_RESULTS)/5_route_unrepaired.odb,NUM_CORES=$(ROUTE_CORES) \
+	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_unrepaired.odb)
+
+# Repair the last setup and hold misses on the extracted routed design, route the touched nets again, and write
+# 5_route.odb for the final stage
+eco: route
+	@$(call flow_run_stage,eco,$(FLOW_ECO_KEY),$(FLOW_RESULTS)/5_route.odb,NUM_CORES=$(ROUTE_CORES) \
+	  run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
 
 # Run the final report, with extraction, and write the GDS
-final: route
+final: eco
 	@$(call flow_run_stage,final,$(FLOW_FINAL_KEY),$(FLOW_RESULTS)/6_final.gds,NUM_CORES=$(ROUTE_CORES) \
 	  do-final do-gds)

@@ -147,9 +147,13 @@ class Header:
         return bytes(data)
 
 
+def beats_of(length):
+    return -(-length // m.BEAT_BYTES)
+
+
 def packet_from_bytes(data, meta, beats=None):
     if beats is None:
-        beats = max(1, -(-len(data) // m.BEAT_BYTES))
+        beats = max(1, beats_of(len(data)))
     padded = bytes(data) + bytes(beats * m.BEAT_BYTES - len(data))
     chunks = [padded[i : i + m.BEAT_BYTES] for i in range(0, len(padded), m.BEAT_BYTES)]
     return m.Packet(chunks, meta & ~m.META_CONFIGURATION & m.MASK64, beats * m.BEAT_BYTES - len(data))
@@ -167,11 +171,12 @@ class Item:
 
 
 class Run:
-    def __init__(self, name, seed):
+    def __init__(self, name, seed, window_bytes=m.WINDOW_BYTES):
         self.name = name
         self.rng = random.Random(seed)
-        self.model = m.Model()
-        self.shadow = m.Model()
+        self.window_words = window_bytes // 4
+        self.model = m.Model(window_bytes)
+        self.shadow = m.Model(window_bytes)
         self.pending = []
         self.phases = [[]]
         self.params = None
@@ -627,7 +632,7 @@ def build_workload(run):
 def build_long(run):
     rng = run.rng
 
-    # One-word templates so that 31 rewrites fit the window
+    # One-word templates, so that a rewrite of every option fits the window
     small = []
     for number in range(8):
         index = 0x20 + number
@@ -673,12 +678,13 @@ def build_long(run):
                 inner_length = rng.randrange(100, 200)
             elif shape == "rewrite_all":
                 entry = rng.choice(tunnels[:2])
-                keys = [rng.choice(rewrite_keys) for _ in range(rng.randrange(8, 32))]
+                keys = [rng.choice(rewrite_keys) for _ in range(rng.randrange(8, run.window_words))]
                 options = options_for(run, keys, [0] * len(keys))
                 inner_length = rng.randrange(0, 60)
             else:
                 entry = rng.choice(tunnels)
-                keys = [rng.choice(keep_keys + strip_keys + rewrite_keys + wide_keys) for _ in range(rng.randrange(5, 32))]
+                pool = keep_keys + strip_keys + rewrite_keys + wide_keys
+                keys = [rng.choice(pool) for _ in range(rng.randrange(5, run.window_words))]
                 options = options_for(run, keys, [rng.choice([0, 0, 0, 1, 2]) for _ in keys])
                 inner_length = rng.randrange(0, 80)
             packet = run.header(tunnel_header(run, entry, options, inner_length))
@@ -770,7 +776,7 @@ def build_mixed(run):
             forward(packet_from_bytes(data, run.meta()), "just long enough", hit=True)
     forward(packet_from_bytes(bytes(20), run.meta()), "one short beat", kind=m.KIND_OTHER)
 
-    # Every strip mask of eight options
+    # Every strip mask of eight options, drawn again while the options overrun a window of less than 32 words
     for mask in range(256):
         keys = []
         for bit in range(8):
@@ -779,7 +785,10 @@ def build_mixed(run):
             else:
                 keys.append(rng.choice(profile.keep + profile.unknown))
         entry = tunnels[rng.choice(["g4", "g6v", "g4v"])]
-        packet = run.header(tunnel_header(run, entry, options_for(run, keys)))
+        for _ in range(100):
+            packet = run.header(tunnel_header(run, entry, options_for(run, keys)))
+            if run.peek(packet).outcome == "forward":
+                break
         forward(packet, f"strip mask {mask:02x}", hit=True, changed=mask != 0)
 
     # Rewrite that lengthens an option behind a strip, case S1 of the plan review record
@@ -830,13 +839,16 @@ def build_mixed(run):
     header = tunnel_header(run, profile.misses["g4m"], geneve_flags=0xFF)
     forward(run.header(header), "miss keeps flags", miss=True)
 
-    # Option areas that reach exactly 128 bytes and packets of exactly eight beats
-    keys = [profile.keep[0]] * 31
-    header = tunnel_header(run, tunnels["g6c"], options_for(run, keys, [0] * 31), inner_length=4, vlan=False)
-    forward(run.header(header), "insert to 128 bytes", hit=True, changed=True)
-    keys = [profile.keep[2]] * 8
-    header = tunnel_header(run, tunnels["g4i"], options_for(run, keys, [3] * 7 + [0]), inner_length=0, vlan=False)
-    forward(run.header(header), "inserts to 128 bytes", hit=True, changed=True)
+    # Option areas that fill the window exactly, with one insert of one word and with inserts of three words, and
+    # packets of exactly eight beats
+    count = run.window_words - 1
+    keys = [profile.keep[0]] * count
+    header = tunnel_header(run, tunnels["g6c"], options_for(run, keys, [0] * count), inner_length=4, vlan=False)
+    forward(run.header(header), "insert to a full window", hit=True, changed=True)
+    count = (run.window_words - 4) // 4
+    keys = [profile.keep[2]] * (count + 1)
+    header = tunnel_header(run, tunnels["g4i"], options_for(run, keys, [3] * count + [0]), inner_length=0, vlan=False)
+    forward(run.header(header), "inserts to a full window", hit=True, changed=True)
     keys = [profile.keep[0]] * 4
     header = tunnel_header(run, tunnels["g4i"], options_for(run, keys, [3] * 4), inner_length=0, vlan=True)
     header.inner = bytes(rng.getrandbits(8) for _ in range(256 - 18 - 20 - 16 - 64 - 12))
@@ -860,9 +872,9 @@ def reason_cases(run, profile, entry):
     keep = profile.keep[0]
     cases = {}
 
-    # Option area longer than the window
-    keys = [keep] * 33
-    cases[1] = tunnel_header(run, entry, options_for(run, keys, [0] * 33), inner_length=8)
+    # Option area one word longer than the window
+    count = run.window_words + 1
+    cases[1] = tunnel_header(run, entry, options_for(run, [keep] * count, [0] * count), inner_length=8)
 
     # Option area past the last byte, for IPv4 as in case R7 of the plan review record
     inner_length = 42 if entry.ipv6 else 30
@@ -881,9 +893,10 @@ def reason_cases(run, profile, entry):
     keys = [keep, profile.critical_unknown[0], profile.strip[0]]
     cases[4] = tunnel_header(run, entry, options_for(run, keys), inner_length=10)
 
-    # New option area over 128 bytes
-    keys = [(0x0400, 0x13)] * 9
-    cases[5] = tunnel_header(run, entry, options_for(run, keys, [0] * 9), inner_length=10)
+    # New option area over the window, one-word options rewritten to four words
+    count = run.window_words // 4 + 1
+    keys = [(0x0400, 0x13)] * count
+    cases[5] = tunnel_header(run, entry, options_for(run, keys, [0] * count), inner_length=10)
 
     # New packet over eight beats
     keys = [(0x0400, 0x13)] * 2
@@ -931,15 +944,17 @@ def build_punt(run):
     # Several reasons at once report the smallest
     cases = reason_cases(run, profile, hit)
     both = cases[1]
-    both.opt_len = 40
+    both.opt_len = run.window_words + 8
     both.inner = b""
     run.send(run.header(both), expect={"outcome": "punt", "reason": 1}, label="codes 1 and 2")
-    keys = [profile.critical_unknown[1]] + [(0x0400, 0x13)] * 9
-    header = tunnel_header(run, hit, options_for(run, keys, [0] * 10), inner_length=0)
+    count = run.window_words // 4 + 1
+    keys = [profile.critical_unknown[1]] + [(0x0400, 0x13)] * count
+    header = tunnel_header(run, hit, options_for(run, keys, [0] * (count + 1)), inner_length=0)
     run.send(run.header(header), expect={"outcome": "punt", "reason": 4}, label="codes 4 and 5")
-    keys = [(0x0400, 0x13)] * 8
-    header = tunnel_header(run, hit, options_for(run, keys, [0] * 8), inner_length=0, vlan=False)
-    header.inner = bytes(rng.getrandbits(8) for _ in range(256 - header.option_start() - 32))
+    count = run.window_words // 4
+    keys = [(0x0400, 0x13)] * count
+    header = tunnel_header(run, hit, options_for(run, keys, [0] * count), inner_length=0, vlan=False)
+    header.inner = bytes(rng.getrandbits(8) for _ in range(256 - header.option_start() - 4 * count))
     run.send(run.header(header), expect={"outcome": "punt", "reason": 5}, label="codes 5 and 6")
     options = options_for(run, [profile.critical_unknown[0], profile.keep[0]], [0, 0])
     bad = bytearray(options[1])
@@ -1014,13 +1029,16 @@ def build_config(run):
         run.write_template(old_template, template_value(rng, 0x0D11, 0x06, 0x00))
         run.write_template(insert_template, template_value(rng, 0x0D12, 0x87, 0x01))
 
-    # Ordering behind a 31-option, six-beat header, cases R5 and S3 of the plan review record
+    # Ordering behind a header of one option less than the window holds (31 options in six beats at 128 bytes),
+    # cases R5 and S3 of the plan review record
+    count = run.window_words - 1
     for vlan in (False, True):
-        header = ahead_header(tunnel, 31, 20, vlan)
+        header = ahead_header(tunnel, count, 20, vlan)
         header.inner = bytes(rng.getrandbits(8) for _ in range(rng.randrange(0, 11)))
         packet = run.header(header)
-        expect = {"outcome": "forward", "options": 31, "beats_in": 6, "beats_out": 6, "changed": True}
-        run.send(packet, expect=expect, label="31 options ahead")
+        beats = beats_of(header.option_start() + 4 * count)
+        expect = {"outcome": "forward", "options": count, "beats_in": beats, "beats_out": beats, "changed": True}
+        run.send(packet, expect=expect, label=f"{count} options ahead")
         configuration_change(0x01)
         run.flush(label="class and template writes")
         header = ahead_header(tunnel, 3, 1)
@@ -1181,8 +1199,8 @@ def build_reset(run):
 
 # Run: bist
 #
-# The last packet is a six-beat header of 31 options, which the bench holds back and sends as the BIST start is
-# updated, so that the start arrives while the options are walked.
+# The last packet is a header of one option less than the window holds (31 options in six beats at 128 bytes), which
+# the bench holds back and sends as the BIST start is updated, so that the start arrives while the options are walked.
 
 def build_bist(run):
     rng = run.rng
@@ -1214,16 +1232,19 @@ def build_bist(run):
         packet = run.header(tunnel_header(run, tunnel, options, rng.randrange(0, 40)))
         run.send(packet, expect={"outcome": "forward", "hit": True}, label="ahead")
 
-    # Header of 31 options in six beats
+    # Header of one option less than the window holds, in the fewest beats
+    count = run.window_words - 1
     for _ in range(2000):
-        options = options_for(run, [rng.choice(keys) for _ in range(31)], [0] * 31)
-        packet = run.header(tunnel_header(run, tunnel, options, rng.randrange(0, 19), vlan=False))
+        options = options_for(run, [rng.choice(keys) for _ in range(count)], [0] * count)
+        header = tunnel_header(run, tunnel, options, rng.randrange(0, 19), vlan=False)
+        beats = beats_of(header.option_start() + 4 * count)
+        packet = run.header(header)
         result = run.peek(packet)
-        if len(packet.beats) == 6 and result.outcome == "forward" and result.changed:
+        if len(packet.beats) == beats and result.outcome == "forward" and result.changed:
             break
     else:
-        raise RuntimeError("no six-beat header of 31 options fits")
-    run.send(packet, expect={"outcome": "forward", "hit": True, "options": 31}, label="walked header")
+        raise RuntimeError(f"no {beats}-beat header of {count} options fits")
+    run.send(packet, expect={"outcome": "forward", "hit": True, "options": count}, label="walked header")
 
 
 # Generate every run
@@ -1261,12 +1282,14 @@ def summary(run):
 def main():
     parser = argparse.ArgumentParser(description="Write the test vectors of every bench run.")
     parser.add_argument("--out", type=Path, default=CASES, help="folder that receives one folder per run")
+    parser.add_argument("--window-bytes", type=int, default=m.WINDOW_BYTES, choices=m.WINDOW_DEPTHS,
+                        help="option window depth (default %(default)s, that of the committed vectors)")
     parser.add_argument("runs", nargs="*", help="runs to write (default: every run)")
     arguments = parser.parse_args()
     names = arguments.runs or list(RUNS)
     for name in names:
         builder, seed = RUNS[name]
-        run = Run(name, seed)
+        run = Run(name, seed, arguments.window_bytes)
         builder(run)
         run.write(arguments.out / name)
         print(f"{name}: written to {arguments.out / name}")

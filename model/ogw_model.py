@@ -5,8 +5,8 @@ from dataclasses import dataclass, field
 BEAT_BYTES = 32
 MAX_BEATS = 8
 MAX_BYTES = BEAT_BYTES * MAX_BEATS
-WINDOW_BYTES = 128
-WINDOW_WORDS = WINDOW_BYTES // 4
+WINDOW_BYTES = 96
+WINDOW_DEPTHS = (96, 128, 160)
 TABLE_ENTRIES = 256
 
 ETHERTYPE_VLAN = 0x8100
@@ -382,7 +382,10 @@ def walk_options(area):
 # Block model
 
 class Model:
-    def __init__(self):
+    def __init__(self, window_bytes=WINDOW_BYTES):
+        if window_bytes not in WINDOW_DEPTHS:
+            raise ValueError(f"option window of {window_bytes} bytes, the design takes only {WINDOW_DEPTHS}")
+        self.window_bytes = window_bytes
         self.reset()
 
     def reset(self):
@@ -492,7 +495,7 @@ class Model:
         area_bytes = 4 * parse.option_words
         area = data[start : start + area_bytes]
         reasons = []
-        if area_bytes > WINDOW_BYTES:
+        if area_bytes > self.window_bytes:
             reasons.append(REASON_WINDOW_OVERRUN)
         if start + area_bytes > length:
             reasons.append(REASON_HEADER_OVERRUN)
@@ -532,7 +535,7 @@ class Model:
             new_area += self.template(entry.insert1_template)
 
         # Check the new sizes
-        if len(new_area) > WINDOW_BYTES:
+        if len(new_area) > self.window_bytes:
             reasons.append(REASON_AREA_OVERFLOW)
         if length + len(new_area) - area_bytes > MAX_BYTES:
             reasons.append(REASON_BEAT_OVERFLOW)

@@ -1,5 +1,6 @@
 # Tenon-OGW reference model self-check
 
+import argparse
 import random
 import sys
 from pathlib import Path
@@ -8,9 +9,12 @@ sys.dont_write_bytecode = True
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import ogw_model as m
-from generate import Header, option, packet_from_bytes, template_value
+from generate import Header, beats_of, option, packet_from_bytes, template_value
 
 CASES = []
+
+# Option window depth of the model under test, set with --window-bytes
+WINDOW_BYTES = m.WINDOW_BYTES
 
 
 class Mismatch(Exception):
@@ -93,7 +97,7 @@ CRITICAL_UNKNOWN = (0x0500, 0x81)
 
 
 def standard_model():
-    model = m.Model()
+    model = m.Model(WINDOW_BYTES)
     add_tunnel(model, GENEVE4, 2)
     add_class(model, *KEEP, m.ACTION_KEEP)
     add_class(model, *STRIP, m.ACTION_STRIP, way=1)
@@ -179,7 +183,7 @@ def full_recomputation_ipv4_and_ipv6():
 
 @case
 def gpe_vni_rewrite():
-    model = m.Model()
+    model = m.Model(WINDOW_BYTES)
     add_tunnel(model, m.TunnelEntry(True, False, True, 0x000201, True, 0xFEDCBA), 3)
     inner = data_bytes(20, 3)
     before = Header(ipv6=True, vlan=True, tunnel="gpe", vni=0x000201, inner=inner)
@@ -278,7 +282,7 @@ def class_miss_keeps_option_and_way_one_hits():
 
 @case
 def lowest_tunnel_way_wins():
-    model = m.Model()
+    model = m.Model(WINDOW_BYTES)
     add_tunnel(model, m.TunnelEntry(True, True, False, 0x000400, False, 0, False), 1)
     add_tunnel(model, m.TunnelEntry(True, True, False, 0x000400, True, 0x000999), 3)
     _, result = run_header(model, Header(vni=0x000400))
@@ -343,9 +347,31 @@ def punt_header(model, header, reason, beats):
 def punt_reason_1_window_overrun():
     model = standard_model()
     generator = random.Random(1)
-    options = [option(generator, *KEEP, 0) for _ in range(33)]
-    punt_header(model, Header(vni=0x000064, options=options), 1, 6)
-    punt_header(model, Header(vni=0x000065, options=options), 1, 6)
+    words = WINDOW_BYTES // 4 + 1
+    options = [option(generator, *KEEP, 0) for _ in range(words)]
+    beats = beats_of(50 + 4 * words)
+    punt_header(model, Header(vni=0x000064, options=options), 1, beats)
+    punt_header(model, Header(vni=0x000065, options=options), 1, beats)
+
+
+@case
+def window_overrun_follows_the_depth():
+    generator = random.Random(1)
+    for window_bytes in m.WINDOW_DEPTHS:
+        model = m.Model(window_bytes)
+        add_tunnel(model, GENEVE4, 2)
+        add_class(model, *KEEP, m.ACTION_KEEP)
+        options = [option(generator, *KEEP, 0) for _ in range(window_bytes // 4)]
+        _, result = run_header(model, Header(vni=0x000064, options=options))
+        equal(result.outcome, "forward", f"an option area of exactly {window_bytes} bytes")
+        options.append(option(generator, *KEEP, 0))
+        _, result = run_header(model, Header(vni=0x000064, options=options))
+        equal((result.outcome, result.reason), ("punt", m.REASON_WINDOW_OVERRUN), f"{window_bytes + 4} bytes")
+    try:
+        m.Model(100)
+    except ValueError:
+        return
+    raise Mismatch("a window of 100 bytes was taken")
 
 
 @case
@@ -389,12 +415,13 @@ def punt_reason_5_area_overflow():
     add_template(model, 9, [0x01, 0x01, 0x02, 0x00] + [0] * 12)
     add_tunnel(model, m.TunnelEntry(True, True, False, 0x000066, insert0=True, insert0_template=9), 0)
     generator = random.Random(1)
-    options = [option(generator, *KEEP, 0) for _ in range(31)]
+    words = WINDOW_BYTES // 4
+    options = [option(generator, *KEEP, 0) for _ in range(words - 1)]
     _, result = run_header(model, Header(vni=0x000066, options=options))
-    equal(result.outcome, "forward", "an option area of exactly 128 bytes")
-    equal(output_bytes(result)[42], 32, "opt_len of 32")
+    equal(result.outcome, "forward", f"an option area of exactly {WINDOW_BYTES} bytes")
+    equal(output_bytes(result)[42], words, f"opt_len of {words}")
     options.append(option(generator, *KEEP, 0))
-    punt_header(model, Header(vni=0x000066, options=options), 5, 6)
+    punt_header(model, Header(vni=0x000066, options=options), 5, beats_of(50 + 4 * words))
 
 
 @case
@@ -416,8 +443,9 @@ def punt_reason_6_beat_overflow():
 def smallest_reason_wins():
     model = standard_model()
     generator = random.Random(1)
-    options = [option(generator, *CRITICAL_UNKNOWN, 0)] + [option(generator, *KEEP, 0) for _ in range(33)]
-    header = Header(vni=0x000064, options=options, opt_len=40)
+    words = WINDOW_BYTES // 4
+    options = [option(generator, *CRITICAL_UNKNOWN, 0)] + [option(generator, *KEEP, 0) for _ in range(words + 1)]
+    header = Header(vni=0x000064, options=options, opt_len=words + 8)
     data, result = run_header(model, header)
     equal(result.reason, 1, "codes 1, 2 and 4")
 
@@ -426,7 +454,7 @@ def smallest_reason_wins():
 
 @case
 def configuration_reads_and_writes():
-    model = m.Model()
+    model = m.Model(WINDOW_BYTES)
     tunnel = m.TunnelEntry(True, True, True, 0x123456, True, 0x654321, True, 5, False, 0).encode()
     class_entry = m.ClassEntry(True, 0x0102, 0x05, m.ACTION_REWRITE, 0x33).encode()
     template = template_value(random.Random(1), 0x0101, 0x02, 0x01)
@@ -456,7 +484,7 @@ def configuration_reads_and_writes():
 
 @case
 def eight_reads_make_25_flits():
-    model = m.Model()
+    model = m.Model(WINDOW_BYTES)
     beats = [m.command_beat(m.OPCODE_READ, m.TABLE_CLASS, number % 2, number, number) for number in range(8)]
     result = configure(model, beats)
     equal(len(result.flits), 25, "reply length")
@@ -465,7 +493,7 @@ def eight_reads_make_25_flits():
 
 @case
 def ignored_commands():
-    model = m.Model()
+    model = m.Model(WINDOW_BYTES)
     beats = [
         m.command_beat(m.OPCODE_WRITE, m.TABLE_CLASS, 2, 0x10, 0, 1 << 63),
         m.command_beat(m.OPCODE_WRITE, m.TABLE_TUNNEL, 4, 0x10, 0, 1 << 127),
@@ -493,6 +521,12 @@ def headers_see_configuration_in_arrival_order():
 
 
 def main():
+    global WINDOW_BYTES
+    parser = argparse.ArgumentParser(description="Check the reference model against hand-worked cases.")
+    parser.add_argument("--window-bytes", type=int, default=m.WINDOW_BYTES, choices=m.WINDOW_DEPTHS,
+                        help="option window depth of the model under test (default %(default)s)")
+    WINDOW_BYTES = parser.parse_args().window_bytes
+    print(f"option window of {WINDOW_BYTES} bytes")
     passed = 0
     failed = 0
     for function in CASES:

@@ -17,9 +17,9 @@ module ogw_class_lookup
   input  logic                  item_configuration,
   input  logic                  item_overrun,
   input  logic [3:0]            item_class_commands,
-  input  logic [4:0]            item_offset,
+  input  logic [WINDOW_OFFSET_BITS-1:0] item_offset,
   input  logic [5:0]            item_size,
-  input  logic [5:0]            item_end,
+  input  logic [OPTION_END_BITS-1:0] item_end,
   input  logic [23:0]           item_key,
 
   input  logic                  class_command_valid,
@@ -35,9 +35,9 @@ module ogw_class_lookup
   output logic                  result_option,
   output logic                  result_configuration,
   output logic                  result_overrun,
-  output logic [4:0]            result_offset,
+  output logic [WINDOW_OFFSET_BITS-1:0] result_offset,
   output logic [5:0]            result_size,
-  output logic [5:0]            result_end,
+  output logic [OPTION_END_BITS-1:0] result_end,
   output logic                  result_strip,
   output logic                  result_rewrite,
   output logic [7:0]            result_template,
@@ -47,8 +47,8 @@ module ogw_class_lookup
   output logic                  idle
 );
 
-  localparam int ITEM_BITS = 4 + 5 + 6 + 6 + 24;
-  localparam int RESULT_BITS = 4 + 5 + 6 + 6 + 2 + 8 + 2;
+  localparam int ITEM_BITS = 4 + WINDOW_OFFSET_BITS + 6 + OPTION_END_BITS + 24;
+  localparam int RESULT_BITS = 4 + WINDOW_OFFSET_BITS + 6 + OPTION_END_BITS + 2 + 8 + 2;
   localparam int QUEUE_DEPTH = 4;
 
   logic [3:0]             command_count;
@@ -75,9 +75,9 @@ module ogw_class_lookup
   logic                   compare_option;
   logic                   compare_configuration;
   logic                   compare_overrun;
-  logic [4:0]             compare_offset;
+  logic [WINDOW_OFFSET_BITS-1:0] compare_offset;
   logic [5:0]             compare_size;
-  logic [5:0]             compare_end;
+  logic [OPTION_END_BITS-1:0] compare_end;
   logic [23:0]            compare_key;
   logic [1:0]             hit;
   logic [1:0]             action;

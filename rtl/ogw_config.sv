@@ -95,8 +95,7 @@ module ogw_config
   logic             read_return;
   logic [127:0]     return_data;
   logic [2:0]       return_slot;
-  logic [2:0]       write_slot;
-  logic             write_enable;
+  logic [7:0]       slot_write;
   logic [127:0]     write_data;
 
   logic [1:0]       phase;
@@ -302,16 +301,25 @@ module ogw_config
   end
 
   // Write command data while decoding and read data afterwards
-  // The two never meet, since an owner takes a command only after the packet's last beat. A read's own data field
-  // goes into its read slot, so in scan mode, where the wrappers return their write data, a read returns that field
-  // and never an entry that an earlier reply left in the slot.
-  assign write_enable = command_beat | read_return;
-  assign write_slot = command_beat ? decode_slot : return_slot;
+  // The two never meet, since an owner takes a command only after the packet's last beat. A command beat is written
+  // into both the next write slot and the next read slot, so that its opcode stays off the slot enables. The slot
+  // that does not belong to the command is free and is overwritten by a later beat or never read. A read's own data
+  // field thus lies in its read slot, and in scan mode, where the wrappers return their write data, a read returns
+  // that field and never an entry that an earlier reply left in the slot.
   assign write_data = command_beat ? beat.data[127:0] : return_data;
 
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      slot_write[s] = command_beat ? ((~write_count == 3'(s)) | (read_count[2:0] == 3'(s)))
+                                   : (read_return & (return_slot == 3'(s)));
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (write_enable) begin
-      slot_data[write_slot] <= write_data;
+    for (int s = 0; s < 8; s++) begin
+      if (slot_write[s]) begin
+        slot_data[s] <= write_data;
+      end
     end
   end
 

@@ -65,9 +65,9 @@ module ogw_option_engine
   logic        walk_configuration;
   logic        walk_overrun;
   logic [3:0]  walk_class_commands;
-  logic [4:0]  walk_offset;
+  logic [WINDOW_OFFSET_BITS-1:0] walk_offset;
   logic [5:0]  walk_size;
-  logic [5:0]  walk_end;
+  logic [OPTION_END_BITS-1:0] walk_end;
   logic [23:0] walk_key;
 
   // Walker to rewriter
@@ -87,9 +87,9 @@ module ogw_option_engine
   logic        class_option;
   logic        class_configuration;
   logic        class_overrun;
-  logic [4:0]  class_offset;
+  logic [WINDOW_OFFSET_BITS-1:0] class_offset;
   logic [5:0]  class_size;
-  logic [5:0]  class_end;
+  logic [OPTION_END_BITS-1:0] class_end;
   logic        class_strip;
   logic        class_rewrite;
   logic [7:0]  class_template;

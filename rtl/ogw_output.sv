@@ -57,6 +57,10 @@ module ogw_output
 
   localparam logic [4:0] SLOTS = 5'd5;
 
+  // Chunks of 32 bytes in a finished option area
+  localparam int AREA_CHUNKS = OPTION_WINDOW_BYTES / 32;
+  localparam int CHUNK_BITS = $clog2(AREA_CHUNKS);
+
   // Head bytes that share a beat with new option bytes lie in bytes 0 to 21 of that beat (option start 50 to 74)
   localparam int HEAD_BYTES = 22;
 
@@ -253,10 +257,10 @@ module ogw_output
   logic         first_beat;
   candidate_t   candidate;
   candidate_t   candidate_next;
-  logic [11:0]  low_area;
-  logic [11:0]  low_area_next;
-  logic [11:0]  high_area;
-  logic [11:0]  high_area_next;
+  logic [3*AREA_CHUNKS-1:0] low_area;
+  logic [3*AREA_CHUNKS-1:0] low_area_next;
+  logic [3*AREA_CHUNKS-1:0] high_area;
+  logic [3*AREA_CHUNKS-1:0] high_area_next;
   candidate_t   current;
   logic [4:0]   head_landed;
   logic         data_ready;
@@ -1143,10 +1147,18 @@ module ogw_output
     candidate_next.low_slot = slot_of(loaded_packet.base_slot, tail_high[3:0] - 4'd1);
     candidate_next.high_slot = slot_of(loaded_packet.base_slot, tail_high[3:0]);
 
-    // Pick the two area chunks of this beat, one-hot over three areas of four chunks
+    // Pick the two area chunks of this beat, one-hot over three areas of AREA_CHUNKS chunks
+    // The chunk number wraps at CHUNK_BITS. Whatever a number past the area selects lies past the area end and is
+    // never sent.
     area_chunk = 3'(beat) + 3'd1 - 3'(loaded_packet.heads);
-    low_area_next = 12'd1 << {params.area_select, 2'(area_chunk - 3'd1)};
-    high_area_next = 12'd1 << {params.area_select, 2'(area_chunk)};
+    for (int a = 0; a < 3; a++) begin
+      for (int c = 0; c < AREA_CHUNKS; c++) begin
+        low_area_next[AREA_CHUNKS * a + c] = (params.area_select == 2'(a))
+                                           & (CHUNK_BITS'(area_chunk - 3'd1) == CHUNK_BITS'(c));
+        high_area_next[AREA_CHUNKS * a + c] = (params.area_select == 2'(a))
+                                            & (CHUNK_BITS'(area_chunk) == CHUNK_BITS'(c));
+      end
+    end
     if (params.rewrite) begin
       candidate_next.head_end = clamp_bytes(10'(head_start) - {1'b0, beat, 5'd0});
       candidate_next.area_end = clamp_bytes({1'b0, params.area_end} - {1'b0, beat, 5'd0});
@@ -1358,13 +1370,15 @@ module ogw_output
     // verilator lint_on UNUSEDSIGNAL
     low_half = '0;
     high_half = '0;
-    for (int c = 0; c < 4; c++) begin
-      low_half = low_half | (finished_area_0[WINDOW_WORDS*32-1 - 256 * c -: 256] & {256{low_area[c]}})
-                          | (finished_area_1[WINDOW_WORDS*32-1 - 256 * c -: 256] & {256{low_area[4 + c]}})
-                          | (finished_area_2[WINDOW_WORDS*32-1 - 256 * c -: 256] & {256{low_area[8 + c]}});
-      high_half = high_half | (finished_area_0[WINDOW_WORDS*32-1 - 256 * c -: 256] & {256{high_area[c]}})
-                            | (finished_area_1[WINDOW_WORDS*32-1 - 256 * c -: 256] & {256{high_area[4 + c]}})
-                            | (finished_area_2[WINDOW_WORDS*32-1 - 256 * c -: 256] & {256{high_area[8 + c]}});
+    for (int c = 0; c < AREA_CHUNKS; c++) begin
+      low_half = low_half
+               | (finished_area_0[WINDOW_WORDS*32-1 - 256 * c -: 256] & {256{low_area[c]}})
+               | (finished_area_1[WINDOW_WORDS*32-1 - 256 * c -: 256] & {256{low_area[AREA_CHUNKS + c]}})
+               | (finished_area_2[WINDOW_WORDS*32-1 - 256 * c -: 256] & {256{low_area[2 * AREA_CHUNKS + c]}});
+      high_half = high_half
+                | (finished_area_0[WINDOW_WORDS*32-1 - 256 * c -: 256] & {256{high_area[c]}})
+                | (finished_area_1[WINDOW_WORDS*32-1 - 256 * c -: 256] & {256{high_area[AREA_CHUNKS + c]}})
+                | (finished_area_2[WINDOW_WORDS*32-1 - 256 * c -: 256] & {256{high_area[2 * AREA_CHUNKS + c]}});
     end
     pair = {low_half, high_half};
     case (head_layout)

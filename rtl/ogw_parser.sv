@@ -227,7 +227,7 @@ module ogw_parser
     parse.option_start = option_start;
     parse.option_length = option_length;
     parse.vni = vni_now;
-    parse.window_overrun = geneve & (option_length > 6'd32);
+    parse.window_overrun = geneve & (option_length > 6'(WINDOW_WORDS));
     parse.header_overrun = geneve & (option_end > length);
     parse.tunnel_commands = tunnel_commands_now;
     parse.class_commands = class_commands_now;

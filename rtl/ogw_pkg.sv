@@ -2,9 +2,17 @@
 
 package ogw_pkg;
 
-  // Sizing parameter
-  parameter int OPTION_WINDOW_BYTES = 128;
+  // Sizing parameter, 96, 128 or 160 bytes; a build sets another depth with the define OGW_OPTION_WINDOW_BYTES
+`ifdef OGW_OPTION_WINDOW_BYTES
+  parameter int OPTION_WINDOW_BYTES = `OGW_OPTION_WINDOW_BYTES;
+`else
+  parameter int OPTION_WINDOW_BYTES = 96;
+`endif
   parameter int WINDOW_WORDS = OPTION_WINDOW_BYTES / 4;
+
+  // Word offset in the window, and the end of an option, which may lie up to 32 words past the last offset
+  parameter int WINDOW_OFFSET_BITS = $clog2(WINDOW_WORDS);
+  parameter int OPTION_END_BITS = $clog2(WINDOW_WORDS + 32);
 
   // Packet kinds
   typedef enum logic [1:0] {

@@ -17,9 +17,9 @@ module ogw_rewriter
   input  logic                       item_option,
   input  logic                       item_configuration,
   input  logic                       item_overrun,
-  input  logic [4:0]                 item_offset,
+  input  logic [WINDOW_OFFSET_BITS-1:0] item_offset,
   input  logic [5:0]                 item_size,
-  input  logic [5:0]                 item_end,
+  input  logic [OPTION_END_BITS-1:0] item_end,
   input  logic                       item_strip,
   input  logic                       item_rewrite,
   input  logic [7:0]                 item_template,
@@ -63,8 +63,22 @@ module ogw_rewriter
 );
 
   localparam int WORDS = WINDOW_WORDS;
+  localparam int GROUPS = WORDS / 8;
   localparam int RESULT_DEPTH = 4;
   localparam int AREAS = 3;
+
+  // Operands left after a number of levels of 3:2 adders
+  function automatic int sum_operands(int operands, int levels);
+    int count;
+    count = operands;
+    for (int level = 0; level < levels; level++) begin
+      count = 2 * (count / 3) + count % 3;
+    end
+    return count;
+  endfunction
+
+  // The window's words pass three levels of 3:2 adders ahead of the first sum register
+  localparam int FIRST_SUMS = sum_operands(WORDS, 3);
 
   typedef enum logic [1:0] {
     TEMPLATE_IDLE,
@@ -81,7 +95,7 @@ module ogw_rewriter
     logic       option;
     logic       strip;
     logic       rewrite;
-    logic [4:0] offset;
+    logic [WINDOW_OFFSET_BITS-1:0] offset;
     logic [5:0] size;
     logic       insert0;
     logic       insert1;
@@ -139,7 +153,8 @@ module ogw_rewriter
   // Words at and above a start word
   function automatic logic [WORDS-1:0] words_from(input logic [7:0] start);
     for (int x = 0; x < WORDS; x++) begin
-      words_from[x] = (start[7:5] == 3'd0) & (5'(x) >= start[4:0]);
+      words_from[x] = (start[7:WINDOW_OFFSET_BITS] == '0) &
+                      (WINDOW_OFFSET_BITS'(x) >= start[WINDOW_OFFSET_BITS-1:0]);
     end
   endfunction
 
@@ -213,7 +228,9 @@ module ogw_rewriter
   logic [2:0]      template_words;
   logic [5:0]      out_words;
   logic [7:0]      plan_next;
-  logic [4:0]      rotate;
+  logic [WINDOW_OFFSET_BITS-1:0] rotate_source;
+  logic [WINDOW_OFFSET_BITS-1:0] rotate_start;
+  logic [WINDOW_OFFSET_BITS-1:0] rotate;
   logic [31:0]     source_word [WORDS];
   logic [31:0]     coarse_word [WORDS];
   logic [31:0]     coarse [WORDS];
@@ -263,8 +280,8 @@ module ogw_rewriter
   logic            old_pass;
   logic [WORDS-1:0] pass_mask;
   logic [WORDS-1:0][31:0] pass_operands;
-  logic [9:0][31:0] first_level;
-  logic [9:0][31:0] first_sums;
+  logic [FIRST_SUMS-1:0][31:0] first_level;
+  logic [FIRST_SUMS-1:0][31:0] first_sums;
   logic            first_old;
   logic [1:0][31:0] second_level;
   logic [1:0][15:0] folded;
@@ -434,7 +451,8 @@ module ogw_rewriter
     if (issue) begin
       for (int x = 0; x < WORDS; x++) begin
         keep_mask[x] <= ~first_slot & keep_mask[x] |
-                        issue_item & item_kept & (5'(x) >= item_offset) & (6'(x) < item_end);
+                        issue_item & item_kept & (WINDOW_OFFSET_BITS'(x) >= item_offset) &
+                        (OPTION_END_BITS'(x) < item_end);
       end
     end
   end
@@ -569,7 +587,13 @@ module ogw_rewriter
   assign out_words      = ~(plan_slot.option & plan_slot.built) | plan_slot.strip ? 6'd0 :
                           plan_slot.rewrite ? {3'd0, template_words} : plan_slot.size;
   assign plan_next      = plan_start + {2'd0, out_words};
-  assign rotate         = (plan_slot.rewrite ? 5'd0 : plan_slot.offset) - plan_start[4:0];
+
+  // Rotate by the distance from the write pointer back to the source word, modulo the window
+  // Only a pointer inside the window writes words, so its low bits are enough.
+  assign rotate_source = plan_slot.rewrite ? '0 : plan_slot.offset;
+  assign rotate_start  = plan_start[WINDOW_OFFSET_BITS-1:0];
+  assign rotate        = rotate_source - rotate_start +
+                         (rotate_source < rotate_start ? WINDOW_OFFSET_BITS'(WORDS) : '0);
 
   always_ff @(posedge clk) begin
     if (plan_valid) begin
@@ -585,11 +609,13 @@ module ogw_rewriter
     end
 
     // Rotate by whole groups of eight words here and by single words in the write stage
-    // Wrap the index with % rather than a 5-bit cast, which keeps the int's sign and puts words 16 to 31 out of range.
+    // Wrap the index with % rather than a cast to the offset width, which keeps the int's sign and puts the upper
+    // words out of range.
     always_comb begin
       coarse_word[x] = '0;
-      for (int k = 0; k < 4; k++) begin
-        coarse_word[x] |= source_word[(x + 8 * k) % WORDS] & {32{rotate[4:3] == 2'(k)}};
+      for (int k = 0; k < GROUPS; k++) begin
+        coarse_word[x] |= source_word[(x + 8 * k) % WORDS] &
+                          {32{rotate[WINDOW_OFFSET_BITS-1:3] == (WINDOW_OFFSET_BITS-3)'(k)}};
       end
     end
 
@@ -703,10 +729,10 @@ module ogw_rewriter
     assign pass_operands[x] = view_word[x] & {32{pass_mask[x]}};
   end
 
-  // Reduce the 32 words in three stages: 32 to 10, then 10 to 2 and fold, then add
+  // Reduce the window's words in three stages: three levels of adders (32 words to 10), then to 2 and fold, then add
   ogw_carry_save_reduce #(
     .OPERANDS (WORDS),
-    .OUTPUTS  (10),
+    .OUTPUTS  (FIRST_SUMS),
     .WIDTH    (32)
   ) u_first_level (
     .operands (pass_operands),
@@ -728,7 +754,7 @@ module ogw_rewriter
   end
 
   ogw_carry_save_reduce #(
-    .OPERANDS (10),
+    .OPERANDS (FIRST_SUMS),
     .OUTPUTS  (2),
     .WIDTH    (32)
   ) u_second_level (
@@ -825,7 +851,7 @@ module ogw_rewriter
         punt_reason = REASON_OPTION_OVERRUN;
       end else if (write_built & write_critical_miss) begin
         punt_reason = REASON_CRITICAL_UNKNOWN;
-      end else if (write_built & write_new_words > 8'd32) begin
+      end else if (write_built & write_new_words > 8'(WORDS)) begin
         punt_reason = REASON_AREA_OVERFLOW;
       end else if (write_built & write_new_words > {1'b0, write_word_limit}) begin
         punt_reason = REASON_BEAT_OVERFLOW;

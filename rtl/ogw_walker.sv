@@ -22,9 +22,9 @@ module ogw_walker
   output logic                       item_configuration,
   output logic                       item_overrun,
   output logic [3:0]                 item_class_commands,
-  output logic [4:0]                 item_offset,
+  output logic [WINDOW_OFFSET_BITS-1:0] item_offset,
   output logic [5:0]                 item_size,
-  output logic [5:0]                 item_end,
+  output logic [OPTION_END_BITS-1:0] item_end,
   output logic [23:0]                item_key,
 
   output logic                       packet_valid,
@@ -48,9 +48,9 @@ module ogw_walker
   logic        eligible;
   logic        walk;
   logic        step;
-  logic [4:0]  offset;
-  logic [4:0]  remaining_less_one;
-  logic [4:0]  current_remaining;
+  logic [WINDOW_OFFSET_BITS-1:0] offset;
+  logic [WINDOW_OFFSET_BITS-1:0] remaining_less_one;
+  logic [WINDOW_OFFSET_BITS-1:0] current_remaining;
   logic [4:0]  length_field;
   logic [4:0]  window_length [4];
   logic        done;
@@ -73,7 +73,7 @@ module ogw_walker
   assign parse_ready = start;
 
   // Walk one option: select its length field, add, compare with the option end
-  assign current_remaining = active ? remaining_less_one : 5'(parse.option_length - 6'd1);
+  assign current_remaining = active ? remaining_less_one : WINDOW_OFFSET_BITS'(parse.option_length - 6'd1);
 
   // Select the length field in every window first, so that the window select is off the recurrence
   for (genvar w = 0; w < 4; w++) begin : g_length
@@ -88,7 +88,7 @@ module ogw_walker
 
   assign length_field = window_length[walker_select];
   assign key          = view_word[offset][31:8];
-  assign done         = length_field >= current_remaining;
+  assign done         = WINDOW_OFFSET_BITS'(length_field) >= current_remaining;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -99,7 +99,7 @@ module ogw_walker
     end else begin
       if (step) begin
         active <= ~done;
-        offset <= done ? 5'd0 : offset + length_field + 5'd1;
+        offset <= done ? '0 : offset + length_field + 1'b1;
       end
       if (step & done | start & ~walk) begin
         walker_select <= walker_select + 1'b1;
@@ -112,7 +112,7 @@ module ogw_walker
 
   always_ff @(posedge clk) begin
     if (step) begin
-      remaining_less_one <= current_remaining - length_field - 5'd1;
+      remaining_less_one <= current_remaining - length_field - 1'b1;
     end
   end
 
@@ -122,11 +122,11 @@ module ogw_walker
       item_last           <= done;
       item_option         <= 1'b1;
       item_configuration  <= 1'b0;
-      item_overrun        <= length_field > current_remaining;
+      item_overrun        <= WINDOW_OFFSET_BITS'(length_field) > current_remaining;
       item_class_commands <= '0;
       item_offset         <= offset;
       item_size           <= {1'b0, length_field} + 6'd1;
-      item_end            <= {1'b0, offset} + {1'b0, length_field} + 6'd1;
+      item_end            <= OPTION_END_BITS'(offset) + OPTION_END_BITS'(length_field) + 1'b1;
       item_key            <= key;
     end else if (start) begin
       item_last           <= 1'b1;

@@ -24,6 +24,12 @@ module ogw_window
   localparam int WINDOW_BITS = WINDOW_WORDS * 32;
   localparam int GROUPS = OPTION_WINDOW_BYTES / 32;
 
+  // Stop elaboration on a depth that the option engine is not built for. The rewriter rotates by whole groups of
+  // eight words and the output stage takes the area in 32-byte chunks, so the depth must be a multiple of 32 bytes.
+  if (OPTION_WINDOW_BYTES % 32 != 0 || OPTION_WINDOW_BYTES < 96 || OPTION_WINDOW_BYTES > 160) begin : g_depth_check
+    $fatal(1, "OPTION_WINDOW_BYTES is %0d, but the option engine takes only 96, 128 or 160", OPTION_WINDOW_BYTES);
+  end
+
   // A beat covers 32 window bytes that straddle two groups at byte 32 - (S mod 32). These
   // segments never straddle that split for any of the four option starts, so each one is
   // loaded whole by a single clock gate.

@@ -1,6 +1,5 @@
 # Testbench build and runs
 
-BENCH_DIR := build/bench
 BENCH_THREADS := 8
 BENCH_TOP := tenon_ogw_tb
 BENCH_RUNS := workload long mixed punt config backpressure credits reset bist bist_fault tap
@@ -15,24 +14,42 @@ BENCH_MODELS ?= tb/models/ogw_fault_pkg.sv $(filter-out tb/models/ogw_fault_pkg.
 BENCH_CELLS := tb/models/asap7_cells.sv
 BENCH_SOURCES := tb/ogw_tap_driver.sv tb/tenon_ogw_tb.sv
 BENCH_FILES := rtl/ogw_pkg.sv $(BENCH_MODELS) $(BENCH_CELLS) $(BENCH_DUT) $(BENCH_SOURCES)
+
+# Option window depth in bytes (model/model.mk). The default depth runs on the committed vectors; another depth builds
+# its own testbench and runs on vectors that the model generates for it into the build folder.
+WINDOW_BYTES ?= 96
+ifeq ($(WINDOW_BYTES),96)
+BENCH_DIR := build/bench
+BENCH_CASES := tests/cases
+BENCH_VECTORS :=
+else
+BENCH_DIR := build/bench-$(WINDOW_BYTES)
+BENCH_CASES := $(MODEL_DEPTH_CASES)
+BENCH_VECTORS := vectors-depth
+endif
+
 BENCH_BINARY := $(BENCH_DIR)/obj/V$(BENCH_TOP)
 
 .PHONY: bench bench-build
 
 bench-build: $(BENCH_BINARY)
 
+# Treat the option engine's depth check as an error, which -Wno-fatal would leave a warning
 $(BENCH_BINARY): $(BENCH_FILES) tb/bench.mk
 	@mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -j $(BENCH_THREADS) --build-jobs $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
-	  -Wno-TIMESCALEMOD -Wno-ZERODLY --timescale 1ns/1ps --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj $(BENCH_FILES) \
+	  -Werror-USERFATAL -Wno-TIMESCALEMOD -Wno-ZERODLY --timescale 1ns/1ps \
+	  +define+OGW_OPTION_WINDOW_BYTES=$(WINDOW_BYTES) --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj $(BENCH_FILES) \
 	  > $(BENCH_DIR)/build.log 2>&1 || { tail -40 $(BENCH_DIR)/build.log; exit 1; }
 
 # Run every run from the project root; a failing run listed in tb/pending does not fail the target
-bench: $(BENCH_BINARY)
+bench: $(BENCH_BINARY) $(BENCH_VECTORS)
+	@echo "bench: option window of $(WINDOW_BYTES) bytes, vectors in $(BENCH_CASES)"
 	@failed=0; total_start=$$(date +%s.%N); \
 	for run in $(BENCH_RUNS); do \
 	  start=$$(date +%s.%N); \
-	  $(BENCH_BINARY) +test=$$run +period_ns=$(BENCH_PERIOD_NS) +verilator+quiet > $(BENCH_DIR)/$$run.log 2>&1; \
+	  $(BENCH_BINARY) +test=$$run +period_ns=$(BENCH_PERIOD_NS) +cases=$(BENCH_CASES) +verilator+quiet \
+	    > $(BENCH_DIR)/$$run.log 2>&1; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  figures=$$(grep '^FIGURE' $(BENCH_DIR)/$$run.log | sed 's/^FIGURE //' | paste -sd ',' -); \
 	  if [ "$$(grep -v '^- ' $(BENCH_DIR)/$$run.log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/$$run.log; then \

@@ -17,11 +17,13 @@ UNIT_OPTION_BINARY := $(UNIT_DIR)/option/Vogw_option_engine_tb
 $(UNIT_OPTION_BINARY): $(UNIT_OPTION_FILES) tests/unit/unit.mk
 	@mkdir -p $(UNIT_DIR)/option
 	verilator --binary --timing -j $(UNIT_THREADS) --build-jobs $(UNIT_THREADS) -Wno-fatal -Wno-lint -Wno-style \
-	  -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --timescale 1ns/1ps --top-module ogw_option_engine_tb \
+	  -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --timescale 1ns/1ps +define+OGW_OPTION_WINDOW_BYTES=128 \
+	  --top-module ogw_option_engine_tb \
 	  -Mdir $(UNIT_DIR)/option $(UNIT_OPTION_FILES) > $(UNIT_DIR)/option/build.log 2>&1 \
 	  || { tail -40 $(UNIT_DIR)/option/build.log; exit 1; }
 
 # Every strip mask of eight options, back-to-back rewrites with inserts, then random traffic
+# The unit bench checks a window of 32 words, so it builds the option engine at 128 bytes whatever the design's depth.
 unit-option: $(UNIT_OPTION_BINARY)
 	$(UNIT_OPTION_BINARY) | tee $(UNIT_DIR)/option/run.log
 	@test "$$(grep -v '^- ' $(UNIT_DIR)/option/run.log | tail -n 1)" = "BENCH PASS"
