@@ -83,7 +83,8 @@ one or count credits that the block no longer expects. After the release the blo
 ``hin_ready`` low, and the tables must then be written again.
 
 ``trst_n`` resets the TAP and stops a running BIST, and leaves traffic alone. Drive it low at power-up, or hold ``tms``
-high for five ``tck`` cycles.
+high for five ``tck`` cycles. ``trst_n`` acts at once and is not synchronized to ``tck``, so release it with ``tms`` high
+or with ``tck`` stopped, which keeps the TAP in Test-Logic-Reset on the first edge after the release.
 
 TAP
 ---

@@ -55,3 +55,38 @@ reason = "scan flip-flops are swapped in and stitched into sixteen chains after 
 
 [power]
 workload = "test=workload"
+
+# Outputs that the specification holds at zero
+[[allow]]
+what = "constant_output"
+names = ["hout_meta[56]", "hout_meta[57]"]
+reason = "the specification reserves hout_meta bits 57 and 56 and sends them as zero"
+
+# Clock-domain crossings between clk and tck, and the resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist_controller.run_done", "u_tap.run_request", "u_tap.scan_mode"]
+reason = "BIST done into tck, and the BIST request and scan mode into clk; each is a level that stays put until the other side has answered"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_synchronizer.first_stage", "u_reset_synchronizer.reset_n"]
+reason = "the core reset is asserted asynchronously and released through the reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_header_buffer.u_bank_*.u_collar.first_fail_address", "u_option_engine.u_class_lookup.u_way_*.u_collar.first_fail_address", "u_option_engine.u_rewriter.u_copy_*.u_collar.first_fail_address", "u_tunnel_lookup.u_way_*.u_collar.first_fail_address", "u_header_buffer.u_bank_*.u_collar.fail", "u_option_engine.u_class_lookup.u_way_*.u_collar.fail", "u_option_engine.u_rewriter.u_copy_*.u_collar.fail", "u_tunnel_lookup.u_way_*.u_collar.fail", "u_bist_controller.run_aborted"]
+to = ["u_tap.status_first_fail_address", "u_tap.status_fail", "u_tap.status_aborted"]
+reason = "the BIST status is held from before run_done rises until the request falls, and the TAP takes it only once done has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tap.run_mask"]
+to = ["u_bist_controller.bist_select"]
+reason = "the TAP holds the macro mask with the request, and the controller takes it only once the request has passed its synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "the TAP reset of IEEE 1149.1 resets the TAP directly; it is released with tms high or tck stopped, so the controller stays in Test-Logic-Reset for that edge"
