@@ -55,6 +55,15 @@ The SRAM views are typical only, so every timing figure that passes through a ma
      - 0
      - not run
      - 116,796 cells before the tree
+   * - ``place-4``
+     - ``7bc7e3c``, 128-byte window
+     - placement
+     - -80.4
+     - -9,884
+     - not run
+     - not run
+     - not run
+     - 114,234 cells
 
 Records
 =======
@@ -65,3 +74,4 @@ Records
 - `Reset check of the netlist <xcheck.rst>`_
 - `CI run through placement <place-3.rst>`_
 - `Clock tree and global route trial <route-trial.rst>`_
+- `Option window depth and size <depth.rst>`_
