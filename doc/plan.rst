@@ -19,7 +19,7 @@ Units and memories
 ==================
 
 The flip-flop counts below come from the synthesized netlist of the current RTL, counted by instance path, so each unit
-includes its FIFOs and the BIST collars of its macros. The netlist has 19,643 flip-flops, 174 clock gates and 12 macros.
+includes its FIFOs and the BIST collars of its macros. The netlist of the 96-byte window has 19,062 flip-flops, 164 clock gates and 12 macros.
 46 flip-flops carry no instance path and are not assigned to a unit.
 
 .. list-table::
@@ -42,7 +42,7 @@ includes its FIFOs and the BIST collars of its macros. The netlist has 19,643 fl
      -
    * - ``ogw_header_buffer``
      - Ring of 64 beats of 256 bits, written in arrival order and released in order.
-     - 37
+     - 38
      - 4 x ``fakeregfile_64x64`` (macros 8 to 11)
    * - ``ogw_parser``
      - Parses each packet from the beat stream and queues one token per packet for three readers.
@@ -65,8 +65,8 @@ includes its FIFOs and the BIST collars of its macros. The netlist has 19,643 fl
      -
      -
    * - ``ogw_window``
-     - Four option windows of 128 bytes in rotation, loaded through a byte rotator.
-     - 4,113
+     - Four option windows of 96 bytes in rotation, loaded through a byte rotator.
+     - 3,089
      -
    * - ``ogw_walker``
      - Walks one option a cycle and passes a packet token to the rewriter.
@@ -74,7 +74,7 @@ includes its FIFOs and the BIST collars of its macros. The netlist has 19,643 fl
      -
    * - ``ogw_class_lookup``
      - Hashes each option's class and type, reads both ways, compares, and executes class commands.
-     - 389
+     - 388
      - 2 x ``fakeram_256x64`` (macros 4 and 5)
    * - ``ogw_option_queue``
      - Small FIFO between the option engine's units.
@@ -83,7 +83,7 @@ includes its FIFOs and the BIST collars of its macros. The netlist has 19,643 fl
    * - ``ogw_rewriter``
      - Places one option a cycle into the new option area, reads templates, holds the three finished-area registers, forms
        the option sums and executes template commands.
-     - 4,361
+     - 4,298
      - 2 x ``fakeram_256x128`` (macros 6 and 7)
    * - ``ogw_carry_save_reduce``
      - End-around-carry adder trees for the one's-complement sums.
@@ -92,11 +92,11 @@ includes its FIFOs and the BIST collars of its macros. The netlist has 19,643 fl
    * - ``ogw_output``
      - Fetches beats from the header buffer, realigns the tail, merges the new option area, patches lengths and
        checksums, drives ``hout_*`` and moves punted headers into the punt buffer.
-     - 3,564
+     - 3,928
      -
    * - ``ogw_punt``
      - Punt buffer of eight beats, message queue, serialiser and credit counter.
-     - 2,215
+     - 2,357
      -
    * - ``ogw_config``
      - Stores the commands of the one configuration packet in flight, hands them to the table owners and assembles the
@@ -384,9 +384,9 @@ four slots for a built packet, and the output stage sends one beat a cycle. The 
      - at most 4.0
      - 4.000
    * - ``slot_ratio``
-     - ``long``, five to eight beats or up to 31 options
+     - ``long``, five to eight beats or up to as many options as the window holds (23 at 96 bytes)
      - at most 1.0
-     - 0.9026
+     - 0.8766
    * - ``latency_cycles``
      - ``workload``, lone header
      - at most 24
@@ -625,20 +625,49 @@ Floorplan
 Size
 ----
 
-``make synth`` on the current RTL gives 113,348 cells (113,336 standard cells and 12 macros) and 25,381 um2, of which
-5,740 um2 are sequential. This is well over the plan's estimate of about 50,000 cells, and the 19,643 flip-flops are
-well over the estimate of about 12,000. The size check's ceiling is 1.5 times 100,000 cells, so the netlist still passes
-it.
+The option window depth is the sizing parameter. ``OPTION_WINDOW_BYTES`` sets the depth of the four option windows and
+the three finished areas to 96, 128 or 160 bytes (24, 32 or 40 words), and you choose it with ``WINDOW_BYTES`` on the make
+command line, which passes it to the testbench and to synthesis as the define ``OGW_OPTION_WINDOW_BYTES``. Any other value
+stops elaboration. The depth sets the two punt limits that compare with the window, the width of the walker's length
+field select, the number of eight-word groups in the rewriter's coarse rotation, the number of partial sums after the
+first three adder levels, and the number of 32-byte chunks that the output stage selects from an area. Throughput and
+latency do not depend on it.
 
-The floorplan stage of the same run counts 27,022 um2 with the macros and with the 1,422 um2 that the scan flip-flops
-add. The macros take 10,768 um2 (six 16.72 x 84 um, two 16.72 x 42 um and four 8.36 x 28 um), which leaves 16,254 um2 of
-standard cells against the plan's 9,800 um2. The outline follows from 53% utilization over the core less the 900 um2
-keep-out, at 1.5:1:
+.. list-table::
+   :header-rows: 1
+
+   * - Depth
+     - Cells, macros included
+     - Area (um2)
+     - Flip-flops
+   * - 96 bytes
+     - 97,972
+     - 24,018
+     - 19,062
+   * - 128 bytes
+     - 109,965
+     - 25,664
+     - 21,188
+   * - 160 bytes
+     - 124,826
+     - 27,596
+     - 23,332
+
+Each 32 bytes of window add about 2,100 flip-flops and 12,000 to 15,000 cells. The header buffer, the tables, the
+configuration store and the output stage do not change with the depth, so no depth brings the block near the estimate
+of about 50,000 cells. The design uses 96 bytes, the depth nearest the estimate.
+
+``make synth`` on the 96-byte RTL gives 97,772 cells (12 of them macros) and 23,999 um2, of which 5,571 um2 are
+sequential in 19,062 flip-flops. The size check's ceiling is 1.5 times 100,000 cells, so the netlist passes it.
+
+The floorplan stage counts 25,597 um2 with the macros and with the 1,379 um2 that the scan flip-flops add. The macros
+take 10,768 um2 (six 16.72 x 84 um, two 16.72 x 42 um and four 8.36 x 28 um). The outline follows from 53% utilization
+over the core less the 900 um2 keep-out, at 1.5:1:
 
 .. code-block:: text
 
-   core area  = 27,022 / 0.53 + 900        = 51,885 um2
-   core width = sqrt(1.5 x 51,885)         = 279.0 um
+   core area  = 25,597 / 0.53 + 900        = 49,196 um2
+   core width = sqrt(1.5 x 49,196)         = 271.7 um
 
 The height is rounded to a multiple of 2.16 um, which is both a multiple of the 0.27 um row and of the 0.048 um M4
 pitch, so that macros flush with the north edge have their pins on track. The width is then rounded to the 0.054 um
@@ -653,13 +682,13 @@ site.
      - Current
    * - Core
      - 244 x 163 um
-     - 278.64 x 185.76 um
+     - 272.16 x 181.44 um
    * - Die, with a 2.16 um margin
      -
-     - 282.96 x 190.08 um
+     - 276.48 x 185.76 um
    * - Utilization, core less keep-out
      - 53%
-     - 53.1%
+     - 52.8%
 
 The 53% covers the synthesized cells with their scan flip-flops. The clock tree and timing repair come on top of it. The
 outline is fixed from the measured cell area at RTL freeze, so until then the core width follows each synthesis.
@@ -668,14 +697,14 @@ Keep-out
 --------
 
 The 30 x 30 um keep-out for the process monitor is centred on the core's vertical centre line and a third down from the
-north edge of the core, from (126.48, 111.00) to (156.48, 141.00) um. It carries a placement blockage and M1 to M4
+north edge of the core, from (123.24, 108.12) to (153.24, 138.12) um. It carries a placement blockage and M1 to M4
 routing obstructions, and the 112 rows that cross it are cut into a west and an east part, so that no cell or rail lies
 in it.
 
 Macros
 ------
 
-The macros fill an 84 um band along the north edge, from y = 103.92 um up, and the keep-out lies inside that band
+The macros fill an 84 um band along the north edge, from y = 99.60 um up, and the keep-out lies inside that band
 between the west and east groups. Every macro has a 1 um halo. In R0 a macro's pins are on its west side.
 
 .. list-table::
@@ -690,62 +719,62 @@ between the west and east groups. Every macro has a 1 um halo. In R0 a macro's p
    * - 0
      - ``u_tunnel_lookup.u_way_0.u_macro``
      - MY
-     - (2.160, 103.920)
+     - (2.160, 99.600)
      - east, way 1
    * - 1
      - ``u_tunnel_lookup.u_way_1.u_macro``
      - R0
-     - (28.896, 103.920)
+     - (28.896, 99.600)
      - west, way 0
    * - 2
      - ``u_tunnel_lookup.u_way_2.u_macro``
      - MY
-     - (45.648, 103.920)
+     - (45.648, 99.600)
      - east, way 3
    * - 3
      - ``u_tunnel_lookup.u_way_3.u_macro``
      - R0
-     - (72.384, 103.920)
+     - (72.384, 99.600)
      - west, way 2
    * - 4
      - ``u_option_engine.u_class_lookup.u_way_0.u_macro``
      - R0
-     - (166.512, 145.920)
+     - (163.248, 141.600)
      - west, keep-out
    * - 5
      - ``u_option_engine.u_class_lookup.u_way_1.u_macro``
      - R0
-     - (166.512, 103.920)
+     - (163.248, 99.600)
      - west, keep-out
    * - 6
      - ``u_option_engine.u_rewriter.u_copy_0.u_macro``
      - MY
-     - (183.264, 103.920)
+     - (180.000, 99.600)
      - east, copy 1
    * - 7
      - ``u_option_engine.u_rewriter.u_copy_1.u_macro``
      - R0
-     - (210.000, 103.920)
+     - (206.736, 99.600)
      - west, copy 0
    * - 8
      - ``u_header_buffer.u_bank_0.u_macro``
      - MY
-     - (114.768, 39.072)
+     - (111.552, 36.912)
      - east, bank 1
    * - 9
      - ``u_header_buffer.u_bank_1.u_macro``
      - R0
-     - (133.152, 39.072)
+     - (129.936, 36.912)
      - west, bank 0
    * - 10
      - ``u_header_buffer.u_bank_2.u_macro``
      - MY
-     - (141.552, 39.072)
+     - (138.336, 36.912)
      - east, bank 3
    * - 11
      - ``u_header_buffer.u_bank_3.u_macro``
      - R0
-     - (159.936, 39.072)
+     - (156.720, 36.912)
      - west, bank 2
 
 The placement follows the data flow:
@@ -992,19 +1021,19 @@ Figures against the plan
      - From
    * - Cells
      - about 50,000
-     - 113,348
+     - 97,772
      - synthesis
    * - Flip-flops
      - about 12,000
-     - 19,643
+     - 19,062
      - synthesis
    * - Standard-cell area
      - about 9,800 um2
-     - 16,254 um2, before clock tree and repair
+     - 14,829 um2, before clock tree and repair
      - floorplan stage
    * - Core
      - 244 x 163 um
-     - 278.64 x 185.76 um
+     - 272.16 x 181.44 um
      - floorplan stage
    * - Scan chain length
      - about 750
@@ -1016,7 +1045,7 @@ Figures against the plan
      - ``make signoff-function``
    * - ``slot_ratio``
      - at most 1.0
-     - 0.9026
+     - 0.8766
      - ``make signoff-function``
    * - ``latency_cycles``
      - at most 24

@@ -162,3 +162,6 @@ eco: route
 final: eco
 	@$(call flow_run_stage,final,$(FLOW_FINAL_KEY),$(FLOW_RESULTS)/6_final.gds,NUM_CORES=$(ROUTE_CORES) \
 	  do-final do-gds)
+
+# Hand-off views
+include $(FLOW_DIR)/views.mk
