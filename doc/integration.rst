@@ -3,7 +3,7 @@ Tenon-OGW integration notes
 ===========================
 
 Tenon-OGW is the overlay gateway of one switch pipeline, delivered as one flat hard block, ``tenon_ogw``, in ASAP7 at
-1.06 GHz. Its die is 282.96 x 190.08 um. You place one instance per pipeline between the ingress parser on its west edge
+1.06 GHz. Its die is 276.48 x 185.76 um. You place one instance per pipeline between the ingress parser on its west edge
 and forwarding on its east edge, with the punt consumer, the scan pins and the TAP on its south edge. The behaviour at
 the ports is specified in *Tenon-OGW interface*, and the design behind it is described in *Tenon-OGW plan*. This note
 covers what you need to connect the block.
@@ -11,53 +11,43 @@ covers what you need to connect the block.
 What you receive
 ================
 
-The flow currently ends at placement. The views that need the routed layout have no make target yet, and come with it.
+``make views`` writes the hand-off views into ``build/views/`` from the final database. Each view is redone only when its
+inputs' content changes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 48 30
+   :widths: 34 66
 
-   * - View
+   * - File
      - Contents
-     - Available
-   * - RTL
-     - ``rtl/``, top module ``tenon_ogw``, with the shared types in ``ogw_pkg``.
-     - now
-   * - Constraints
-     - One SDC per mode in ``constraints/``: ``func``, ``shift``, ``capture``, ``bist`` and ``jtag``.
-     - now
-   * - Synthesized netlist
-     - Before scan insertion, with ``scan_out`` tied low.
-     - now, from ``make synth``
-   * - Placed database
-     - Scan flip-flops swapped in and the chains stitched.
-     - now, from ``make place``
-   * - Scan chain definition
-     - ``build/flow/scan_chains.json``: for each chain its ``scan_in`` and ``scan_out`` pins, its length and its
-       flip-flops in shift order, with the stage inversion and the number of lockup latches.
-     - now, from ``make place``
-   * - Bump list
-     - ``build/flow/bumps.csv``: net, layer, centre and size of every pad. ``build/flow/bumps.toml`` holds the feed
-       points for the IR analysis.
-     - now, from ``make floorplan``
-   * - BIST definition
-     - The BIST register and the macro numbers in *Tenon-OGW interface*, section Test access port.
-     - now, as text only
-   * - GDS
-     - Full layout.
-     - with the routed layout
-   * - LEF abstract
-     - Outline, pins and obstructions.
-     - with the routed layout
-   * - Liberty
-     - One timing model per mode and corner.
-     - with the routed layout
-   * - Final netlist
-     - With the scan chains, clock tree and repair buffers.
-     - with the routed layout
-   * - SPEF
-     - Extracted parasitics of the routed block.
-     - with the routed layout
+   * - ``tenon_ogw.gds``
+     - Full layout, a copy of the flow's final GDS.
+   * - ``tenon_ogw.lef``
+     - Abstract: outline, signal pins, the M9 supply straps as ``VDD`` and ``VSS`` pins, and every used layer blocked
+       over the block.
+   * - ``tenon_ogw.v``
+     - Final netlist without supply pins or physical-only cells, for timing and simulation.
+   * - ``tenon_ogw_pg.v``
+     - Final netlist with supply pins and every cell, for LVS.
+   * - ``tenon_ogw_slow.spef``, ``tenon_ogw_fast.spef``
+     - Extracted parasitics of the routed block. The kit has one set of extraction rules, so both carry the same
+       parasitics.
+   * - ``tenon_ogw_MODE_CORNER.lib``
+     - Timing model for each mode (``func``, ``shift``, ``capture``, ``bist``, ``jtag``) and corner (slow: SS, 0.63 V,
+       100 C; fast: FF, 0.77 V, 25 C), in ps and fF. Each is written with its own corner alone and without port drivers.
+       The models carry no derates, so you apply your own.
+   * - ``tenon_ogw_MODE.sdc``
+     - The mode's constraints, with the port delays resolved against the block's mean clock arrival at the slow corner.
+       The sources are in ``constraints/``.
+   * - ``tenon_ogw_scan_chains.txt``
+     - For each chain its ``scan_in`` and ``scan_out`` ports, its length, inversions and lockup latches, and its
+       flip-flops in shift order, traced in the database and held against the flow's chain definition.
+   * - ``tenon_ogw_bist.json``
+     - TAP instruction codes, IDCODE, the BIST register's fields, and for each macro its number, instance, size and
+       select, fail and address bits.
+
+The flow's own outputs stay in ``build/flow/``: the bump list ``bumps.csv`` (net, layer, centre and size of every pad),
+the feed points of the IR analysis in ``bumps.toml``, and the chain definition ``scan_chains.json``.
 
 The SRAM macros have typical-only timing views. Every timing figure of the block that involves a macro is therefore an
 estimate, and so will be the Liberty models.
