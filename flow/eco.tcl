@@ -62,6 +62,30 @@ if { $setup_slack >= 0 && $hold_slack >= 0 } {
 remove_fillers
 set before [net_connections $block]
 global_route -start_incremental
+
+# Remove the hold buffers on failing setup paths to clock gate enables. Hold repair after the tree can put its buffer
+# on a net that an input port shares between a gate's enable and a late-clocked register, which costs the enable more
+# than its cycle. The hold repair below puts a buffer back only ahead of the registers that need it, and it keeps
+# setup met while it does.
+set hold_buffers {}
+foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count 100 -slack_max 0] {
+  set endpoint_cell [get_cells -quiet -of_objects [get_property $path endpoint]]
+  if { $endpoint_cell eq "" || ![string match ICG* [get_property $endpoint_cell ref_name]] } {
+    continue
+  }
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set cell [get_cells -quiet -of_objects $pin]
+    if { $cell ne "" && [string match HB* [get_property $cell ref_name]] } {
+      dict set hold_buffers [get_full_name $cell] $cell
+    }
+  }
+}
+if { [dict size $hold_buffers] > 0 } {
+  puts "eco: removing [dict size $hold_buffers] hold buffers ahead of clock gate enables: [dict keys $hold_buffers]"
+  remove_buffers {*}[dict values $hold_buffers]
+}
+
 if { $setup_slack < 0 } {
   repair_timing_helper -setup
 }

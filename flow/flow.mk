@@ -111,9 +111,13 @@ check-floorplan-fault:
 	  echo "check-floorplan-fault: PASS, the check rejected the macro in the keep-out"; \
 	fi
 
+# Draw the placed layout, or another stage's with LAYOUT_DB and LAYOUT_IMAGE
+LAYOUT_DB    ?= $(PLACED_ODB)
+LAYOUT_IMAGE ?= $(FLOW_LAYOUT)
+
 layout-image:
-	@IMAGE_DB=$(PLACED_ODB) IMAGE_SHAPES=$(FLOW_BUILD)/3_place.shapes $(FLOW_OPENROAD) $(FLOW_DIR)/layout_image.tcl
-	@IMAGE_SHAPES=$(FLOW_BUILD)/3_place.shapes IMAGE_FILE=$(FLOW_LAYOUT) $(PYTHON_EXE) $(FLOW_DIR)/layout_image.py
+	@IMAGE_DB=$(LAYOUT_DB) IMAGE_SHAPES=$(LAYOUT_IMAGE:.png=.shapes) $(FLOW_OPENROAD) $(FLOW_DIR)/layout_image.tcl
+	@IMAGE_SHAPES=$(LAYOUT_IMAGE:.png=.shapes) IMAGE_FILE=$(LAYOUT_IMAGE) $(PYTHON_EXE) $(FLOW_DIR)/layout_image.py
 
 # Print each step's run time and peak memory
 flow-times:
