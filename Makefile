@@ -10,6 +10,7 @@ include tb/bench.mk
 include tests/unit/unit.mk
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/route_checks.mk
 
 .PHONY: help ci signoff-function signoff-early signoff signoff-full xcheck-final scan-sim-final
 
@@ -21,6 +22,10 @@ help:
 	@echo "make synth | floorplan | place"
 	@echo "                      the flow up to that stage, each stage redone when its inputs change"
 	@echo "make check-floorplan  hold the placed design to the floorplan and scan targets"
+	@echo "make cts | grt | route | eco | final"
+	@echo "                      the flow on to GDS, with the routed repair as its own stage"
+	@echo "make views            the hand-off views in build/views"
+	@echo "make check-route      hold the routed design to the floorplan, scan, cell mix, wiring and clock targets"
 	@echo "make ci               what CI runs"
 	@echo "make signoff          the whole flow and the full sign-off"
 

@@ -1,27 +1,36 @@
 # Floorplan and scan check
 
-# Usage: CHECK_DB=placed.odb CHECK_CONFIG=flow/config.mk CHECK_CHAINS=scan_chains.json \
+# Usage: CHECK_DB=placed.odb CHECK_CONFIG=flow/config.mk CHECK_CHAINS=scan_chains.json [CHECK_STAGE=route] \
 #          openroad -no_init -exit scripts/check_floorplan.tcl
-# Holds the placed design and the flow settings to the plan's floorplan and scan targets.
+# Holds the placed design and the flow settings to the plan's floorplan and scan targets. CHECK_STAGE=route holds a
+# routed database to the same targets and adds the checks of scripts/check_route.tcl.
 
 set failures 0
 set checked 0
+set stage [expr { [info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "place" }]
+set check_name [expr { $stage eq "route" ? "check_route" : "check_floorplan" }]
 
 proc report_item { name passed detail } {
-  global failures checked
+  global failures checked check_name
   incr checked
   if { $passed } {
-    puts [format "check_floorplan: PASS %-28s %s" $name $detail]
+    puts [format "%s: PASS %-28s %s" $check_name $name $detail]
   } else {
-    puts [format "check_floorplan: FAIL %-28s %s" $name $detail]
+    puts [format "%s: FAIL %-28s %s" $check_name $name $detail]
     incr failures
   }
 }
 
 proc stop { message } {
-  puts "check_floorplan: FAIL $message"
-  puts "check_floorplan: FAILED (input unreadable)"
+  global check_name
+  puts "$check_name: FAIL $message"
+  puts "$check_name: FAILED (input unreadable)"
   exit 1
+}
+
+proc progress { message } {
+  global check_name
+  puts "$check_name: $message"
 }
 
 # Targets from the plan
@@ -31,6 +40,7 @@ set target_aspect 1.5
 set aspect_tolerance 0.02
 set target_chains 16
 set chain_length_tolerance 0.02
+set slvt_limit 35.0
 set band_height 84.0
 set signal_layers {M1 M2 M3 M4 M5 M6 M7}
 set supply_wire_layers {M1 M2 M8 M9}
@@ -38,6 +48,9 @@ set south_names {tck tms tdi tdo trst_n clk rst_n}
 set south_prefixes {punt_ scan_}
 
 # Read the inputs
+if { $stage ni {place route} } {
+  stop "CHECK_STAGE is $stage, not place or route"
+}
 foreach name {CHECK_DB CHECK_CONFIG} {
   if { ![info exists ::env($name)] } {
     stop "$name is not set"
@@ -46,8 +59,8 @@ foreach name {CHECK_DB CHECK_CONFIG} {
 set db_path $::env(CHECK_DB)
 set config_path $::env(CHECK_CONFIG)
 set chains_path [expr { [info exists ::env(CHECK_CHAINS)] ? $::env(CHECK_CHAINS) : "" }]
-puts "check_floorplan: database $db_path"
-puts "check_floorplan: settings $config_path"
+progress "$stage stage, database $db_path"
+progress "settings $config_path"
 if { ![file readable $config_path] } {
   stop "cannot read $config_path"
 }
@@ -59,7 +72,11 @@ while { [gets $config line] >= 0 } {
   }
 }
 close $config
-foreach name {KEEPOUT_SIZE MACRO_CHANNEL MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER PIN_LAYER_SIDES PIN_LAYER_SOUTH} {
+set needed {KEEPOUT_SIZE MACRO_CHANNEL MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER PIN_LAYER_SIDES PIN_LAYER_SOUTH}
+if { $stage eq "route" } {
+  lappend needed PLACE_DENSITY
+}
+foreach name $needed {
   if { ![dict exists $settings $name] } {
     stop "$config_path sets no $name"
   }
@@ -121,7 +138,7 @@ set keepout [list [expr { $keepout_x - $half }] [expr { $keepout_y - $half }] [e
   [expr { $keepout_y + $half }]]
 set keepout_area [expr { $keepout_size * $keepout_size }]
 
-# Utilization over the core less the keep-out
+# Utilization over the core less the keep-out, filler and decap cells left out
 set cell_area 0.0
 set macro_area 0.0
 set placed 0
@@ -131,7 +148,7 @@ foreach inst [$block getInsts] {
   set area [expr { [um [$master getWidth]] * [um [$master getHeight]] }]
   if { [$master getType] eq "BLOCK" } {
     set macro_area [expr { $macro_area + $area }]
-  } else {
+  } elseif { [$master getType] ne "CORE_SPACER" } {
     set cell_area [expr { $cell_area + $area }]
   }
   if { [$inst getPlacementStatus] in {NONE UNPLACED} } {
@@ -141,10 +158,22 @@ foreach inst [$block getInsts] {
   }
 }
 report_item placed [expr { $unplaced == 0 && $placed > 0 }] "$placed instances placed, $unplaced unplaced"
-set utilization [expr { 100.0 * ($cell_area + $macro_area) / ($core_width * $core_height - $keepout_area) }]
-report_item utilization [expr { abs($utilization - $target_utilization) <= $utilization_tolerance }] \
-  [format "%.2f%% of the core less the keep-out (cells %.0f um2, macros %.0f um2; target %.0f +-%.0f)" \
-    $utilization $cell_area $macro_area $target_utilization $utilization_tolerance]
+set usable_area [expr { $core_width * $core_height - $keepout_area }]
+set utilization [expr { 100.0 * ($cell_area + $macro_area) / $usable_area }]
+if { $stage eq "place" } {
+  report_item utilization [expr { abs($utilization - $target_utilization) <= $utilization_tolerance }] \
+    [format "%.2f%% of the core less the keep-out (cells %.0f um2, macros %.0f um2; target %.0f +-%.0f)" \
+      $utilization $cell_area $macro_area $target_utilization $utilization_tolerance]
+} else {
+  # The clock tree and repair add cells after placement, so the routed design is held under the ceiling at which its
+  # cells would fill the core outside macros and keep-out to the placement density, the flow's routability limit
+  set place_density [dict get $settings PLACE_DENSITY]
+  set cell_region [expr { $usable_area - $macro_area }]
+  set ceiling [expr { 100.0 * ($place_density * $cell_region + $macro_area) / $usable_area }]
+  report_item utilization [expr { $utilization < $ceiling }] \
+    [format "%.2f%% of the core less the keep-out (cells %.0f um2, macros %.0f um2; ceiling %.1f%%, where cells fill %.0f%% of the rest)" \
+      $utilization $cell_area $macro_area $ceiling [expr { 100.0 * $place_density }]]
+}
 
 # Keep-out blockages
 set placement_blocked 0
@@ -434,9 +463,14 @@ report_item routing_layers [expr { [llength $layer_faults] == 0 }] \
     [expr { [llength $layer_faults] == 0 ? "" : "; [lrange $layer_faults 0 5]" }]]
 
 # Scan chains
+# Timing repair buffers scan_en along its long wires, more than 40 deep to the farthest flops, so every trace through
+# buffers may take up to 128 of them.
+set buffer_depth 128
+
 proc driver_through_buffers { iterm { pass_inverters 0 } } {
+  global buffer_depth
   set net [$iterm getNet]
-  for { set depth 0 } { $depth < 16 && $net ne "NULL" } { incr depth } {
+  for { set depth 0 } { $depth < $buffer_depth && $net ne "NULL" } { incr depth } {
     set driver [$net getFirstOutput]
     if { $driver eq "NULL" } {
       foreach bterm [$net getBTerms] {
@@ -456,42 +490,81 @@ proc driver_through_buffers { iterm { pass_inverters 0 } } {
   return [list none ""]
 }
 
-# Trace a clock pin to its port through buffers, inverters and clock gates
-proc clock_root { iterm } {
+# Trace a clock pin to its port through buffers, inverters and clock gates, with the edge that reaches the pin
+proc clock_source { iterm } {
+  set edge rise
   set net [$iterm getNet]
   for { set depth 0 } { $depth < 32 && $net ne "NULL" } { incr depth } {
     set driver [$net getFirstOutput]
     if { $driver eq "NULL" } {
       foreach bterm [$net getBTerms] {
-        return [$bterm getName]
+        return [list [$bterm getName] $edge]
       }
-      return ""
+      return [list "" $edge]
     }
     set inst [$driver getInst]
     set master_name [[$inst getMaster] getName]
     if { [string match ICG* $master_name] } {
       set net [[$inst findITerm CLK] getNet]
-    } elseif { [regexp {^(BUF|HB|INV)} $master_name] } {
+    } elseif { [string match INV* $master_name] } {
+      set edge [expr { $edge eq "rise" ? "fall" : "rise" }]
+      set net [[$inst findITerm A] getNet]
+    } elseif { [regexp {^(BUF|HB)} $master_name] } {
       set net [[$inst findITerm A] getNet]
     } else {
-      return "[$inst getName]/[[$driver getMTerm] getName]"
+      return [list "[$inst getName]/[[$driver getMTerm] getName]" $edge]
     }
   }
-  return ""
+  return [list "" $edge]
+}
+
+proc clock_root { iterm } {
+  return [lindex [clock_source $iterm] 0]
+}
+
+# Give a flop's clock root and active edge
+proc flop_clock { inst } {
+  lassign [clock_source [$inst findITerm CLK]] root edge
+  if { [regexp {^(SDFL|DFFL)} [[$inst getMaster] getName]] } {
+    set edge [expr { $edge eq "rise" ? "fall" : "rise" }]
+  }
+  return [list $root $edge]
+}
+
+# Find the cell that drives a pin through buffers
+proc source_inst { iterm } {
+  global buffer_depth
+  set net [$iterm getNet]
+  for { set depth 0 } { $depth < $buffer_depth && $net ne "NULL" } { incr depth } {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      return NULL
+    }
+    set inst [$driver getInst]
+    if { ![regexp {^(BUF|HB)} [[$inst getMaster] getName]] } {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return NULL
 }
 
 if { $chains_path eq "" || ![file readable $chains_path] } {
   report_item scan_chains 0 "no chain file [expr { $chains_path eq "" ? "given" : $chains_path }]"
 } else {
-  # Read the chain file with Python's JSON reader: one line a chain, its index and flop names apart by tabs
+  # Read the chain file with Python's JSON reader: the lockup latch count, then one line a chain, its index and flop
+  # names apart by tabs
   set reader {import json, sys
-for chain in json.load(open(sys.argv[1]))["chains"]:
+chain_file = json.load(open(sys.argv[1]))
+print(chain_file.get("lockup_latches", -1))
+for chain in chain_file["chains"]:
     print("\t".join([str(chain["chain"])] + chain["flops"]))}
   if { [catch { exec python3 -c $reader $chains_path } chains_text] } {
     stop "cannot read $chains_path: $chains_text"
   }
+  set chain_lines [lassign [split [string trim $chains_text] "\n"] file_lockups]
   set chains {}
-  foreach line [split [string trim $chains_text] "\n"] {
+  foreach line $chain_lines {
     set fields [split $line "\t"]
     lappend chains [list [lindex $fields 0] [lrange $fields 1 end]]
   }
@@ -574,11 +647,89 @@ for chain in json.load(open(sys.argv[1]))["chains"]:
   }
   report_item scan_chain_connections [expr { [llength $chain_faults] == 0 }] \
     [expr { [llength $chain_faults] == 0 ? "[dict size $members] flops, scan_in to scan_out, SE on scan_en" : [lrange $chain_faults 0 5] }]
+
+  # Check for a lockup latch wherever a chain changes clock root or edge, clocked like the flop ahead of it
+  set changes 0
+  set lockup_latches [dict create]
+  set lockup_faults {}
+  foreach chain $chains {
+    lassign $chain index names
+    set previous NULL
+    foreach name $names {
+      set inst [$block findInst $name]
+      if { $inst eq "NULL" } {
+        break
+      }
+      set clock [flop_clock $inst]
+      if { $previous ne "NULL" } {
+        set source [source_inst [$inst findITerm SI]]
+        set latch [expr { $source ne "NULL" && [regexp {^(DLL|DHL)} [[$source getMaster] getName]] }]
+        set change [expr { $clock ne $previous_clock }]
+        incr changes $change
+        if { $change && !$latch } {
+          lappend lockup_faults "no latch ahead of $name"
+        } elseif { $latch && !$change } {
+          lappend lockup_faults "[$source getName] ahead of $name on an unchanged clock"
+        } elseif { $latch } {
+          dict set lockup_latches [$source getName] $name
+          set expected [expr { [lindex $previous_clock 1] eq "rise" ? "DLLx1" : "DHLx1" }]
+          if { ![string match ${expected}_ASAP7_75t_* [[$source getMaster] getName]] } {
+            lappend lockup_faults "[$source getName] is [[$source getMaster] getName], not $expected"
+          }
+          if { [clock_source [$source findITerm CLK]] ne [clock_source [$previous findITerm CLK]] } {
+            lappend lockup_faults "[$source getName] not clocked like [$previous getName]"
+          }
+          if { [driver_through_buffers [$source findITerm D]] ne [list pin "[$previous getName]/QN"] } {
+            lappend lockup_faults "[$source getName] not fed by [$previous getName]"
+          }
+        }
+      }
+      set previous $inst
+      set previous_clock $clock
+    }
+  }
+  if { $file_lockups < 0 } {
+    lappend lockup_faults "the chain file gives no lockup latch count"
+  } elseif { $file_lockups != [dict size $lockup_latches] } {
+    lappend lockup_faults "the chain file counts $file_lockups"
+  }
+  report_item scan_lockup_latches [expr { [llength $lockup_faults] == 0 }] \
+    [format "%d clock or edge changes along the chains, %d lockup latches%s" $changes [dict size $lockup_latches] \
+      [expr { [llength $lockup_faults] == 0 ? "" : "; [join [lrange $lockup_faults 0 5] {, }]" }]]
+}
+
+# Cell mix by threshold flavour, from the master name; fill and tap cells are left out
+set flavours [dict create SL 0 L 0 R 0]
+set physical 0
+set unknown {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set type [$master getType]
+  if { $type eq "BLOCK" } {
+    continue
+  }
+  if { $type in {CORE_SPACER CORE_WELLTAP} || [string match ENDCAP* $type] } {
+    incr physical
+  } elseif { [regexp {_ASAP7_75t_(SL|L|R)$} [$master getName] -> flavour] } {
+    dict incr flavours $flavour
+  } else {
+    lappend unknown [$master getName]
+  }
+}
+set standard [expr { [dict get $flavours SL] + [dict get $flavours L] + [dict get $flavours R] }]
+set slvt_share [expr { $standard > 0 ? 100.0 * [dict get $flavours SL] / $standard : 100.0 }]
+report_item slvt_share [expr { $standard > 0 && [llength $unknown] == 0 && $slvt_share <= $slvt_limit }] \
+  [format "SLVT %d (%.1f%%), LVT %d, RVT %d of %d standard cells (limit %.0f%%), %d fill and tap cells left out%s" \
+    [dict get $flavours SL] $slvt_share [dict get $flavours L] [dict get $flavours R] $standard $slvt_limit $physical \
+    [expr { [llength $unknown] == 0 ? "" : "; no flavour: [lrange [lsort -unique $unknown] 0 5]" }]]
+
+if { $stage eq "route" } {
+  source [file join [file dirname [file normalize [info script]]] check_route.tcl]
 }
 
 if { $failures > 0 } {
-  puts "check_floorplan: FAILED, $failures of $checked items"
+  puts "$check_name: FAILED, $failures of $checked items"
   exit 1
 }
-puts "check_floorplan: PASSED, $checked items"
+puts "$check_name: PASSED, $checked items"
 exit 0
