@@ -136,8 +136,8 @@ includes its FIFOs and the BIST collars of its macros. The netlist of the 96-byt
      - 2
      -
 
-Most of the storage is in four places: the four option windows (4 x 1,024 bits), the three finished-area registers (3 x
-1,024 bits), the punt buffer (8 x 256 bits) and the output stage's five beat slots (5 x 256 bits).
+Most of the storage is in four places: the four option windows (4 x 768 bits), the three finished-area registers (3 x
+768 bits), the punt buffer (8 x 256 bits) and the output stage's five beat slots (5 x 256 bits).
 
 Data flow
 =========
@@ -165,11 +165,11 @@ beats once its last beat has left.
 Option windows
 --------------
 
-There are four option windows of 128 bytes (``OPTION_WINDOW_BYTES``), each organised as 32 words of 4 bytes. Every
+There are four option windows of 96 bytes (``OPTION_WINDOW_BYTES``, see Size), each organised as 24 words of 4 bytes. Every
 packet takes the next window in rotation with its first beat, and the rewriter releases the oldest window when the
 packet's last slot passes its plan stage. The option area starts at byte 50, 54, 70 or 74, which beat 0 tells. Each
 later beat is rotated so that window byte j lands at beat byte j mod 32, and is written into the window through five
-clock-gated segments per 32-byte group (80 clock gates in all). The walker reads the length fields of its window, and
+clock-gated segments per 32-byte group (60 clock gates in all at 96 bytes). The walker reads the length fields of its window, and
 the rewriter reads the oldest window.
 
 The walker steps one option a cycle. It selects the 5-bit length field at the current word offset, adds one plus the
@@ -205,7 +205,7 @@ carry-save tree over the window. The output stage adds the header words.
 Finished areas
 --------------
 
-The rewriter writes the new area into one of three finished-area registers of 1,024 bits, taken in turn by each Geneve
+The rewriter writes the new area into one of three finished-area registers as wide as the window (768 bits at 96 bytes), taken in turn by each Geneve
 tunnel hit, with each word behind its own clock gate. The output stage reads the area while it merges the packet's beats
 and releases it in the cycle of the last beat that reads it. The rewriter may take an area again in its release cycle,
 because its first write to the area comes three cycles after it starts. A Geneve tunnel hit waits at the rewriter while
