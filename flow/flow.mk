@@ -74,7 +74,8 @@ else \
 fi
 endef
 
-.PHONY: synth floorplan place check-floorplan check-floorplan-fault flow-checks layout-image flow-times flow-inputs
+.PHONY: synth floorplan place check-floorplan check-floorplan-fault flow-checks layout-image layout-image-routed flow-times \
+	flow-inputs
 
 flow-inputs:
 	@for file in $(RTL_FILES) $(FLOW_SDC); do \
@@ -118,6 +119,10 @@ LAYOUT_IMAGE ?= $(FLOW_LAYOUT)
 layout-image:
 	@IMAGE_DB=$(LAYOUT_DB) IMAGE_SHAPES=$(LAYOUT_IMAGE:.png=.shapes) $(FLOW_OPENROAD) $(FLOW_DIR)/layout_image.tcl
 	@IMAGE_SHAPES=$(LAYOUT_IMAGE:.png=.shapes) IMAGE_FILE=$(LAYOUT_IMAGE) $(PYTHON_EXE) $(FLOW_DIR)/layout_image.py
+
+# Draw the routed layout from the final GDS: M4 to M7 and the M9 straps over the cell outlines
+layout-image-routed:
+	@IMAGE_GDS=$(FLOW_RESULTS)/6_final.gds IMAGE_FILE=$(FLOW_BUILD)/tenon_ogw_route.png $(PYTHON_EXE) $(FLOW_DIR)/layout_routed.py
 
 # Print each step's run time and peak memory
 flow-times:
