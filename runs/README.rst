@@ -64,6 +64,15 @@ The SRAM views are typical only, so every timing figure that passes through a ma
      - not run
      - not run
      - 114,234 cells
+   * - ``route-5``
+     - ``0840045``, 96-byte window
+     - detailed routing
+     - -0.9 at global route
+     - -0.9
+     - -2.8 fast, +26.6 slow
+     - 0
+     - 26,984 in the first pass at 90%
+     - 28,009 um2, 57%
 
 Records
 =======
@@ -75,3 +84,4 @@ Records
 - `CI run through placement <place-3.rst>`_
 - `Clock tree and global route trial <route-trial.rst>`_
 - `Option window depth and size <depth.rst>`_
+- `First pass to GDS, 96-byte RTL <route-5.rst>`_

@@ -78,6 +78,26 @@ Global routing with the flow's repair took 28 min 29 s (4.1 GB) and left no over
 
 With timing this close, detailed routing started.
 
+Detailed routing
+================
+
+Pin access took 13 min 46 s. The first pass of the router then grew to 38.6 GB, the most that this run used, and ran
+far slower than the earlier stages:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 10% with 0 violations.
+       elapsed time = 00:03:06, memory = 13329.76 (MB).
+       Completing 60% with 19930 violations.
+       elapsed time = 00:37:13, memory = 33551.95 (MB).
+       Completing 90% with 26984 violations.
+       elapsed time = 01:20:57, memory = 38639.02 (MB).
+
+The slow part lies in the dense centre and south of the core, where the global route's usage map is darkest, between
+the header buffer banks and the output stage. The router's memory is close to the machine's 47 GB, so nothing else ran
+beside it.
+
 .. list-table::
    :header-rows: 1
 
