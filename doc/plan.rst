@@ -594,9 +594,9 @@ BIST
 ``ogw_bist_controller`` runs March C- on the selected macros in parallel. The elements are up w0, up r0 w1, up r1 w0,
 down r0 w1, down r1 w0 and up r0, which is 10 operations per address and 2,560 cycles for 256 addresses. The 64-word
 header buffer banks skip addresses 64 and up within the same sequence. The controller registers each operation and
-broadcasts it through the BIST buffer to the twelve collars. A selected collar drives its macro's pins, compares the
-read data with all ones or all zeros in the next cycle, and keeps a fail flag and the first failing address until the
-next start.
+broadcasts it through the BIST buffer to the twelve collars. A selected collar drives its macro's pins, registers
+whether the read data differs from all ones or all zeros in the next cycle, and keeps a fail flag and the first failing
+address, a cycle after that, until the next start.
 
 The run handshake with the TAP is a four-phase exchange across the two crossings:
 
@@ -939,7 +939,7 @@ SRAM read paths
 
 These figures rest on the typical-only macro views and are estimates. The macros read in 218 ps, 240 ps with the 10%
 derate, and need 50 ps of setup. Every macro's read data is registered next to the macro before any compare: the tunnel
-way data, the class way data, the template data and the output stage's beat slots. That leaves 943 - 30 - 240 = 673 ps
+way data, the class way data, the template data, the output stage's beat slots and each BIST collar's compare result. That leaves 943 - 30 - 240 = 673 ps
 for the wrapper's scan-mode selection, the wire and the register's setup. Toward the macro the tunnel addresses are
 registered next to the macros. The class and template addresses come from a registered item through a hash or a queue
 and a selection, within 943 - 30 - 50 = 863 ps.

@@ -33,6 +33,8 @@ module ogw_bist_collar #(
   logic                     expect_one;
   logic [ADDRESS_WIDTH-1:0] compare_address;
   logic                     mismatch;
+  logic                     checked;
+  logic [ADDRESS_WIDTH-1:0] checked_address;
   logic                     fail;
   logic [ADDRESS_WIDTH-1:0] first_fail_address;
 
@@ -57,17 +59,23 @@ module ogw_bist_collar #(
     compare_address <= bist_command.address[ADDRESS_WIDTH-1:0];
   end
 
-  // Compare against all ones or all zeros
-  assign mismatch = expect_one ? ~(&read_data) : (|read_data);
+  // Compare against all ones or all zeros, and register the result
+  // The compare of a wide read fills the cycle after the macro's access, so the fail flag and the first failing
+  // address take it a cycle later. The table clear that follows a run leaves the status settled long before done.
+  always_ff @(posedge clk) begin
+    mismatch <= expect_one ? ~(&read_data) : (|read_data);
+    checked <= compare_pending;
+    checked_address <= compare_address;
+  end
 
   // Keep a sticky fail and the first failing address
   always_ff @(posedge clk) begin
     if (bist_command.clear) begin
       fail <= 1'b0;
       first_fail_address <= '0;
-    end else if (compare_pending && mismatch && !fail) begin
+    end else if (checked && mismatch && !fail) begin
       fail <= 1'b1;
-      first_fail_address <= compare_address;
+      first_fail_address <= checked_address;
     end
   end
 
