@@ -66,12 +66,12 @@ The SRAM views are typical only, so every timing figure that passes through a ma
      - 114,234 cells
    * - ``route-5``
      - ``0840045``, 96-byte window
-     - detailed routing
+     - detailed routing, second pass
      - -0.9 at global route
      - -0.9
      - -2.8 fast, +26.6 slow
      - 0
-     - 26,984 in the first pass at 90%
+     - 45,871 after the first pass
      - 28,009 um2, 57%
 
 Records

@@ -24,6 +24,12 @@ and TNS fell from -9,884 ps to -1,407 ps. The worst endpoints are now the first 
 collars, behind the 128-bit compare of a tunnel way's read data. The floorplan check passed all 36 items, with 52.95% of
 the core less the keep-out and chains of 1,174 to 1,175 flip-flops.
 
+The collars' path runs from the macro's read data through the 128-bit compare to the enables of the fail flag and the
+nine address flip-flops. Setup repair after the tree closed it, but it is the placed design's worst path, 14% of the
+period. Commit ``a4e5feb`` registers the compare result first and takes the flag and the address a cycle later; the
+BIST cycle counts stay 5,483 and 5,737, since the table clear after a run leaves the status settled long before done.
+That change is not in this run.
+
 Clock tree
 ==========
 
@@ -94,9 +100,25 @@ far slower than the earlier stages:
        Completing 90% with 26984 violations.
        elapsed time = 01:20:57, memory = 38639.02 (MB).
 
+The first pass ended after 1 h 39 min (peak 41.7 GB) and left 45,871 violations for the second, which ran at about
+5.5 minutes per tenth of the die:
+
+.. code-block:: text
+
+   [INFO DRT-0267] cpu time = 12:40:49, elapsed time = 01:39:29, memory = 39072.29 (MB), peak = 41665.62 (MB)
+   [INFO DRT-0195] Start 1st optimization iteration.
+       Completing 10% with 45871 violations.
+
 The slow part lies in the dense centre and south of the core, where the global route's usage map is darkest, between
 the header buffer banks and the output stage. The router's memory is close to the machine's 47 GB, so nothing else ran
 beside it.
+
+Two causes can be acted on before the next run. About 10,000 of the cells are hold delay cells on scan inputs: the
+chains are stitched in placement order before the tree exists, so neighbours on a chain often hang on different leaf
+buffers, and the fast corner's skew between them needs a delay cell. Stitching the chains again after the tree, in
+the order of their leaf buffers, would remove most of them. The global route also leaves 58% of M2 and 64% of M3 free
+on average while the centre is full, so larger layer adjustments on M2 and M3 in the congested region would spread the
+wires before detailed routing.
 
 .. list-table::
    :header-rows: 1

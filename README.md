@@ -14,9 +14,11 @@ other cells in grey, the process-monitor keep-out in red.
 ## Status
 
 The design is **not signed off**. The RTL, the testbench, the constraints of all five modes and the flow to GDS are in
-place, and all eleven bench runs pass. The first full pass (run `route-5`, commit `0840045`) has reached detailed
-routing; its results and the full `signoff run` follow below as they land. Figures come from commit `0840045` for the
-bench and from the runs named for the layout.
+place, and all eleven bench runs pass. The first full pass (run `route-5`, commit `0840045`) went through placement,
+clock tree and global route and was in the second pass of detailed routing when this README was written, so there is
+no routed GDS and no full `signoff run` yet, and the RTL is not frozen. Figures come from the bench at commit `a4e5feb`
+and from the runs named for the layout. Commit `a4e5feb` also registers the BIST collars' compare, the worst path of
+`route-5` after placement, which that run does not contain.
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
@@ -31,11 +33,13 @@ bench and from the runs named for the layout.
 | Setup at SS, `func` | 0.943 ns | -0.9 ps at global route, after repair | run `route-5` |
 | Hold at FF, `func` | met | -2.8 ps at global route, after repair | run `route-5` |
 | Scan chains | 16, lengths within 2% | 16 of 1,174 to 1,175 | run `route-5`, `make check-floorplan` |
-| Coverage, lines and branches | at least 90% | 99.6% and 98.4% | `signoff run --only coverage` |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 28 of 30 and 20 of 20 | `signoff run --only mutants` |
-| Gate-level bench, crossings, structure, equivalence | pass | pass on the clock tree database | `signoff run -D database=4_cts` |
+| Coverage, lines and branches | at least 90% | 99.6% and 98.4% | `signoff run --only coverage`, commit `0840045` |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 28 of 30 and 20 of 20 | `signoff run --only mutants`, commit `0840045` |
+| Gate-level bench, crossings, structure, equivalence | pass | pass on the clock tree database | `signoff run -D database=4_cts`, run `route-5` |
+| Scan shift, four-state reset check | pass | pass on the clock tree netlist (16 chains of 1,174 to 1,175) | `make scan-sim`, `make xcheck`, run `route-5` |
 
 ### Closed
+- The `tap` run: a configuration read carries its own data field, which scan mode returns in place of the entry.
 - Ports, memories, clocks and the interface specification (`doc/interface.rst`), the plan (`doc/plan.rst`) and the review
   record (`doc/design_review.rst`).
 - Reference model and vectors (`model/`, `tests/cases/`); the self-checking testbench with eleven runs, all passing.
@@ -47,15 +51,21 @@ bench and from the runs named for the layout.
 - Hand-off views (`make views`) and the routed target check (`make check-route`), each seen to fail on a bad input.
 
 ### Open
-- Detailed routing, the routed repair, GDS and the full sign-off of run `route-5` are running; the RTL is not frozen yet.
-- The `rtl` check of the sign-off fails on the clock tree database: it reports 4,865 of 19,048 registers and the output
-  `hin_ready` as different from the RTL as it reads it, while the gate-level bench passes on the synthesized and the
-  placed netlists from random starts and `equiv` proves the final netlist equal to the synthesized one. The cause is
-  not found; it is listed in `signoff/pending`.
-- Two mutants survive and are taken to be equivalent: the class way 1 macro enable held on (idle reads that nothing uses)
-  and the walker's idle held at 1 (the input stage's packet count already covers every packet that the walker holds).
+- Detailed routing of run `route-5` needs about 39 GB on 8 threads and took 1 h 39 min for its first pass, which left
+  45,871 violations; the routed repair, the final stage, GDS, the hand-off views and the full sign-off in every mode
+  and corner have not run on this design (`runs/route-5.rst`). The RTL is not frozen.
+- Placed setup before repair is 135 ps short (the BIST collars' compare, now registered) and timing after the clock
+  tree needed the repair stage's hold buffer removal on the output clock gate enable.
+- The `rtl` check of the sign-off fails on the clock tree database: it reports 4,796 registers, the macro inputs and
+  the output `hin_ready` as not matched to the RTL as it reads it, while the gate-level bench passes on the synthesized
+  and the placed netlists from random starts and `equiv` proves the final netlist equal to the synthesized one. The
+  cause is not found; it is listed in `signoff/pending`.
+- Two mutants survive and are taken to be equivalent: the class way 1 macro enable held on (idle reads that nothing
+  uses) and the walker's idle held at 1 (the input stage's packet count already covers every packet that the walker
+  holds).
 - The cell count is about twice the plan's estimate even at the smallest window depth (`runs/depth.rst`).
-- CI runs about 45 minutes against the 20 aimed at: synthesis and placement take 27 of them and the early sign-off 11.
+- CI is expected to take about 45 minutes against the 20 aimed at: synthesis and placement take 27 of them and the
+  early sign-off 11. It has not been run end to end since the function checks moved beside the flow.
 - The block is one level, so flat timing across a hierarchy does not apply.
 
 ## Tools
