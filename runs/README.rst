@@ -66,7 +66,7 @@ The SRAM views are typical only, so every timing figure that passes through a ma
      - 114,234 cells
    * - ``route-5``
      - ``0840045``, 96-byte window
-     - detailed routing, second pass
+     - detailed routing, stopped in the second pass
      - -0.9 at global route
      - -0.9
      - -2.8 fast, +26.6 slow

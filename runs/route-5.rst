@@ -109,6 +109,10 @@ The first pass ended after 1 h 39 min (peak 41.7 GB) and left 45,871 violations 
    [INFO DRT-0195] Start 1st optimization iteration.
        Completing 10% with 45871 violations.
 
+At that rate the remaining passes, the routed repair and the final stage could not end within the working session,
+and the RTL had moved on (the collar compare), so the run was stopped 10 minutes into the second pass. The
+databases up to global route are kept in the build folder.
+
 The slow part lies in the dense centre and south of the core, where the global route's usage map is darkest, between
 the header buffer banks and the output stage. The router's memory is close to the machine's 47 GB, so nothing else ran
 beside it.

@@ -15,8 +15,8 @@ other cells in grey, the process-monitor keep-out in red.
 
 The design is **not signed off**. The RTL, the testbench, the constraints of all five modes and the flow to GDS are in
 place, and all eleven bench runs pass. The first full pass (run `route-5`, commit `0840045`) went through placement,
-clock tree and global route and was in the second pass of detailed routing when this README was written, so there is
-no routed GDS and no full `signoff run` yet, and the RTL is not frozen. Figures come from the bench at commit `a4e5feb`
+clock tree and global route, and was stopped in the second pass of detailed routing, which would not have ended within
+the working session. There is no routed GDS and no full `signoff run` yet, and the RTL is not frozen. Figures come from the bench at commit `a4e5feb`
 and from the runs named for the layout. Commit `a4e5feb` also registers the BIST collars' compare, the worst path of
 `route-5` after placement, which that run does not contain.
 
@@ -52,7 +52,7 @@ and from the runs named for the layout. Commit `a4e5feb` also registers the BIST
 
 ### Open
 - Detailed routing of run `route-5` needs about 39 GB on 8 threads and took 1 h 39 min for its first pass, which left
-  45,871 violations; the routed repair, the final stage, GDS, the hand-off views and the full sign-off in every mode
+  45,871 violations; the run was stopped in its second pass. The routed repair, the final stage, GDS, the hand-off views and the full sign-off in every mode
   and corner have not run on this design (`runs/route-5.rst`). The RTL is not frozen.
 - Placed setup before repair is 135 ps short (the BIST collars' compare, now registered) and timing after the clock
   tree needed the repair stage's hold buffer removal on the output clock gate enable.
