@@ -73,6 +73,15 @@ The SRAM views are typical only, so every timing figure that passes through a ma
      - 0
      - 45,871 after the first pass
      - 28,009 um2, 57%
+   * - ``place-6``
+     - ``de8370c``, collar compare registered
+     - placement (CI run)
+     - +20.5
+     - 0
+     - not run
+     - not run
+     - not run
+     - 102,039 cells, 53.04%
 
 Records
 =======
@@ -85,3 +94,4 @@ Records
 - `Clock tree and global route trial <route-trial.rst>`_
 - `Option window depth and size <depth.rst>`_
 - `First pass to GDS, 96-byte RTL <route-5.rst>`_
+- `Placement with the collar compare <place-6.rst>`_

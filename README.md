@@ -17,8 +17,8 @@ The design is **not signed off**. The RTL, the testbench, the constraints of all
 place, and all eleven bench runs pass. The first full pass (run `route-5`, commit `0840045`) went through placement,
 clock tree and global route, and was stopped in the second pass of detailed routing, which would not have ended within
 the working session. There is no routed GDS and no full `signoff run` yet, and the RTL is not frozen. Figures come from the bench at commit `a4e5feb`
-and from the runs named for the layout. Commit `a4e5feb` also registers the BIST collars' compare, the worst path of
-`route-5` after placement, which that run does not contain.
+and from the runs named for the layout. Commit `a4e5feb` registers the BIST collars' compare, the worst path of
+`route-5` after placement (-135.2 ps); with it the placed design of run `place-6` meets setup with 20.5 ps to spare.
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
@@ -26,13 +26,13 @@ and from the runs named for the layout. Commit `a4e5feb` also registers the BIST
 | Throughput, longer headers | slot ratio at most 1.0 | 0.8766 | bench run `long` |
 | Latency, first beat in to first beat out | at most 24 cycles | 20 | bench run `workload` |
 | BIST, clean and with one stuck-at bit a macro | at most 50,000 cycles | 5,483 and 5,737 | bench runs `bist`, `bist_fault` |
-| Cells | about 50,000 | 97,772 synthesized at the 96-byte window, the depth nearest the estimate | run `route-5`, `runs/depth.rst` |
-| Utilization over the core less the keep-out | 53% | 52.95% after placement | run `route-5` |
-| Aspect | 1.5:1 | 1.500 (272.16 x 181.44 um core) | run `route-5` |
-| SLVT share | at most 35% | 6.8% after placement | `make check-floorplan`, run `route-5` |
-| Setup at SS, `func` | 0.943 ns | -0.9 ps at global route, after repair | run `route-5` |
+| Cells | about 50,000 | 98,426 synthesized at the 96-byte window, the depth nearest the estimate; 102,039 placed | run `place-6`, `runs/depth.rst` |
+| Utilization over the core less the keep-out | 53% | 53.04% after placement | run `place-6` |
+| Aspect | 1.5:1 | 1.500 (272.16 x 181.44 um core) | run `place-6` |
+| SLVT share | at most 35% | 9.7% after placement | `make check-floorplan`, run `place-6` |
+| Setup at SS, `func` | 0.943 ns | +20.5 ps after placement (run `place-6`); -0.9 ps at global route after repair (run `route-5`, before the collar change) | runs `place-6`, `route-5` |
 | Hold at FF, `func` | met | -2.8 ps at global route, after repair | run `route-5` |
-| Scan chains | 16, lengths within 2% | 16 of 1,174 to 1,175 | run `route-5`, `make check-floorplan` |
+| Scan chains | 16, lengths within 2% | 16 of 1,176 to 1,177 | run `place-6`, `make check-floorplan` |
 | Coverage, lines and branches | at least 90% | 99.6% and 98.4% | `signoff run --only coverage`, commit `0840045` |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 28 of 30 and 20 of 20 | `signoff run --only mutants`, commit `0840045` |
 | Gate-level bench, crossings, structure, equivalence | pass | pass on the clock tree database | `signoff run -D database=4_cts`, run `route-5` |
@@ -54,8 +54,8 @@ and from the runs named for the layout. Commit `a4e5feb` also registers the BIST
 - Detailed routing of run `route-5` needs about 39 GB on 8 threads and took 1 h 39 min for its first pass, which left
   45,871 violations; the run was stopped in its second pass. The routed repair, the final stage, GDS, the hand-off views and the full sign-off in every mode
   and corner have not run on this design (`runs/route-5.rst`). The RTL is not frozen.
-- Placed setup before repair is 135 ps short (the BIST collars' compare, now registered) and timing after the clock
-  tree needed the repair stage's hold buffer removal on the output clock gate enable.
+- Timing after the clock tree of `route-5` needed the repair stage's hold buffer removal on the output clock gate
+  enable; the routed repair has not run yet.
 - The `rtl` check of the sign-off fails on the clock tree database: it reports 4,796 registers, the macro inputs and
   the output `hin_ready` as not matched to the RTL as it reads it, while the gate-level bench passes on the synthesized
   and the placed netlists from random starts and `equiv` proves the final netlist equal to the synthesized one. The
@@ -64,8 +64,9 @@ and from the runs named for the layout. Commit `a4e5feb` also registers the BIST
   uses) and the walker's idle held at 1 (the input stage's packet count already covers every packet that the walker
   holds).
 - The cell count is about twice the plan's estimate even at the smallest window depth (`runs/depth.rst`).
-- CI is expected to take about 45 minutes against the 20 aimed at: synthesis and placement take 27 of them and the
-  early sign-off 11. It has not been run end to end since the function checks moved beside the flow.
+- CI takes 37 minutes against the 20 aimed at (`.ci/run` from a fresh clone with an empty HOME at commit `de8370c`,
+  7 of 7 steps passed): synthesis and placement take about 25 of them, with the function checks beside them, and the
+  early sign-off 6.
 - The block is one level, so flat timing across a hierarchy does not apply.
 
 ## Tools
