@@ -75,13 +75,13 @@ The SRAM views are typical only, so every timing figure that passes through a ma
      - 28,009 um2, 57%
    * - ``place-6``
      - ``de8370c``, collar compare registered
-     - placement (CI run)
-     - +20.5
+     - placement (CI run), then global route
+     - +20.5 placed, -79.8 at global route
+     - 0 placed, -127.1 at global route
+     - +14.1 fast, +23.6 slow
      - 0
      - not run
-     - not run
-     - not run
-     - 102,039 cells, 53.04%
+     - 102,039 cells placed, 53.04%
 
 Records
 =======

@@ -30,3 +30,23 @@ cells, with the flip-flops of the registered compares (10 in each 256-word colla
    check_floorplan: PASS scan_chain_lengths           1176 to 1177 flops (within 2%)
    check_floorplan: PASS slvt_share                   SLVT 9194 (9.7%), LVT 27161, RVT 58811 of 95166 standard cells (limit 35%), 6873 fill and tap cells left out
    check_floorplan: PASSED, 36 items
+
+Clock tree and global route
+===========================
+
+The same build was then taken through the clock tree and global route (``make grt``, 8 threads). Global routing left no
+overflow (1,218,581 um of wire) and hold is met at both corners, but two clock gate enables of the output stage miss
+setup:
+
+.. code-block:: text
+
+   global route: slow corner, setup WNS -79.8 ps TNS -127.1 ps, hold WNS 23.6 ps TNS 0.0 ps
+   global route: fast corner, setup WNS 127.7 ps TNS 0.0 ps, hold WNS 14.1 ps TNS 0.0 ps
+   u_output.u_skid_gate.u_cell/ENA (ICGx1_ASAP7_75t_R) 1041.53 1121.33  -79.79 (VIOLATED)
+   u_output.u_hout_gate.u_cell/ENA (ICGx1_ASAP7_75t_R) 1087.84 1128.51  -40.66 (VIOLATED)
+
+Both enables follow ``hout_ready``, which arrives 450 ps after the mean clock, and both gates are clocked earlier than
+the registers behind them. This is the path that ``route-5`` showed after its tree. The routed repair stage removes hold
+delay cells from such paths, but the margin is thin whatever the repair does, so the next RTL change should take
+``hout_ready`` off the clock gate enables (enable the output and skid registers in their data path instead). Detailed
+routing was not started.
