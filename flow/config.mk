@@ -21,6 +21,7 @@ export ADDER_MAP_FILE         =
 export SYNTH_ARGS             = -noabc
 export ASAP7_USE_VT           = LVT RVT SLVT
 export SYNTH_HIER_SEPARATOR   = .
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_names.tcl
 
 # Macro views, typical only
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \

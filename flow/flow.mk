@@ -48,7 +48,7 @@ FLOW_STAGE_SETTINGS := $(NUM_CORES) $(DONT_USE_CELLS) $(RTL_FILES) $(FLOW_SDC) $
 	$(FLOW_TOOL_VERSIONS)
 flow_digest = $(shell { cat $(1) 2>/dev/null; printf '%s\n' '$(2)'; } | sha256sum | cut -d' ' -f1)
 
-FLOW_SYNTH_INPUTS     := $(RTL_FILES) $(FLOW_SDC)
+FLOW_SYNTH_INPUTS     := $(RTL_FILES) $(FLOW_SDC) $(FLOW_DIR)/synth_names.tcl
 FLOW_FLOORPLAN_INPUTS := $(FLOW_SDC) $(FLOW_DIR)/config.mk $(FLOW_DIR)/stage_settings.tcl $(FLOW_DIR)/floorplan_lib.tcl \
 	$(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/macros.tcl \
 	$(FLOW_DIR)/keepout.tcl $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/pdn_mesh.tcl $(FLOW_DIR)/pdn_checks.tcl

@@ -90,3 +90,8 @@ reason = "the TAP holds the macro mask with the request, and the controller take
 scheme = "other"
 from = ["trst_n"]
 reason = "the TAP reset of IEEE 1149.1 resets the TAP directly; it is released with tms high or tck stopped, so the controller stays in Test-Logic-Reset for that edge"
+
+# Registers that synthesis removes
+[[retimed]]
+registers = ["u_output.params[15]", "u_output.g_plan[0].plan_entry[19]", "u_output.g_plan[1].plan_entry[19]", "u_output.g_plan[2].plan_entry[19]", "u_output.g_plan[3].plan_entry[19]", "u_output.loaded_packet[46]", "u_parser.u_token_fifo.storage[0][115]", "u_parser.u_token_fifo.storage[1][115]", "u_parser.u_token_fifo.storage[2][115]", "u_parser.u_token_fifo.storage[3][115]", "u_parser.u_token_fifo.storage[4][115]", "u_parser.u_token_fifo.storage[5][115]", "u_parser.u_token_fifo.storage[6][115]", "u_parser.u_token_fifo.storage[7][115]"]
+reason = "synthesis ties off these registers, which only ever load a 1: bit 1 of the option start, which is 50, 54, 70 or 74, bit 1 of the option area end that counts from it, and the high bit of the header count, which is 2 or 3"
