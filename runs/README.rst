@@ -118,6 +118,24 @@ The SRAM views are typical only, so every timing figure that passes through a ma
      - 0
      - 45,972 after the first pass
      - 102,377 cells placed, 53.12%
+   * - ``route-8``
+     - ``087afd0``, from the clock tree of ``place-8``
+     - GDS after one detailed routing pass, full sign-off
+     - +0.2 at global route, -53.1 signed off
+     - 0 at global route
+     - +14.9 fast, +26.2 slow at global route; -62.4 signed off (shift)
+     - 0
+     - 47,056 after the first pass
+     - 113,837 cells routed, 58.12%
+   * - ``place-9``
+     - ``087afd0``, register names kept through synthesis (flow ``5b26f40``)
+     - clock tree
+     - +21.7 placed, -15.4 after the tree
+     - -85.8 after the tree
+     - -27.9 fast, -6.0 slow
+     - not run
+     - not run
+     - 104,664 cells placed, 53.51%
 
 Records
 =======
@@ -135,3 +153,5 @@ Records
 - `First routing of the collar change <route-6.rst>`_
 - `Header out from flip-flops, after freeze <place-8.rst>`_
 - `Frozen RTL, one detailed routing pass <route-7.rst>`_
+- `Current RTL to a first GDS <route-8.rst>`_
+- `Register names kept through synthesis <place-9.rst>`_

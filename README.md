@@ -6,25 +6,27 @@ rewrites or inserts options from a template table, fixes the outer lengths and c
 forwarding. Headers that it cannot process leave on a credit-based punt port. It is one flat block, `tenon_ogw`, in ASAP7 at
 1.06 GHz with 12 SRAM macros, sixteen scan chains, March C- BIST on every macro and an IEEE 1149.1 TAP.
 
-![Placed layout](runs/tenon_ogw_place.png)
+![Routed layout](runs/tenon_ogw_route.png)
 
-The picture is the placed design of run `route-5` (commit `0840045`): SRAM macros in blue, scan flip-flops in orange,
-other cells in grey, the process-monitor keep-out in red.
+The picture is the routed design of run `route-8` (RTL `087afd0`), drawn from its GDS: M4 to M7 and the M9 straps over
+the cell outlines. The north band holds the eight lookup and template macros, the four header buffer banks sit in the
+south half, and the process-monitor keep-out is the empty square under the band.
 
 ## Status
 
 The design is **not signed off**. The RTL is **frozen** at commit `da61a57`, and the outline with it (commit `77ea316`):
-a 272.16 x 181.44 um core in a 276.48 x 185.76 um die, `die_area_um2` 51,360, with 25,751 um2 of cells and macros after
-placement, 53.12% of the core less the keep-out at 1.5:1 (`doc/plan.rst`, RTL freeze). A later RTL change needs a reason
-from a report, a review or a failing test. One has been made since: commit `087afd0` drives header out from
-flip-flops again, because the global route of the frozen RTL missed the header outputs' budget by 41.0 ps through the
-output queue's read select (`runs/place-7.rst`).
+a 272.16 x 181.44 um core in a 276.48 x 185.76 um die, `die_area_um2` 51,360 (`doc/plan.rst`, RTL freeze). One RTL
+change has been made since: commit `087afd0` drives header out from flip-flops again, because the global route of the
+frozen RTL missed the header outputs' budget by 41.0 ps through the output queue's read select (`runs/place-7.rst`).
+One flow change has been made since: commit `5b26f40` keeps register names through synthesis, so that the sign-off's
+`rtl` check can pair the netlist with the RTL (`runs/place-9.rst`).
 
-The frozen RTL has been through placement, the clock tree and global route (run `place-7`), and the change since
-through the clock tree (run `place-8`). Run `route-6` took the RTL before the freeze on from the global route of
-`place-6` into detailed routing, and was stopped in its second pass, which would not have ended within the working
-session (`runs/route-6.rst`). There is no routed GDS and no full `signoff run` yet. Figures come from the bench at
-commit `087afd0` and from the runs named in the table.
+Run `route-8` gave the first GDS of the current RTL (`runs/route-8.rst`). It took run `place-8` (the synthesis before
+`5b26f40`) from its clock tree through global routing, which met setup and hold at both corners with no overflow, and
+through one pass of the detailed router, which left 47,056 violations. The whole `signoff run` then ran on that GDS.
+Its logic, function, placement, grid, macro and power checks pass; routing, DRC and LVS fail on what the one pass left,
+and IR drop fails on its own (see Open). Run `place-9` took the current RTL with `5b26f40` through the clock tree, and
+the `rtl` check passes on it. Figures come from the bench at commit `087afd0` and from the runs named in the table.
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
@@ -32,21 +34,36 @@ commit `087afd0` and from the runs named in the table.
 | Throughput, longer headers | slot ratio at most 1.0 | 0.8766 | bench run `long`, `087afd0` |
 | Latency, first beat in to first beat out | at most 24 cycles | 20 | bench run `workload`, `087afd0` |
 | BIST, clean and with one stuck-at bit a macro | at most 50,000 cycles | 5,483 and 5,737 | bench runs `bist`, `bist_fault`, `087afd0` |
-| Cells | about 50,000 | 98,963 synthesized at the 96-byte window, the depth nearest the estimate; 102,402 placed | run `place-8`, `runs/depth.rst` |
-| Utilization over the core less the keep-out | 53% | 53.13% after placement | run `place-8` |
-| Aspect | 1.5:1 | 1.500 (272.16 x 181.44 um core) | run `place-8` |
-| SLVT share | at most 35% | 8.8% after placement | `make check-floorplan`, run `place-8` |
-| Setup at SS, `func` | 0.943 ns | -29.8 ps after placement, -37.6 ps after the clock tree, both at macro inputs with typical-only views; the queue of `place-7` missed by 41.0 ps at global route on the header outputs | runs `place-8`, `place-7` |
-| Hold at FF, `func` | met | -16.2 ps after the clock tree on shift paths (`place-8`); +13.9 ps at global route after repair (`place-7`) | runs `place-8`, `place-7` |
-| Scan chains | 16, lengths within 2% | 16 of 1,176 to 1,177 | run `place-8`, `make check-floorplan` |
+| Cells | about 50,000 | 98,963 synthesized (101,199 with names kept); 102,402 placed, 113,837 after routing without fill | runs `place-8`, `place-9`, `route-8` |
+| Utilization over the core less the keep-out | 53% | 53.13% after placement, 58.12% after routing | run `place-8`, `make check-route` on `route-8` |
+| Aspect | 1.5:1 | 1.500 (272.16 x 181.44 um core) | run `route-8` |
+| SLVT share | at most 35% | 8.2% after routing | `make check-route`, run `route-8` |
+| Setup at SS, `func` | 0.943 ns | +0.2 ps at global route; -53.1 ps in the sign-off on the one-pass route, 155 endpoints | run `route-8`, `signoff run` |
+| Hold, every mode | met | +14.9 ps fast at global route; in the sign-off, -62.4 ps at SS on scan inputs in `shift`, under 2 ps elsewhere | run `route-8`, `signoff run` |
+| Power, `workload` | about 85 mW | 132.3 mW (estimate: the macros' power is the specification's) | `signoff run`, run `route-8` |
+| IR drop | at most 2.4% | 19.6% on VDD, 12.5% on VSS (estimate) | `signoff run`, run `route-8` |
+| Scan chains | 16, lengths within 2% | 16 of 1,176 to 1,177; shift simulation passes through all | `make check-route`, `make scan-sim-final`, run `route-8` |
 | Coverage, lines and branches | at least 90% | 99.6% and 98.4% | `signoff run --only coverage`, `087afd0` |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 28 of 30 (one more proved equivalent) and 20 of 20 | `signoff run --only mutants`, `087afd0` |
-| Gate-level bench, crossings, structure, equivalence | pass | pass on the clock tree database of the current RTL | `signoff run -D database=4_cts`, run `place-8` |
-| Scan shift, four-state reset check | pass | pass on the current RTL (clock tree database and synthesized netlist) | `make scan-sim`, `make xcheck`, run `place-8` |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 28 of 30 (one more proved equivalent) and 20 of 20 | `signoff run`, `087afd0` |
+
+The sign-off on the GDS of `route-8` gave the following. It ran in four groups side by side, each with its own output
+folder (`signoff run --only ...`), which together hold every check.
+
+| Check | Result | Check | Result |
+|---|---|---|---|
+| lock, design, bench, coverage, mutants | pass | placement, macros, grid, power | pass |
+| size, structure, equiv, crossings, gatesim | pass | routing | fail, 4 of 44 items |
+| rtl | open, pending (passes on `place-9`) | drc | fail, 3 of 26 items (107 of 532 windows) |
+| corners, parasitics | pass | lvs | fail, 1,970 shorts |
+| slack | fail, 109 of 120 items | ir | fail, 0 of 2 items |
+| electrical | fail, 15 of 31 items (slew) | goals | pass |
+| clocks, sdc, constrained, exceptions | not finished in this session | frozen, rebuilt, levels, faults, antenna, record | not applicable |
 
 ### Closed
-- The RTL freeze, with the outline and `die_area_um2` in the plan. `hout_ready` reaches no clock gate any more; after
-  the tree the worst setup miss fell from 87.7 ps (`place-6`) to 12.7 ps (`place-7`).
+- The RTL freeze, with the outline and `die_area_um2` in the plan. `hout_ready` reaches no clock gate any more.
+- A first GDS of the current RTL, the hand-off views built from it (`make views`, 21 views), and one whole sign-off run.
+- Register names kept through synthesis: the `rtl` check passes on the synthesized netlist and the clock tree database
+  of `place-9`, with the fourteen registers that synthesis ties to 1 listed under `[[retimed]]`.
 - The `tap` run: a configuration read carries its own data field, which scan mode returns in place of the entry.
 - Ports, memories, clocks and the interface specification (`doc/interface.rst`), the plan (`doc/plan.rst`) and the review
   record (`doc/design_review.rst`).
@@ -54,34 +71,28 @@ commit `087afd0` and from the runs named in the table.
 - The option window depth as a working parameter (96, 128 or 160 bytes), set to 96 bytes (`runs/depth.rst`).
 - Constraints for `func`, `shift`, `capture`, `bist` and `jtag`; the crossings between `clk` and `tck` and the resets
   are listed in the sign-off configuration.
-- Flow from synthesis through floorplan, power grid, scan swap and stitching, placement, clock tree and global route,
-  with the routed repair (`flow/eco.tcl`) and the final stage, each stage redone when its inputs' content changes.
-- Hand-off views (`make views`) and the routed target check (`make check-route`), each seen to fail on a bad input.
+- Flow from synthesis to GDS, with the routed repair (`flow/eco.tcl`) and the final stage, each stage redone when its
+  inputs' content changes.
+- On the final netlist of `route-8`: the four-state reset check and the scan shift simulation through all sixteen chains
+  pass, and the routed target check passes 39 of 40 items.
 
 ### Open
-- No run has reached GDS yet, so the full sign-off in every mode and corner, the routed target check and the hand-off
-  views have not run on this design. Detailed routing needs about 40 GB on 8 threads, and its first pass alone takes
-  about 1 h 40 min (`runs/route-5.rst`).
-- The current RTL (`087afd0`) has been through the clock tree only (run `place-8`): setup misses by 37.6 ps at the
-  header buffer read addresses and 24.2 ps at the output stage's slot selects, and hold by 16.2 ps on shift paths,
-  before any routing repair.
-- Run `route-7` was to route the frozen RTL of `da61a57` with the first detailed routing pass only and write a first
-  GDS for a full `signoff run`. `-droute_end_iter 1` let the router start a second pass, so the run was stopped and
-  wrote no GDS. Its first pass left 45,972 violations after 1 h 57 min at a 42 GB peak, like `route-5` and `route-6`
-  (`runs/route-7.rst`).
-- Hold repair after the tree adds about 11,700 delay cells, nearly all on scan inputs. Reordering the chains by clock
-  arrival did not remove them (`runs/place-7.rst`).
-- The `rtl` check of the sign-off fails on the clock tree database of the current RTL (run `place-8`): 4,762 of 19,130
-  registers, 46 macro inputs and `hin_ready` are reported as differing from the RTL, while `equiv` proves the netlist
-  equal to the synthesized one and `gatesim` passes. 169 RTL registers and 139 renamed netlist flip-flops have no
-  partner, which may be the cause; keeping the flip-flops' names through synthesis is the next thing to try. It is
-  listed in `signoff/pending`.
+- Detailed routing does not converge within a working session. One pass takes 1 h 53 min at 8 threads and 42 GB, and
+  leaves about 47,000 violations, 44% of them in the 40 um strip under the north macro band (`runs/route-8.rst`). The
+  next run gives that strip more room. Until a route converges, `routing`, `drc` and `lvs` fail, the routed repair has
+  not run, and the timing figures of the sign-off rest on a route with shorts. These are listed in `signoff/pending`.
+- IR drop is 19.6% on VDD and 12.5% on VSS against 2.4%, fed from the bumps. The flow's own analysis, with every M9
+  strap as a source, already drops 34.5 mV at 0.63 V, so the path from M9 down to the rails needs more cuts or more
+  stacks. The power estimate (132 mW) is also half again the plan's 85 mW. Listed in `signoff/pending`.
+- The routed target check fails one item: the one routing pass left five shapes of one net inside the keep-out.
+- The `rtl` check still fails on `route-8`, whose netlist comes from the synthesis before `5b26f40`. Its row in
+  `signoff/pending` goes once a routed run of the current synthesis exists.
+- Hold repair after the tree adds about 11,800 delay cells, nearly all on scan inputs (`runs/place-7.rst`).
 - Two mutants survive and are taken to be equivalent: the class way 1 macro enable held on (idle reads that nothing
   uses) and the walker's idle held at 1 (the input stage's packet count already covers every packet that the walker
   holds).
 - The cell count is about twice the plan's estimate even at the smallest window depth (`runs/depth.rst`).
-- CI takes 37 to 50 minutes against the 20 aimed at. `.ci/run` from a fresh clone with an empty HOME passed 7 of 7
-  steps at commit `8605db1`, the current RTL, in 50 minutes with the sign-off's `rtl` check running beside it.
+- CI takes 37 to 50 minutes against the 20 aimed at.
 - The block is one level, so flat timing across a hierarchy does not apply.
 
 ## Tools
