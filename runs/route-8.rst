@@ -135,7 +135,11 @@ The checks ``clocks``, ``sdc``, ``constrained`` and ``exceptions`` had not finis
 written down; their audits take about 25 minutes a mode. They passed in the early sign-off of ``place-8``.
 
 Routing, DRC and LVS fail on what the one routing pass left, and so the timing and slew figures rest on a route with
-shorts; the global route had met setup. The ``rtl`` check fails as on ``place-8``, because this netlist comes from the
+shorts; the global route had met setup. Two misses are not the route's. The flow times only ``constraints/func.sdc``,
+which holds scan mode, scan enable and the BIST select at 0, so a path that only a test mode times is never repaired.
+In ``capture`` the configuration's head slot reaches a template copy's collar compare through a tree of OR gates
+(-258.5 ps, with ordinary stage delays), and in ``jtag`` the BIST select reaches the macros' write data through a
+chain of twelve buffers that repair built for fanout (-114.0 ps). The ``rtl`` check fails as on ``place-8``, because this netlist comes from the
 synthesis before the names were kept, and passes on ``place-9``.
 
 IR drop fails on its own. The power check puts the block at 132.3 mW on the workload, half again the plan's 85 mW, with

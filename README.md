@@ -84,6 +84,10 @@ folder (`signoff run --only ...`), which together hold every check.
 - IR drop is 19.6% on VDD and 12.5% on VSS against 2.4%, fed from the bumps. The flow's own analysis, with every M9
   strap as a source, already drops 34.5 mV at 0.63 V, so the path from M9 down to the rails needs more cuts or more
   stacks. The power estimate (132 mW) is also half again the plan's 85 mW. Listed in `signoff/pending`.
+- The flow times only the `func` constraints, which hold scan mode, scan enable and the BIST select inactive, so
+  paths that only `capture` or `jtag` time are never repaired. On `route-8` they miss setup by 258.5 ps (`capture`, from
+  the configuration's head slot into a template copy's collar compare) and 114.0 ps (`jtag`, where the BIST select
+  reaches the macros' write data through a chain of twelve buffers). The flow needs the test modes' paths too.
 - The routed target check fails one item: the one routing pass left five shapes of one net inside the keep-out.
 - The `rtl` check still fails on `route-8`, whose netlist comes from the synthesis before `5b26f40`. Its row in
   `signoff/pending` goes once a routed run of the current synthesis exists.
