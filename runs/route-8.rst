@@ -143,11 +143,14 @@ chain of twelve buffers that repair built for fanout (-114.0 ps). The ``rtl`` ch
 synthesis before the names were kept, and passes on ``place-9``.
 
 IR drop fails on its own. The power check puts the block at 132.3 mW on the workload, half again the plan's 85 mW, with
-the macros' power taken from the specification. A quarter of the cells (68,645 supply pins on VDD) see more than the
-16.8 mV budget, most of them in the south half. The flow's own analysis in the final report, which feeds every M9 strap,
-already drops 34.5 mV at 0.63 V. The drop therefore lies mostly between M9 and the rails, in the stacks and the rails,
-and not in the mesh, against the budget of ``flow/pdn.tcl``, which had allowed 6.8 mV there. The grid needs more cuts
-in each stack or a closer stack pitch, which changes the floorplan stage.
+the macros' power taken from the specification. From the sign-off's voltage map, the cells' drop on VDD has a median of
+10.9 mV, a 90th percentile of 24.5 mV and a worst of 75.2 mV, and 68,645 supply pins see more than the 16.8 mV budget.
+Away from the macros the cells stay near the budget (south-east corner, below 30 um and east of 200 um: median 7.9 mV,
+worst 16.9 mV). The drop grows toward the macros: 75 mV at the rows just under the macro band on the west edge, and
+137 mV at the macro ``u_tunnel_lookup.u_way_0`` itself, which draws 4.4 mA. On VSS the worst are the header buffer
+banks (87 mV) and the rows beside them. This points away from the mesh that ``flow/pdn.tcl`` sized and toward the
+macros' supply connection (their M4 pins, joined to M9 by stacks) and the rails that the macros cut short. It has not
+been traced further, and both belong to the floorplan stage.
 
 The ``--record`` runs wrote the run's main figures to ``runs/signoff.csv``: synthesized cells 98,963, cell area
 17,210.2 um2, die area 51,358.9 um2, power 132.253 mW, wire length 1,043,550 um.

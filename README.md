@@ -81,9 +81,11 @@ folder (`signoff run --only ...`), which together hold every check.
   leaves about 47,000 violations, 44% of them in the 40 um strip under the north macro band (`runs/route-8.rst`). The
   next run gives that strip more room. Until a route converges, `routing`, `drc` and `lvs` fail, the routed repair has
   not run, and the timing figures of the sign-off rest on a route with shorts. These are listed in `signoff/pending`.
-- IR drop is 19.6% on VDD and 12.5% on VSS against 2.4%, fed from the bumps. The flow's own analysis, with every M9
-  strap as a source, already drops 34.5 mV at 0.63 V, so the path from M9 down to the rails needs more cuts or more
-  stacks. The power estimate (132 mW) is also half again the plan's 85 mW. Listed in `signoff/pending`.
+- IR drop is 19.6% on VDD and 12.5% on VSS against 2.4%, fed from the bumps. Away from the macros the cells stay
+  within it (south-east corner: median 7.9 mV, worst 16.9 mV against 16.8). The drop grows toward the macros, to 75 mV
+  at the rows beside the macro band and 137 mV at a tunnel way macro, so the macros' supply connection and the rails
+  that the macros cut short need rework. The power estimate (132 mW) is also half again the plan's 85 mW. Listed in
+  `signoff/pending`.
 - The flow times only the `func` constraints, which hold scan mode, scan enable and the BIST select inactive, so
   paths that only `capture` or `jtag` time are never repaired. On `route-8` they miss setup by 258.5 ps (`capture`, from
   the configuration's head slot into a template copy's collar compare) and 114.0 ps (`jtag`, where the BIST select
