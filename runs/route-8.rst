@@ -129,10 +129,16 @@ folder and ``--record``, while the project's checks above ran beside them.
    FAIL  electrical   15 of 31 items passed, 2259 s
            fail slew/func/SS: 171 pins over; worst place15885/A 0.3803 ns (at most 0.32)
    PASS  goals        4 of 4 items passed
+   PASS  constrained  40 of 40 items passed, 6656 s
+   PASS  exceptions   3 of 3 items passed, 6657 s
+   PASS  sdc          48 of 48 items passed, 6660 s
+   FAIL  clocks       35 of 40 items passed, 6657 s
+           fail slew/func/TT: 133.22 ps (at most 60), u_output.vni_next[18]$_DFF_P_/CLK; 82 of 19094 pins over
    N/A   frozen, rebuilt, levels, faults, antenna
 
-The checks ``clocks``, ``sdc``, ``constrained`` and ``exceptions`` had not finished when the session's results were
-written down; their audits take about 25 minutes a mode. They passed in the early sign-off of ``place-8``.
+The timing group took 1 h 51 min, most of it in the audits behind ``sdc``, ``constrained`` and ``exceptions``, about
+25 minutes a mode. The clock slew misses only at the typical corner, on 82 of 19,094 clock pins, and has not been traced
+to its net; like the slew of ``electrical`` it is read on a route with shorts.
 
 Routing, DRC and LVS fail on what the one routing pass left, and so the timing and slew figures rest on a route with
 shorts; the global route had met setup. Two misses are not the route's. The flow times only ``constraints/func.sdc``,

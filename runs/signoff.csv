@@ -6,6 +6,13 @@ tenon_ogw,bench_slot_ratio,0.8766
 tenon_ogw,cell_area_um2,17210.2
 tenon_ogw,core_area_um2,49380.7
 tenon_ogw,die_area_um2,51358.9
+tenon_ogw,excepted_endpoints,1244
+tenon_ogw,exceptions,79
+tenon_ogw,hold_slack_ns,-0.062412
+tenon_ogw,max_delays_ns,0.943
+tenon_ogw,period_ns,0.943
 tenon_ogw,power_mw,132.253
+tenon_ogw,setup_slack_ns,-0.258516
 tenon_ogw,synth_cells,98963
+tenon_ogw,timed_endpoints,218392
 tenon_ogw,wire_length_um,1.04355e+06

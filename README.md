@@ -24,8 +24,8 @@ One flow change has been made since: commit `5b26f40` keeps register names throu
 Run `route-8` gave the first GDS of the current RTL (`runs/route-8.rst`). It took run `place-8` (the synthesis before
 `5b26f40`) from its clock tree through global routing, which met setup and hold at both corners with no overflow, and
 through one pass of the detailed router, which left 47,056 violations. The whole `signoff run` then ran on that GDS.
-Its logic, function, placement, grid, macro and power checks pass; routing, DRC and LVS fail on what the one pass left,
-and IR drop fails on its own (see Open). Run `place-9` took the current RTL with `5b26f40` through the clock tree, and
+Its logic, function, placement, grid, macro, power and constraint checks pass. Routing, DRC and LVS fail on what the
+one pass left, slack, slew and clock slew are read on that route and miss, and IR drop fails on its own (see Open). Run `place-9` took the current RTL with `5b26f40` through the clock tree, and
 the `rtl` check passes on it. Figures come from the bench at commit `087afd0` and from the runs named in the table.
 
 | Target | Specification | Measured | From |
@@ -57,7 +57,8 @@ folder (`signoff run --only ...`), which together hold every check.
 | corners, parasitics | pass | lvs | fail, 1,970 shorts |
 | slack | fail, 109 of 120 items | ir | fail, 0 of 2 items |
 | electrical | fail, 15 of 31 items (slew) | goals | pass |
-| clocks, sdc, constrained, exceptions | not finished in this session | frozen, rebuilt, levels, faults, antenna, record | not applicable |
+| sdc, constrained, exceptions | pass | frozen, rebuilt, levels, faults, antenna, record | not applicable |
+| clocks | fail, 35 of 40 items (clock slew at TT) | | |
 
 ### Closed
 - The RTL freeze, with the outline and `die_area_um2` in the plan. `hout_ready` reaches no clock gate any more.
@@ -80,7 +81,7 @@ folder (`signoff run --only ...`), which together hold every check.
 - Detailed routing does not converge within a working session. One pass takes 1 h 53 min at 8 threads and 42 GB, and
   leaves about 47,000 violations, 44% of them in the 40 um strip under the north macro band (`runs/route-8.rst`). The
   next run gives that strip more room. Until a route converges, `routing`, `drc` and `lvs` fail, the routed repair has
-  not run, and the timing figures of the sign-off rest on a route with shorts. These are listed in `signoff/pending`.
+  not run, and the timing, slew and clock slew figures of the sign-off rest on a route with shorts. These are listed in `signoff/pending`.
 - IR drop is 19.6% on VDD and 12.5% on VSS against 2.4%, fed from the bumps. Away from the macros the cells stay
   within it (south-east corner: median 7.9 mV, worst 16.9 mV against 16.8). The drop grows toward the macros, to 75 mV
   at the rows beside the macro band and 137 mV at a tunnel way macro, so the macros' supply connection and the rails
@@ -98,7 +99,8 @@ folder (`signoff run --only ...`), which together hold every check.
   uses) and the walker's idle held at 1 (the input stage's packet count already covers every packet that the walker
   holds).
 - The cell count is about twice the plan's estimate even at the smallest window depth (`runs/depth.rst`).
-- CI takes 37 to 50 minutes against the 20 aimed at.
+- CI takes 37 to 52 minutes against the 20 aimed at. `.ci/run` from a fresh clone with an empty HOME passed 7 of 7
+  steps at commit `5b26f40`, with register names kept, in 52 minutes beside the sign-off of `route-8`.
 - The block is one level, so flat timing across a hierarchy does not apply.
 
 ## Tools
