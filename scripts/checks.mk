@@ -28,7 +28,7 @@ CHECKS_MODELS := $(CHECKS_ROOT)/rtl/ogw_pkg.sv $(CHECKS_ROOT)/tb/models/ogw_faul
 
 CHECKS_ENV = CHECKS_CELLS='$(CHECKS_CELLS)' CHECKS_MODELS='$(CHECKS_MODELS)' CHECKS_THREADS=$(CHECKS_THREADS)
 
-.PHONY: checks-cells xcheck xcheck-fault scan-sim scan-sim-fault checks-faults
+.PHONY: checks-cells xcheck xcheck-fault scan-sim scan-sim-fault checks-faults bist-sim bist-sim-fault
 
 # Copy the kit's cell models for each threshold voltage
 # Each copy renames the cells to its flavor, drops the three edge-sensitive ifnone paths of DFFASRHQNx1 that Icarus
@@ -114,4 +114,40 @@ scan-sim-fault: checks-cells
 	done; \
 	test $$failed -eq 0
 
-checks-faults: xcheck-fault scan-sim-fault
+# BIST: the final netlist by default
+BIST_NETLIST ?= $(CHECKS_RESULTS)/6_final.v
+BIST_ENV = $(CHECKS_ENV) BIST_NETLIST=$(BIST_NETLIST) BIST_WORK=$(CHECKS_BUILD)/bist \
+  BIST_BENCH=$(CHECKS_ROOT)/tests/bist/bist_final_tb.v
+
+# Run March C- through the TAP on every clean macro, then with one stuck-at bit in each macro
+# The bench is compiled once, and the two simulations run side by side, one thread each.
+bist-sim: checks-cells
+	@$(BIST_ENV) BIST_COMPILE_ONLY=1 tclsh $(CHECKS_ROOT)/scripts/bist_final.tcl
+	@echo "bist-sim: simulating the clean macros and one stuck-at bit per macro, logs in $(CHECKS_BUILD)/bist"
+	@for faults in 0 1; do \
+	  $(BIST_ENV) BIST_FAULTS=$$faults tclsh $(CHECKS_ROOT)/scripts/bist_final.tcl \
+	    > $(CHECKS_BUILD)/bist/bist_faults_$$faults.log 2>&1 & \
+	done; \
+	wait
+	@failed=0; \
+	for faults in 0 1; do \
+	  log=$(CHECKS_BUILD)/bist/bist_faults_$$faults.log; \
+	  grep -E '^(bist: macro|macro [0-9]+|bist: done|bist: FAIL|bist_final: FAIL|BIST FINAL)' $$log; \
+	  tail -n 1 $$log | grep -q '^BIST FINAL PASS' || failed=1; \
+	done; \
+	test $$failed -eq 0 && echo "bist-sim: PASS" || { echo "bist-sim: FAIL"; exit 1; }
+
+# Show the BIST check failing on a stuck-at bit in macro 5 that the bench does not expect
+bist-sim-fault: checks-cells
+	@$(BIST_ENV) BIST_COMPILE_ONLY=1 tclsh $(CHECKS_ROOT)/scripts/bist_final.tcl
+	@$(BIST_ENV) BIST_FAULTS=2 tclsh $(CHECKS_ROOT)/scripts/bist_final.tcl > $(CHECKS_BUILD)/bist/bist_faults_2.log 2>&1; \
+	status=$$?; \
+	log=$(CHECKS_BUILD)/bist/bist_faults_2.log; \
+	grep -E '^(macro [0-9]+ FAIL|BIST FINAL)' $$log; \
+	if [ $$status -ne 0 ] && tail -n 1 $$log | grep -q '^BIST FINAL FAIL faults 2, failing macros: 5 '; then \
+	  echo "bist-sim-fault: PASS, the check rejected the unexpected fault in macro 5 alone"; \
+	else \
+	  echo "bist-sim-fault: FAIL, the check did not reject macro 5 alone"; exit 1; \
+	fi
+
+checks-faults: xcheck-fault scan-sim-fault bist-sim-fault

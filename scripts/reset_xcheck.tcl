@@ -1,50 +1,8 @@
 # Four-state reset check
 
-set start_time [clock milliseconds]
-
-proc elapsed {} {
-  global start_time
-  return [format "%.1f s" [expr { ([clock milliseconds] - $start_time) / 1000.0 }]]
-}
-
-proc stop { message } {
-  puts "xcheck: FAIL $message"
-  puts "XCHECK FAIL ([elapsed])"
-  exit 1
-}
-
-proc setting { name {default ""} } {
-  if { [info exists ::env($name)] && $::env($name) ne "" } {
-    return $::env($name)
-  }
-  if { $default ne "" } {
-    return $default
-  }
-  stop "setting $name is not given"
-}
-
-# Run a command, stream its output, and return its lines
-proc run_streaming { label command log_path } {
-  set log [open $log_path w]
-  set lines {}
-  if { [catch { open "|$command 2>@1" r } pipe] } {
-    close $log
-    stop "cannot run $label: $pipe"
-  }
-  while { [gets $pipe line] >= 0 } {
-    puts $line
-    flush stdout
-    puts $log $line
-    lappend lines $line
-  }
-  if { [catch { close $pipe } result options] } {
-    close $log
-    set code [lindex [dict get $options -errorcode] end]
-    stop "$label ended with status $code, see $log_path"
-  }
-  close $log
-  return $lines
-}
+set check_label xcheck
+set check_verdict "XCHECK"
+source [file join [file dirname [info script]] simulation_lib.tcl]
 
 # Settings
 set netlist_path [setting XCHECK_NETLIST]
@@ -56,17 +14,7 @@ set time_limit [setting XCHECK_TIME_LIMIT 1800]
 set outputs {hin_ready hout_valid hout_last punt_valid punt_last tdo}
 file mkdir $work_dir
 
-foreach tool {iverilog vvp timeout} {
-  if { [auto_execok $tool] eq "" } {
-    stop "$tool is not installed"
-  }
-}
-
-foreach path [concat $cells $models [list $netlist_path $bench_path]] {
-  if { ![file isfile $path] } {
-    stop "missing input $path"
-  }
-}
+require {iverilog vvp timeout} [concat $cells $models [list $netlist_path $bench_path]]
 puts "xcheck: netlist $netlist_path"
 
 # Compile

@@ -2,51 +2,9 @@
 
 package require json
 
-set start_time [clock milliseconds]
-
-proc elapsed {} {
-  global start_time
-  return [format "%.1f s" [expr { ([clock milliseconds] - $start_time) / 1000.0 }]]
-}
-
-proc stop { message } {
-  puts "scan_shift: FAIL $message"
-  puts "SCAN SHIFT FAIL ([elapsed])"
-  exit 1
-}
-
-proc setting { name {default ""} } {
-  if { [info exists ::env($name)] && $::env($name) ne "" } {
-    return $::env($name)
-  }
-  if { $default ne "" } {
-    return $default
-  }
-  stop "setting $name is not given"
-}
-
-# Run a command, stream its output, and return its lines
-proc run_streaming { label command log_path } {
-  set log [open $log_path w]
-  set lines {}
-  if { [catch { open "|$command 2>@1" r } pipe] } {
-    close $log
-    stop "cannot run $label: $pipe"
-  }
-  while { [gets $pipe line] >= 0 } {
-    puts $line
-    flush stdout
-    puts $log $line
-    lappend lines $line
-  }
-  if { [catch { close $pipe } result options] } {
-    close $log
-    set code [lindex [dict get $options -errorcode] end]
-    stop "$label ended with status $code, see $log_path"
-  }
-  close $log
-  return $lines
-}
+set check_label scan_shift
+set check_verdict "SCAN SHIFT"
+source [file join [file dirname [info script]] simulation_lib.tcl]
 
 # Turn an OpenDB instance name into a Verilog reference
 proc verilog_name { name } {
@@ -69,17 +27,7 @@ set margin_cycles 64
 set flop_samples 16
 file mkdir $work_dir
 
-foreach tool {iverilog vvp timeout} {
-  if { [auto_execok $tool] eq "" } {
-    stop "$tool is not installed"
-  }
-}
-
-foreach path [concat $cells $models [list $chains_path $bench_path]] {
-  if { ![file isfile $path] } {
-    stop "missing input $path"
-  }
-}
+require {iverilog vvp timeout} [concat $cells $models [list $chains_path $bench_path]]
 
 # Write the netlist from the placed database unless one is given
 if { [info exists ::env(SCAN_NETLIST)] && $::env(SCAN_NETLIST) ne "" } {

@@ -9,6 +9,8 @@ module fakeram_256x128 (
   output logic [127:0] rd_out
 );
 
+  import ogw_fault_pkg::count_read;
+
   logic [127:0] mem [256];
   int number;
 
@@ -28,7 +30,7 @@ module fakeram_256x128 (
     end
     if (ce_in && !we_in) begin
       rd_out <= ogw_fault_pkg::apply(number, addr_in, mem[addr_in]);
-      ogw_fault_pkg::read_count[number]++;
+      count_read(number);
     end
   end
 

@@ -9,6 +9,8 @@ module fakeram_256x64 (
   output logic [63:0]  rd_out
 );
 
+  import ogw_fault_pkg::count_read;
+
   logic [63:0] mem [256];
   int number;
 
@@ -27,7 +29,7 @@ module fakeram_256x64 (
     end
     if (ce_in && !we_in) begin
       rd_out <= 64'(ogw_fault_pkg::apply(number, addr_in, 128'(mem[addr_in])));
-      ogw_fault_pkg::read_count[number]++;
+      count_read(number);
     end
   end
 

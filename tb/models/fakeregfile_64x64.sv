@@ -12,6 +12,8 @@ module fakeregfile_64x64 (
   input  logic [63:0] wmask_in
 );
 
+  import ogw_fault_pkg::count_read;
+
   logic [63:0] mem [64];
   int number;
 
@@ -34,7 +36,7 @@ module fakeregfile_64x64 (
   always @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= 64'(ogw_fault_pkg::apply(number, 8'(raddr_in), 128'(mem[raddr_in])));
-      ogw_fault_pkg::read_count[number]++;
+      count_read(number);
     end
   end
 

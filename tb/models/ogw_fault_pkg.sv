@@ -15,7 +15,7 @@ package ogw_fault_pkg;
   bit [ogw_pkg::MACRO_COUNT-1:0]       second_fault_value = '0;
 
   // Reads per macro, counted by the models for the testbench's enable check
-  longint                              read_count [ogw_pkg::MACRO_COUNT] = '{default: 0};
+  longint                              read_count [ogw_pkg::MACRO_COUNT];
 
   // Find a token in an instance path
   function automatic bit contains(string text, string token);
@@ -58,6 +58,20 @@ package ogw_fault_pkg;
       return (k < 0) ? -1 : ogw_pkg::MACRO_TUNNEL_0 + k;
     end
     return -1;
+  endfunction
+
+  // Count one read of a macro
+  // The models call this through an import, since Icarus takes no package-scoped variable as an assignment target.
+  function automatic void count_read(int number);
+    read_count[number] = read_count[number] + 1;
+  endfunction
+
+  // Set the first stuck-at bit of a macro, for benches that cannot assign package variables
+  function automatic void set_fault(int number, int address, int position, bit value);
+    fault_active[number] = 1'b1;
+    fault_address[number] = 8'(address);
+    fault_bit[number] = 7'(position);
+    fault_value[number] = value;
   endfunction
 
   // Apply the stuck-at bits of a macro to a word read from it
