@@ -28,20 +28,6 @@ proc extract_routed { spef_file } {
   }
 }
 
-# Record each instance's master
-proc instance_masters { block } {
-  set masters [dict create]
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [$inst getMaster]
-  }
-  return $masters
-}
-
-# Return a master's name without its threshold voltage suffix
-proc master_base { master } {
-  return [regsub {_ASAP7_75t_(R|L|SL)$} [$master getName] {}]
-}
-
 extract_routed $::env(RESULTS_DIR)/5_route_unrepaired.spef
 report_corners "routed"
 
@@ -56,39 +42,88 @@ if { $setup_slack >= 0 && $hold_slack >= 0 } {
 # Repair setup by threshold voltage swaps alone, on the extracted parasitics
 # A cell's R, L and SL flavours share one outline and one set of pin shapes, so a swap leaves every routed wire and
 # via where it is. The incremental detailed route after a repair that moved or added cells restarted a first pass over
-# the whole die in run route-15 (1.6 million violations at 30% of the pass), so the stage no longer moves, adds or
-# resizes cells. Any other change that repair_timing makes is put back.
-set before [instance_masters $block]
-if { $setup_slack < 0 } {
-  repair_timing_helper -setup -sequence "vt_swap" -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal \
-    -skip_size_down
+# the whole die in run route-15 (1.6 million violations at 30% of the pass), so the stage moves, adds and resizes
+# nothing. repair_timing itself crashed on route-16's routed database, inside the global router's callback on the first
+# swap, so the stage swaps by its own loop: each round moves up to four cells of each failing path one flavour faster,
+# the slowest flavour first, and times again.
+proc faster_master { master } {
+  if { ![regexp {^(.*_ASAP7_75t_)(R|L)$} [$master getName] -> base flavour] } {
+    return ""
+  }
+  set next [expr { $flavour eq "R" ? "L" : "SL" }]
+  set faster [[ord::get_db] findMaster $base$next]
+  if { $faster eq "NULL" || [$faster getWidth] != [$master getWidth] || [$faster getHeight] != [$master getHeight] } {
+    return ""
+  }
+  return $faster
 }
 
-# Keep the swaps between flavours of one cell, and put back every other change
-set swapped 0
-set restored 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { ![dict exists $before $name] } {
-    utl::error FLW 921 "eco: repair added $name, which the stage does not allow"
+# Return the cells of a path that drive data and have a faster flavour, the slowest flavour first
+proc swap_candidates { path_end } {
+  set candidates {}
+  foreach pin [[$path_end path] pins] {
+    if { [$pin is_top_level_port] || ![$pin is_driver] } {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set net [[$inst findITerm [$pin port_name]] getNet]
+    if { $net eq "NULL" || [$net getSigType] eq "CLOCK" } {
+      continue
+    }
+    set master [$inst getMaster]
+    if { [faster_master $master] eq "" } {
+      continue
+    }
+    lappend candidates [list [string match "*_R" [$master getName]] $inst]
   }
-  set old_master [dict get $before $name]
-  set new_master [$inst getMaster]
-  if { $new_master == $old_master } {
-    continue
+  return [lmap entry [lsort -integer -decreasing -index 0 $candidates] { lindex $entry 1 }]
+}
+
+set originals [dict create]
+set slow_scene [sta::find_scene slow]
+for { set round 1 } { $round <= 20 } { incr round } {
+  set path_ends [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max 0]
+  if { [llength $path_ends] == 0 } {
+    break
   }
-  if { [master_base $new_master] eq [master_base $old_master] && [$new_master getWidth] == [$old_master getWidth]
-       && [$new_master getHeight] == [$old_master getHeight] } {
-    incr swapped
-  } else {
-    $inst swapMaster $old_master
-    incr restored
+  set round_swaps 0
+  foreach path_end $path_ends {
+    foreach inst [lrange [swap_candidates $path_end] 0 3] {
+      set master [$inst getMaster]
+      if { ![dict exists $originals [$inst getName]] } {
+        dict set originals [$inst getName] $master
+      }
+      $inst swapMaster [faster_master $master]
+      incr round_swaps
+    }
+  }
+  puts [format "eco: round %d, %d failing endpoints, %d swaps, setup WNS now %.1f ps" $round [llength $path_ends] \
+    $round_swaps [sta::time_sta_ui [sta::worst_slack_scene $slow_scene max]]]
+  if { $round_swaps == 0 } {
+    break
   }
 }
-if { [llength [$block getInsts]] != [dict size $before] } {
-  utl::error FLW 922 "eco: repair removed cells, which the stage does not allow"
+
+# Put back the swaps on any path that now misses hold at either corner
+foreach corner $::env(CORNERS) {
+  set path_ends [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max 0]
+  foreach path_end $path_ends {
+    foreach pin [[$path_end path] pins] {
+      if { [$pin is_top_level_port] } {
+        continue
+      }
+      set name [[sta::sta_to_db_inst [$pin instance]] getName]
+      if { [dict exists $originals $name] } {
+        [$block findInst $name] swapMaster [dict get $originals $name]
+        dict unset originals $name
+        puts "eco: swap of $name put back, it is on a path that misses hold at the $corner corner"
+      }
+    }
+  }
 }
-puts "eco: $swapped threshold voltage swaps kept, $restored other changes put back"
+puts "eco: [dict size $originals] threshold voltage swaps kept"
 
 # Time the swapped design on the extracted parasitics, which the swaps leave as they are
 report_corners "after repair"
