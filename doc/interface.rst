@@ -274,6 +274,11 @@ them once for each option up to the one that reaches the end of its option area,
 code 1 or 2. A configuration read or write enables only the way or copy that it names, except that a template write
 enables both copies. In every other cycle the macros stay disabled, so an idle block draws no macro read power.
 
+The one exception is the first ``clk`` edge with ``rst_n`` low. The registers that drive the macro requests have a
+synchronous reset, so at that edge each macro sees its request register's power-up value, and may be read or written
+once at an arbitrary address. The table clear that follows every reset overwrites each table, so such an access
+changes nothing that you can observe.
+
 Header rewrite
 --------------
 
