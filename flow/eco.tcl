@@ -1,5 +1,9 @@
 # Routed timing repair
 
+# The stage chooses its swaps here, on the extracted route, and writes them to a list that flow/eco_apply.tcl applies
+# to the routed database in a session of its own. extract_parasitics drops the detailed router's patches from the
+# database, so a database written after it lost about 30,000 M2 end caps and notch fills in route-16.
+
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route_unrepaired.odb 5_route.sdc
 set_propagated_clock [all_clocks]
@@ -33,9 +37,10 @@ report_corners "routed"
 
 set setup_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
+set swap_list $::env(RESULTS_DIR)/5_4_eco_swaps.txt
 if { $setup_slack >= 0 && $hold_slack >= 0 } {
-  puts "eco: timing met at both corners, the routed database is kept as it is"
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  puts "eco: timing met at both corners, no swap"
+  close [open $swap_list w]
   exit
 }
 
@@ -129,5 +134,11 @@ puts "eco: [dict size $originals] threshold voltage swaps kept"
 report_corners "after repair"
 report_checks -path_delay max -scenes slow -group_path_count 10 -format end
 report_checks -path_delay min -scenes fast -group_path_count 10 -format end
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+
+# Write the swaps, one instance and its new master a line
+set file [open $swap_list w]
+foreach name [lsort [dict keys $originals]] {
+  puts $file "$name [[[$block findInst $name] getMaster] getName]"
+}
+close $file
+puts "eco: [dict size $originals] swaps written to $swap_list"

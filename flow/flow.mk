@@ -173,8 +173,8 @@ FLOW_CTS_INPUTS   := $(FLOW_SDC) $(FLOW_DIR)/config.mk $(FLOW_DIR)/stage_setting
 	$(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scan_restitch.tcl
 FLOW_GRT_INPUTS   := $(FLOW_DIR)/config.mk $(FLOW_DIR)/stage_settings.tcl $(FLOW_DIR)/route.tcl
 FLOW_ROUTE_INPUTS := $(FLOW_DIR)/config.mk $(FLOW_DIR)/stage_settings.tcl $(FLOW_DIR)/route_snapshot.tcl
-FLOW_ECO_INPUTS   := $(FLOW_DIR)/config.mk $(FLOW_DIR)/stage_settings.tcl $(FLOW_DIR)/eco.tcl
-FLOW_FINAL_INPUTS := $(FLOW_DIR)/config.mk $(FLOW_DIR)/stage_settings.tcl
+FLOW_ECO_INPUTS   := $(FLOW_DIR)/config.mk $(FLOW_DIR)/stage_settings.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_apply.tcl
+FLOW_FINAL_INPUTS := $(FLOW_DIR)/config.mk $(FLOW_DIR)/stage_settings.tcl $(FLOW_DIR)/def_wire_ends.py
 
 FLOW_CTS_KEY   := $(call flow_digest,$(FLOW_CTS_INPUTS),$(FLOW_PLACE_KEY) $(ROUTE_CORES))
 FLOW_GRT_KEY   := $(call flow_digest,$(FLOW_GRT_INPUTS),$(FLOW_CTS_KEY))
@@ -212,16 +212,21 @@ route-resume:
 	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_unrepaired.odb && \
 	echo $(FLOW_ROUTE_KEY) > $(FLOW_STAMPS)/route.key
 
-# Repair the last setup and hold misses on the extracted routed design, route the touched nets again, and write
-# 5_route.odb for the final stage
+# Repair the last setup misses on the extracted routed design by threshold voltage swaps, and apply them to the routed
+# database in a second session, which writes 5_route.odb for the final stage
 eco: route
 	@$(call flow_run_stage,eco,$(FLOW_ECO_KEY),$(FLOW_RESULTS)/5_route.odb,NUM_CORES=$(ROUTE_CORES) \
-	  run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
+	  run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+	  $(FLOW_ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(FLOW_DIR)/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply)
 
 # Run the final report, with extraction, and write the GDS
+# The wire ends of the DEF are folded before the merge (flow/def_wire_ends.py), and the stage fails if KLayout still
+# joins a path, since the GDS would then differ from the database.
 final: eco
 	@$(call flow_run_stage,final,$(FLOW_FINAL_KEY),$(FLOW_RESULTS)/6_final.gds,NUM_CORES=$(ROUTE_CORES) \
-	  do-final do-gds)
+	  do-final && $(PYTHON_EXE) $(FLOW_DIR)/def_wire_ends.py $(FLOW_RESULTS)/6_final.def && \
+	  $(FLOW_ORFS) NUM_CORES=$(ROUTE_CORES) do-gds && \
+	  { ! grep 'Joining path' $(FLOW_LOGS)/6_1_merge.log || { echo "final: KLayout joined the paths above"; false; }; })
 
 # Hand-off views
 include $(FLOW_DIR)/views.mk
