@@ -356,9 +356,9 @@ constraints use 30 ps of setup and 8 ps of hold uncertainty on both clocks, 5% e
 on the SRAM macros, whose views are typical only.
 
 The Liberty models carry the block's clock insertion delay in their arcs, so you balance the neighbours' clocks against
-it. In run ``route-11`` the clock reached the 1,016 port registers in 401.8 to 446.6 ps at the slow corner (late, 44.8
-ps of skew) and in 201.5 to 231.0 ps at the fast corner (early, 29.5 ps of skew), on the extracted parasitics of a route
-that still had shorts (*Runs*, route-11).
+it. In run ``route-16`` the clock reached the 1,016 port registers in 452.0 to 510.1 ps at the slow corner (late, 58.1
+ps of skew) and in 225.2 to 264.9 ps at the fast corner (early, 39.8 ps of skew), on the extracted parasitics of its
+final route (*Runs*, route-16).
 
 Each mode has its own constraints, and you time the block in each mode that the chip uses.
 
@@ -499,7 +499,7 @@ pins 41 to 55 um from the nearest VSS bump.
 Power and IR drop
 -----------------
 
-The block's power was measured by the sign-off on run ``route-11`` (*Runs*, route-11), on the workload of back-to-back
+The block's power was measured by the sign-off on run ``route-16`` (*Runs*, route-16), on the workload of back-to-back
 four-option headers with every table read each cycle, at the typical corner (0.7 V). The macro power in that analysis
 is the specification's (5, 3 and 2 mW per 256x128, 256x64 and 64x64 macro) added to the typical-only models' own power,
 so these figures are estimates and set the macros above the stated condition.
@@ -509,47 +509,37 @@ so these figures are estimates and set the macros above the stated condition.
    :widths: 50 50
 
    * - Figure
-     - Run ``route-11``, estimate
+     - Run ``route-16``, estimate
    * - Power on the workload
-     - 132.6 mW, of which 91.3 mW in the macros and 41.3 mW in the cells
+     - 133.3 mW, of which 91.3 mW in the macros and 42.0 mW in the cells
    * - Current per rail at 0.7 V
-     - about 189 mA
+     - about 190 mA
    * - Mean current per pad
-     - about 19 mA on each rail's ten pads, against about 24 mA on the eight VDD pads and about 27 mA on the seven
-       VSS pads of ``route-11``'s bumps
+     - about 19 mA on each rail's ten pads
 
 Each rail may drop 3% at 1.25 times the workload's power, which is 2.4% at the workload's power, or 16.8 mV at 0.7 V.
 The block is analysed with each rail fed over the footprint of its bump pads, so its figure covers the drop from the
 pads to its cells. The drop of your side, from the supply through the package and the bumps to the pads, adds to the
 block's, and the two together must stay within 16.8 mV.
 
-The sign-off figures below are run ``route-11``'s, on its 1.2 um straps and earlier bumps. For the current grid and
-bumps, the table gives the project's own estimate. It is not a sign-off result. The estimate runs OpenROAD's
-``analyze_power_grid`` on a copy of ``route-11``'s routed database with the current grid in place of its supply wiring,
-with the same instance powers and with each rail fed over the current pads. It therefore keeps ``route-11``'s cells and
-placement. On ``route-11``'s own grid it reads within 0.2 mV of the sign-off.
-
 .. list-table::
    :header-rows: 1
-   :widths: 12 18 35 35
+   :widths: 15 25 60
 
    * - Rail
      - Budget, both levels
-     - Run ``route-11``, sign-off
-     - Current grid, estimate
+     - Run ``route-16``, sign-off, estimate
    * - VDD
      - 16.8 mV (2.4%)
-     - 17.8 mV (2.55%) at ``u_header_buffer.u_bank_3.u_macro``
-     - 10.9 mV (1.56%) at ``u_header_buffer.u_bank_0.u_macro``
+     - 10.7 mV (1.53%) at ``u_header_buffer.u_bank_0.u_macro``
    * - VSS
      - 16.8 mV (2.4%)
-     - 26.9 mV (3.84%) at ``u_header_buffer.u_bank_2.u_macro``
-     - 15.1 mV (2.15%) at ``u_header_buffer.u_bank_1.u_macro``
+     - 14.9 mV (2.12%) at ``u_header_buffer.u_bank_1.u_macro``
 
-The plan gives the block's grid about 4.5 mV (see *Tenon-OGW plan*, section Budgets), from a derivation that leaves out
-the header buffer macros. If the next run's sign-off agrees with the estimate, about 5.9 mV is left for your side on VDD
-and about 1.7 mV on VSS. Until then, the measured drop of the block alone exceeds the whole budget on both rails, and no
-share is settled for the top level. This is an open item of the block.
+The block therefore leaves about 6.1 mV of the budget to your side on VDD and about 1.9 mV on VSS. The plan gave the
+block's grid about 4.5 mV (see *Tenon-OGW plan*, section Budgets), from a derivation that leaves out the header buffer
+macros, where both rails drop most. Agree the split of VSS with the block's owner before you commit your bump and
+package plan, since 1.9 mV is a small share.
 
 Routing over the block
 ======================
@@ -597,7 +587,7 @@ vertical centre line with its centre a third of the core height below the core's
 band, between the tunnel ways in the west and the class ways in the east.
 
 Inside the keep-out the block has no cells, macros, rows or rails, and no wire or via on M1 to M4. The routed target
-check of run ``route-11`` found no wire or via on M1 to M4 inside it (*Runs*, route-11). Above M4 the square is the
+check of run ``route-16`` found no wire or via on M1 to M4 inside it (*Runs*, route-16). Above M4 the square is the
 block's. The block routes its own signals across it on M5 to M7, and its M8 and M9 straps and the vias between them run
 over it. You may therefore use M1 to M4 inside the square, and nothing above, for the monitor and its wiring.
 
@@ -648,8 +638,8 @@ Scan test
 Every ``clk`` flip-flop but those of the reset synchronizer and the scan mode synchronizer is on one of sixteen chains,
 from ``scan_in[k]`` to ``scan_out[k]``, with one ``scan_en``. The TAP's flip-flops, on ``tck``, are on none. The chains
 shift on the rising edge of ``clk`` at up to 125 MHz, and every stage inverts. The chain definition of the current RTL
-holds 19,349 flip-flops in chains of 1,209 or 1,210, with no lockup latch (*Runs*, route-14). Run ``route-11``, on the
-RTL before the SRAM wrappers' scan bypass was registered, had 1,173 or 1,174 (*Runs*, route-11).
+holds 19,349 flip-flops in chains of 1,209 or 1,210, with no lockup latch, and all sixteen shift in the simulation of
+the final netlist of run ``route-16`` (*Runs*, route-16).
 ``tenon_ogw_scan_chains.txt`` gives the order, lengths and inversions of the layout that you receive.
 
 To enter scan mode and shift:
@@ -746,10 +736,17 @@ macro sets its fail bit and gives the first address at which its read data diffe
    * - ``bist_fault``, one stuck-at bit in each macro
      - 5,737
      - Every macro failed at the address of its fault
+   * - ``make bist-sim`` on the final netlist of run ``route-16``, clean macros
+     - 3,004
+     - Done, no failure
+   * - ``make bist-sim`` on the final netlist of run ``route-16``, one stuck-at bit in each macro
+     - 3,004
+     - Every macro failed at the address of its fault
 
 The specification's limit is 50,000 cycles. Of these figures, the drain, the 2,560 cycles of the March and the 256
-cycles of the table clear are the block's. Most of the rest is the interval between the bench's polls, since one
-128-bit poll takes about 2.7 us, or about 2,850 ``clk`` cycles.
+cycles of the table clear are the block's. Most of the rest is the interval between the bench's polls. One 128-bit
+poll takes about 2.7 us, which is about 2,850 ``clk`` cycles in the RTL bench and 327 cycles in the netlist bench,
+whose ``clk`` runs at 8 ns.
 
 Estimates
 =========
@@ -766,9 +763,7 @@ on them and are estimates.
    * - Every timing figure of a path through a macro, in the sign-off, the run records and the Liberty models
      - The macros' timing is the typical view at both corners. The constraints derate it by 10%, but the models carry
        no derates.
-   * - The block's power, 132.6 mW, and the current per rail and per pad
+   * - The block's power, 133.3 mW in run ``route-16``, and the current per rail and per pad
      - The macro power is the specification's per-macro figure added to the typical models' own power.
-   * - The block's IR drop, 17.8 mV on VDD and 26.9 mV on VSS in run ``route-11``, 10.9 mV and 15.1 mV on the current
-       grid
-     - It rests on that power. The current grid's figures also come from the project's own analysis on ``route-11``'s
-       cells, not from the sign-off.
+   * - The block's IR drop, 10.7 mV (1.53%) on VDD and 14.9 mV (2.12%) on VSS in the sign-off of run ``route-16``
+     - It rests on that power.

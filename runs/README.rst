@@ -198,14 +198,14 @@ steps on the way. ``72fef72`` was the revision of a CI run that did not land.
      - 1 (M4 spacing at a class way's pin) after 61 iterations, 2 h 9 min
      - 105,796 cells placed, 53.23%
    * - ``route-16``
-     - ``faf78d0``; flow ``e1d01c9``, class ways 2.16 um apart
-     - detailed routing converged clean; no repair or final yet
-     - -4.5 after the tree, -3.3 at global route
-     - -3.3 at global route
-     - -0.8 fast at global route; 145 hold cells
+     - ``faf78d0``; flow ``e1d01c9``, class ways 2.16 um apart; repair and GDS with ``ab4a4ab``
+     - GDS and the whole sign-off; routing, LVS and IR pass
+     - sign-off: met in func, bist, jtag; -87.8 capture (SS)
+     - -87.8 capture
+     - -36.0 shift and capture (FF); 145 hold cells
      - 0
-     - 0 after 30 iterations, 3 h 57 min
-     - 105,948 cells placed, 53.26%
+     - 0 router markers; 180 deck markers in 3 supply-stack rules
+     - 112,199 cells final, 53.26% placed
 
 Records
 =======
@@ -234,4 +234,4 @@ Records
 - `Area mapping, sparse rail cuts, saved iterations <route-13.rst>`_
 - `Shared bypass registers to a route <route-14.rst>`_
 - `A converged detailed route <route-15.rst>`_
-- `Class way gap and swap-only repair <route-16.rst>`_
+- `Class way gap, swap-only repair and the first full sign-off of a clean route <route-16.rst>`_

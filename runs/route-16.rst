@@ -101,4 +101,178 @@ and rechecks make up half. The passes that followed fell faster than on ``route-
 the first repair pass against 454, 20 against 40), and from iteration 9 one M5 short remained until iteration 29 cleared it. The route ends with no violation and no
 antenna violation, the first clean detailed route of the block, in 3 h 57 min on 14 threads with a 37.3 GB peak, and
 ``route-15``'s M4 spacing marker at class way 0's pin is gone. Fill followed, and ``5_route_unrepaired.odb`` was written
-at the end of the session. The routed repair, the final stage, the GDS and the sign-off have not run on this route.
+at the end of the session.
+
+The routed repair
+=================
+
+The next session ran ``make eco`` on that database. The stage extracted the route and read it at both corners:
+
+.. code-block:: text
+
+   eco: routed, slow corner, setup WNS -13.2 ps TNS -44.7 ps, hold WNS 20.2 ps TNS 0.0 ps
+   eco: routed, fast corner, setup WNS 187.0 ps TNS 0.0 ps, hold WNS 5.6 ps TNS 0.0 ps
+   [INFO RSZ-0099] Repairing 11 out of 11 (100.00%) violating endpoints...
+   Signal 11 received
+    2# grt::GlobalRouter::addDirtyNet(odb::dbNet*) in /usr/local/bin/openroad.bin
+    3# grt::GRouteDbCbk::instItermsDirty(odb::dbInst*) in /usr/local/bin/openroad.bin
+    4# odb::dbInst::swapMaster(odb::dbMaster*) in /usr/local/bin/openroad.bin
+    6# rsz::VTSwapSpeedMove::doMove(sta::Path const*, float) in /usr/local/bin/openroad.bin
+
+``repair_timing`` crashed on its first swap, inside the global router's callback, which it had not hit on the tree's
+database. The stage now swaps by a loop of its own (``flow/eco.tcl``): each round takes every endpoint that misses
+setup at SS, moves up to four data cells of its path one flavour faster (R to L, L to SL), R cells first, and times
+again. Any swapped cell on a path that then misses hold at either corner goes back.
+
+.. code-block:: text
+
+   eco: round 1, 11 failing endpoints, 44 swaps, setup WNS now -0.5 ps
+   eco: round 2, 1 failing endpoints, 4 swaps, setup WNS now 3.1 ps
+   eco: 44 threshold voltage swaps kept
+   eco: after repair, slow corner, setup WNS 3.1 ps TNS 0.0 ps, hold WNS 20.2 ps TNS 0.0 ps
+   eco: after repair, fast corner, setup WNS 187.0 ps TNS 0.0 ps, hold WNS 5.6 ps TNS 0.0 ps
+
+Forty-eight swaps on 44 cells took the ``func`` mode from -13.2 to +3.1 ps at SS, with no wire changed and hold as it
+was. These are the flow's figures, with the flow's SDC of the ``func`` mode and the one set of extraction rules at both
+corners.
+
+The router's patches
+====================
+
+The first final database of the stage above went through the sign-off's ``routing`` and ``drc`` checks with markers
+that the router had not reported:
+
+.. code-block:: text
+
+   fail rules/Corner_Spacing/M3: 5986 ... _000000_ and _006512_ at 69.003 21.930 um ...
+   fail rules/Corner_Spacing/M4: 2838, M2: 1151, M5: 1428, M6: 20, M7: 1
+   fail rule/V1.M2.EN.2: 29936 of 'enclosure of V1 by M2 on one side : 5nm' ...
+   fail rule/M3.S.6: 1507 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...
+
+The repair had written its database after ``extract_parasitics``, which drops the detailed router's patches, the small
+rectangles that give via ends their enclosure and fill notches. The final DEF held 795 ``RECT`` entries. The repair now
+chooses its swaps on the extracted route, writes them to a list, and applies them in a second session to the routed
+database, which it never extracts (``flow/eco_apply.tcl``). The final DEF of the rebuilt stage holds 218,943 patch
+rectangles, and the same 44 swaps.
+
+The GDS merge
+=============
+
+The sign-off's ``lvs`` and ``drc`` also found 21 wires of the database missing from the GDS, all on M2, each 3 to
+6 nm long. The merge log had exactly 21 warnings of this kind:
+
+.. code-block:: text
+
+   Warning: Joining path (or parts of it) because of short-edged begin or end segments (layer M2 (20/0),
+     first point 612036,16812) (line=582537, cell=, file=6_final.def)
+
+   NEW M3 ( 153369 2781 ) ( * 4095 ) VIA23 ( 153009 * ) VIA23 ( * 4203 ) VIA23 ( 152760 * ) ( 152757 * 0 ) ;
+
+Each path ends in a stub of 3 nm whose end has no extension. The database draws the segment before the stub with its
+default extension of 9 nm, which covers the stub, while KLayout joins the two and ends the joined path at the stub's end
+without extension, 6 nm short of the database. The final stage now folds such a stub into the point before it
+(``flow/def_wire_ends.py``), which draws the database's shape, and fails when KLayout still joins a path; that test
+finds the 21 warnings in the first merge log. A merge of the folded DEF drew each of the five reported wires to the
+database's end (152.751 um where the GDS had 152.757 um). With the patches kept, the rebuilt final DEF has no such
+stub and the merge no join warning.
+
+The final stage
+===============
+
+``make final`` ran the fill, the final report with extraction and the GDS merge in 12 minutes. The sign-off then ran
+on ``6_final.odb`` and ``6_final.gds`` of the rebuilt stage in seven groups side by side, each with its own output
+folder, 15 threads in all:
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 210 s
+   PASS  macros       15 of 15 items passed, 237 s
+   PASS  grid         7 of 7 items passed, 165 s
+   FAIL  lvs          7 of 8 items passed, 336 s        (0 shorts, 0 of 112922 nets open)
+           fail pending/*: nothing fails under the pending row tenon_ogw:lvs: remove the row
+   FAIL  routing      6 of 7 items passed, 1131 s       (router_violations 0, wire 1,117,123 um, 1,301,645 vias)
+           fail pending/*: nothing fails under the pending row tenon_ogw:routing: remove the row
+   PASS  power        4 of 4 items passed, 730 s        (133.3 mW, 91.3 mW of it the macros)
+   FAIL  ir           2 of 3 items passed, 951 s
+           fail pending/*: nothing fails under the pending row tenon_ogw:ir: remove the row
+           drop/VDD: 1.5267 % (at most 2.4), 10.7 mV at u_header_buffer.u_bank_0.u_macro (115.732, 50.832)
+           drop/VSS: 2.1241 % (at most 2.4), 14.9 mV at u_header_buffer.u_bank_1.u_macro (134.116, 50.832)
+   PASS  size, structure, equiv, crossings, gatesim (22 of 22), rtl (7 of 7, 1522 s)
+   PASS  corners      20 of 20 items passed, 2638 s
+   PASS  parasitics   3 of 3 items passed, 2624 s
+   OPEN  slack        115 of 120 items passed, 2638 s
+           fail hold/shift/FF: -0.036035 ns, u_option_engine.u_rewriter.u_copy_bypass.bypass_data[120]$_DFF_P_/QN
+                to u_option_engine.u_rewriter.copy0_data[120]$_DFF_P_/D; 24 of 59931 endpoints miss
+           fail setup/capture/SS: -0.087773 ns, u_option_engine.u_rewriter.u_copy_bypass.bypass_data[16]$_DFF_P_/QN
+                to u_option_engine.u_rewriter.u_copy_1.u_collar.mismatch$_DFF_P_/D; 1 of 40406 endpoints miss
+           (hold/shift/TT, hold/capture/TT and hold/capture/FF fail on the same path)
+   OPEN  electrical   16 of 31 items passed, 2624 s
+           fail slew/func/SS: 221 pins over; worst _145482_/B 0.4921 ns (at most 0.32)
+           fail slew/func/TT: 19 pins over; fail slew/func/FF: 27 pins over (the same in every mode)
+   OPEN  drc          3 of 6 items, 1666 s (107 of 532 windows)
+           fail rule/M7.W.2: 119 of 'Max. horizontal width of M7 : 640nm' at (165.16, 97.49) ...
+           fail rule/M8.L.1: 23 of 'Minimum feature length of M8 : 40nm' at (206.82, 101.94) ...
+           fail rule/M8.S.1: 38 of 'Min. spacing between two M8' edges ... : 40nm' at (156.99, 45.48) ...
+           note: 54312 markers lie in 24 rules that stock blocks break too, and are not judged
+CLOCKS_BLOCK
+
+Each of ``routing``, ``lvs`` and ``ir`` failed only its pending item, since nothing failed under its row, so those
+rows are removed from ``signoff/pending``.
+
+Diagnosis of what is open
+=========================
+
+Timing in ``func``, ``bist`` and ``jtag`` is met at every corner. What misses runs through the template copies'
+shared scan bypass register, which only the scan modes select. The hold path at FF:
+
+.. code-block:: text
+
+   0.1549 ^ u_option_engine.u_rewriter.u_copy_bypass.u_gate.u_cell/GCLK (ICGx1_ASAP7_75t_R)
+   0.2115 ^ u_option_engine.u_rewriter.u_copy_bypass.bypass_data[120]$_DFF_P_/CLK
+   0.3114 v u_option_engine.u_rewriter.copy0_data[120]$_DFF_P_/D      data arrival
+   0.2358 ^ clkbuf_7_117__f_clk_regs/Y
+   0.3327 ^ clkbuf_leaf_442_clk_regs/Y (BUFx12_ASAP7_75t_L), 96.9 ps
+   0.3339 ^ u_option_engine.u_rewriter.copy0_data[120]$_DFF_P_/CLK  -0.0360 slack
+
+The gated branch reaches the bypass register 122 ps before the capturing leaf, against a 100 ps data path. The capture
+setup miss is a wiring problem on the same register: its bit 16 crosses to copy 1 through a NOR2x1 that drives 29.6 fF
+(0.472 ns slew, 200 ps) and an AOI21x1 that drives 15.6 fF (255 ps). Both fixes need new cells or larger ones, and the
+slew misses need buffers, all of which need an incremental route; the repair of this run swaps flavours only.
+
+The three DRC rules lie at supply stacks. At (165.16, 97.49) the via arrays ``via6_7_2000_96_1_18`` and
+``via7_8_2000_96_1_18`` of the M4-to-M9 stack on class way 1's supply pin draw M7 1.97 um wide, against 0.64 um, and
+the 1.4 um arrays on the other macros do the same. At (156.99, 45.48) the M8 pad of a header buffer stack
+(``via7_8_344_96_1_3``, 45.436 to 45.476 um) lies 39 nm below the M8 strap of the next rail (45.515 um). Both are drawn
+by the floorplan's grid (``flow/pdn.tcl``, ``flow/pdn_mesh.tcl``), so their fix needs a run from the floorplan: macro
+stacks split into arrays no wider than 0.64 um on M7, and header buffer stacks kept 40 nm from the neighbouring strap.
+
+Own checks on the final design
+==============================
+
+.. code-block:: text
+
+   check_route: PASSED, 40 items                                       make check-route
+   check-route-fault: PASS, the check rejected the wire of _000000_ in the keep-out
+   XCHECK PASS 6 outputs known after reset (87.3 s)                    make xcheck-final
+   SCAN SHIFT PASS 16 chains of 1209 to 1210 flops (630.4 s)           make scan-sim-final
+   BIST FINAL PASS faults 0, 12 macros, done within 3004 cycles        make bist-sim, clean
+   BIST FINAL PASS faults 1, 12 macros, done within 3004 cycles        make bist-sim, one stuck-at bit a macro
+   bist-sim-fault: PASS, the check rejected the unexpected fault in macro 5 alone
+   scan-sim-fault: PASS, chain_elements_swapped rejected on chain 5 alone
+   scan-sim-fault: PASS, scan_input_cut rejected on chain 9 alone
+   xcheck-fault: PASS, the check rejected the unknown hout_valid      on the synthesized netlist
+
+With one stuck-at bit in each macro, the BIST register read each macro's fail bit and its own fault's address as
+the first failing address: 35, 147, 202, 41 (tunnel ways 0 to 3), 203, 141 (class ways), 95, 145 (template copies),
+51, 32, 4, 34 (header buffer banks 0 to 3). The bench polls the register every 327 ``clk`` cycles, so the cycle count
+is good to one poll.
+
+The reset check's fault case could not plant its fault in the final netlist (``fault: no input of
+HB4xp67_ASAP7_75t_R hold18659 comes from the core reset``), since a hold buffer now sits between the reset and the gate
+that it removes. It passes on the synthesized netlist, as ``make signoff`` runs it.
+
+Hand-off views
+==============
+
+``make views VIEWS_RUN=route-16`` built all 28 views from the final database and GDS in about an hour on three
+sessions of two threads. VIEWS_BLOCK

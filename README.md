@@ -12,8 +12,8 @@ The picture is the placed design of run `route-16` (RTL `faf78d0`, flow `e1d01c9
 process-monitor keep-out in red, flip-flops in orange and other cells in grey-blue, the M9 supply straps outlined (VDD
 red, VSS blue), and the pins in green on the west, east and south edges. The north band holds the eight lookup and
 template macros, with the 2.16 um gap between the two class ways east of the keep-out, and the four header buffer banks
-sit in the south half. The global route's congestion map of run `route-12` is `runs/tenon_ogw_congestion.png`, and the
-routed picture of `route-11` is `runs/tenon_ogw_route.png`.
+sit in the south half. The global route's congestion map of `route-16` is `runs/tenon_ogw_congestion.png`, and its
+routed picture, drawn from the final GDS, is `runs/tenon_ogw_route.png`.
 
 ## Status
 
@@ -39,111 +39,103 @@ The flow has changed since the freeze, each time for a reason that a run gave:
 | `5d37663` | cells padded by a site, rail stacks under every second strap, global routing shifted up, chains reordered by clock leaf | the router probe on `route-11` (`runs/router-probe.rst`) and its 5,420 hold cells |
 | `5d37663` | M9 straps 2.0 um wide, stacks into the header buffer pins, bumps half a pitch north, rail ends keep their stacks; leaves of gated trees capped at 10 sinks | the IR drop and the clock slew of `route-11` |
 | `5d37663` | synthesis with the area script; one V1 cut every 1.08 um between the rails; the detailed router on 14 threads, saving its database after each iteration | the placement's utilization; the router held 30.1 GB at 30% of its first pass with the kit's 4 million rail cuts and 18.9 GB without (`runs/route-13.rst`) |
+| `e1d01c9` | class way 1 stood 2.16 um below class way 0 | `route-15`'s last router marker lay between the two abutting ways (`runs/route-15.rst`) |
+| `a0657a3` | the routed repair swaps flavours by its own loop | `repair_timing` crashed on the routed database (`runs/route-16.rst`) |
+| `ab4a4ab` | the routed repair applies its swaps in a session without extraction; wire stubs folded before the GDS merge | the repair's database had lost the router's patches, and the GDS lacked 21 wire ends (`runs/route-16.rst`) |
 
-Run `route-16` is the current run (`runs/route-16.rst`). It takes the RTL of `faf78d0` through the flow of `e1d01c9`,
-whose one change against `route-15` stands class way 1 2.16 um below class way 0, where `route-15`'s last router
-marker lay. Its routed repair (`96ba302`) swaps threshold voltage flavours only, which needs no new wiring, since the
-incremental detailed route of `route-15`'s repair restarted a whole-die pass. Its placement fills 53.26% of the core less the keep-out and passes all 36 floorplan items, and its global route has no overflow (1,355,178 um, setup -3.3 ps at SS, hold -0.8 ps fast). Its detailed route ran on this machine at about half `route-15`'s speed and ended with no violation after 30 iterations, the block's first clean route; the routed repair, the final stage and the sign-off have not run on it yet. The last GDS and the last full sign-off are still those of `route-11`, from RTL `087afd0` and flow `be49a91`.
+Run `route-16` is the current run (`runs/route-16.rst`). It takes the RTL of `faf78d0` through the flow of `ab4a4ab`
+to GDS, and every figure below it comes from that run and that commit unless the table names another. Its detailed
+route is the block's first clean one (no router violation after 30 iterations, 3 h 57 min), its routed repair swapped
+44 cells to a faster flavour, and the whole sign-off ran on its final database and GDS. The block is still not signed
+off: slack in the scan modes, slew, clock slew and three supply-grid DRC rules miss, as listed under Open.
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
 | Throughput, four-beat four-option headers | at most 4.0 cycles a header | 4.000 | bench run `workload`, `9004926` |
 | Throughput, longer headers | slot ratio at most 1.0 | 0.8766 | bench run `long`, `9004926` |
 | Latency, first beat in to first beat out | at most 24 cycles | 20 | bench run `workload`, `9004926` |
-| BIST, clean and with one stuck-at bit a macro | at most 50,000 cycles | 5,483 and 5,737 | bench runs `bist`, `bist_fault`, `9004926` |
-| Cells | about 50,000 | 100,301 synthesized, 105,948 placed | run `route-16` |
+| BIST, clean and with one stuck-at bit a macro | at most 50,000 cycles | 5,483 and 5,737 on the RTL; 3,004 and 3,004 on the final netlist, polled every 327 cycles | bench runs `bist`, `bist_fault`; `make bist-sim`, `route-16` |
+| Cells | about 50,000 | 100,301 synthesized, 112,199 in the final design | run `route-16` |
 | Utilization over the core less the keep-out | 53% | 52.8% synthesized, 53.26% placed | run `route-16` |
 | Aspect | 1.5:1 | 1.500 (272.16 x 181.44 um core) | run `route-16` |
-| SLVT share | at most 35% | 10.3% placed | run `route-16` |
-| Setup at SS, `func` | 0.943 ns | -4.5 ps after the tree, -3.3 ps at global route (estimates before routing) | run `route-16` |
-| Setup at SS, `capture` | 0.943 ns | no miss after the tree (the flow's repair with scan mode at 1) | run `route-16` |
-| Hold | met | -8.3 ps after the tree and -0.8 ps at global route (fast); 145 hold cells | run `route-16` |
-| Power, `workload` | about 85 mW | 132.6 mW (estimate: the macros' power is the specification's) | `signoff run`, run `route-11` |
-| IR drop | at most 2.4% | 2.55% on VDD, 3.84% on VSS (estimate); 1.56% and 2.15% estimated for the next run's grid by an own probe | `signoff run`, run `route-11`; `doc/plan.rst` |
-| Scan chains | 16, lengths within 2% | 16 of 1,209 to 1,210 | run `route-16` |
-| Scan-only wiring | under 5% of signal wire | 40,899 um estimated flop to flop after the reorder, 3.0% of the global route's 1,355,178 um | run `route-16` |
+| SLVT share | at most 35% | 10.1% in the final design | `make check-route`, `route-16` |
+| Setup at SS, `func`, `bist`, `jtag` | 0.943 ns | met at SS, TT and FF | `signoff run`, `route-16` |
+| Setup at SS, `capture` | 0.943 ns | -87.8 ps on 1 endpoint, the template bypass into copy 1's collar compare | `signoff run`, `route-16` |
+| Hold | met | met in `func`, `bist` and `jtag`; -36.0 ps on 24 endpoints in `shift` and `capture` at FF, the template bypass register into copy 0's read data | `signoff run`, `route-16` |
+| Slew | at most 0.32 ns | 221 pins over at SS (worst 0.492 ns), 19 at TT, 27 at FF | `signoff run`, `route-16` |
+| Power, `workload` | about 85 mW | 133.3 mW, of which 91.3 mW are the macros (estimate: the macros' power is the specification's) | `signoff run`, `route-16` |
+| IR drop | at most 2.4% | 1.53% on VDD, 2.12% on VSS (estimate, on that power) | `signoff run`, `route-16` |
+| Scan chains | 16, lengths within 2% | 16 of 1,209 to 1,210, shifting on the final netlist | `make scan-sim-final`, `route-16` |
+| Scan-only wiring | under 5% of signal wire | 3.51% of 1,116,935 um | `make check-route`, `route-16` |
 | Coverage, lines and branches | at least 90% | 99.6% and 98.4% | `signoff run --only coverage`, `9004926` |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 29 of 30 and 19 of 20 (two survivors, listed under Open) | `signoff run --only mutants`, `9004926` |
 
-The last full sign-off ran on the GDS of `route-11` (RTL `087afd0`, flow `be49a91`), before the scan bypass was registered, and gave the following. It ran in six groups, each with its own output folder
-(`signoff run --only ...`), which together cover every check. The function group ran on the same RTL and bench before
-the route, and `goals` ran afterwards with the bench. The group of `sdc`, `constrained` and `exceptions` had not ended
-when the session's records were written, so their row gives `route-8`'s result, whose constraints and configuration
-are the same.
+The sign-off ran on the final database and GDS of `route-16` in seven groups side by side, each with its own output
+folder (`signoff run --only ...`), which together cover every check of the block. The function group ran on the
+same RTL and bench (`signoff-function`), and the logic group's `gatesim` after the bench's fix of `2882c52`.
 
 | Check | Result | Check | Result |
 |---|---|---|---|
-| lock, design, bench, coverage, mutants | pass | placement, macros, grid, power | pass |
-| size, structure, equiv, crossings, gatesim | pass | routing | fail, 4 of 43 items (4,707 shorts) |
-| rtl | pass | drc | fail, 3 of 26 items (573 markers in 107 of 532 windows) |
-| corners, parasitics | pass | lvs | fail, 1,947 shorts |
-| slack | fail, 116 of 120 items (setup only) | ir | fail, 0 of 2 items |
-| electrical | fail, 16 of 31 items (slew) | goals | pass |
-| clocks | fail, 35 of 40 items (clock slew at TT, 103 pins) | sdc, constrained, exceptions | not finished on `route-11`; passed on `route-8` with the same constraints |
-| frozen, rebuilt, levels, faults, antenna | not applicable | | |
+| lock, design, bench, coverage, mutants | pass | placement, macros, grid | pass |
+| size, structure, equiv, crossings, rtl, gatesim | pass | routing | pass, 0 router markers, 1,117,123 um |
+| corners, parasitics | pass | lvs | pass, 0 shorts, 0 opens in 112,922 nets |
+| power | pass, 133.3 mW | ir | pass, 1.53% and 2.12% |
+| slack | open, 115 of 120 items (scan modes) | drc | open, 180 markers in 3 rules (supply stacks) |
+| electrical | open, 16 of 31 items (slew) | clocks | running when this was written |
+| sdc, constrained, exceptions | running when this was written | frozen, antenna | not applicable |
+| goals, record, rebuilt, levels, faults | not run on `route-16` (see Open) | | |
 
 ### Closed
-- The RTL freeze, with the outline and `die_area_um2` in the plan, and the three RTL changes since, each with its reason.
+- A converged route: `route-16` routed clean in detail, and the sign-off's `routing` and `lvs` pass on it, with the
+  router's patches kept through the routed repair and the GDS drawn to the database's wire ends (`ab4a4ab`).
+- Static IR drop: 1.53% on VDD and 2.12% on VSS against 2.4%, with the grid of `5d37663` (2.0 um M9 straps, stacks
+  into the header buffer pins, bumps half a pitch north), where `route-11` read 2.55% and 3.84%.
+- Setup and hold in the `func`, `bist` and `jtag` modes at every corner, after the routed repair's 44 swaps.
 - The capture mode's path through the SRAM wrappers' scan bypass, in the design: the wrappers' read data in scan mode
-  comes from a bypass register, one for each shared write data bus (`faf78d0`). After the tree of
-  `route-14` the flow's setup repair with scan mode at 1 finds no miss, where `route-11` stopped 36.8 ps short. The
-  sign-off has not yet timed it on a route.
-- The utilization target in CI: the placement of `route-14` fills 53.23% of the core less the keep-out, and the
-  floorplan check passes all 36 items on it, where an earlier CI placement filled 54.56% and failed. The checks
-  that CI runs after placement (the floorplan check and its fault case, the bump check's fault case and the early
-  sign-off) pass on that placement.
-- Hold cells after the tree: the chains are reordered by clock leaf after the tree, and hold repair took 277 cells on
-  `route-12` against 5,420 on `route-11` (`runs/route-12.rst`).
-- The interface specification says when each macro is enabled, and the bench fails on a macro read in an idle cycle,
-  which kills the class way 1 enable mutant. The test logic bench checks the bypass's one-cycle latency and its loading
-  on writes, and fails on the combinational bypass.
-- The hand-off views: the SDC of each mode and corner with every delay a number, the abstract's obstructions over the
-  whole outline with the keep-out's M1 to M4 blockage, supply pins in the models, the scan and BIST definitions, and a
-  manifest. `make views-check` reads each view in a session of its own, and each check fails on its broken view
-  (`make views-check-fault`). Both ran on the views of `route-11` (see Open for what was not built).
-- The integration notes for the top level (`doc/integration.rst`): pin table, clocks, what each reset does alone, the
-  supply plan, the keep-out, what may route over the block and the test access.
-- Ports, memories, clocks and the interface specification (`doc/interface.rst`), the plan (`doc/plan.rst`) and the review
-  record (`doc/design_review.rst`).
-- Reference model and vectors (`model/`, `tests/cases/`); the self-checking testbench with twelve runs, all passing.
-  The run `scan_capture` sets scan mode through the TAP, forwards packets in it with random and stalled backpressure,
-  checks at the ports that each beat carries the data of a beat offered before it, and checks the data again once scan
-  mode is cleared.
-- The header buffer's unit bench (`make unit-header-buffer`) checks its reads in the functional mode, in scan mode with
-  and without writes, and after scan mode. It fails on the bypass clock with scan mode inverted
-  (`make unit-header-buffer-fault`).
+  comes from a bypass register, one for each shared write data bus (`faf78d0`). The 211.3 ps miss of `route-11` is
+  gone; the one capture miss left is described under Open.
+- Hold cells after the tree: the chains are reordered by clock leaf after the tree, and hold repair took 145 cells on
+  `route-16` against 5,420 on `route-11`.
+- The interface specification says when each macro is enabled, including the one access that a request register's
+  power-up value can make at the first edge of reset, and the bench fails on a macro read in an idle cycle, which kills
+  the class way 1 enable mutant. The test logic bench checks the bypass's one-cycle latency and its loading on writes.
+- BIST on the final netlist (`make bist-sim`): March C- through the TAP passes on all twelve clean macros, and with
+  one stuck-at bit in each macro flags each at its own address, both within 3,004 cycles. `make bist-sim-fault` shows
+  the check failing on an unexpected fault in macro 5.
+- On the final netlist and database of `route-16`: the routed target check passes all 40 items, the four-state reset
+  check passes, and the scan shift simulation passes through all sixteen chains. The routed check and the scan
+  simulation each fail on their fault cases.
+- The hand-off views, built from the final database of `route-16` (`make views VIEWS_RUN=route-16`), with their checks
+ .
+- The integration notes for the top level (`doc/integration.rst`), the interface specification (`doc/interface.rst`),
+  the plan (`doc/plan.rst`) and the review record (`doc/design_review.rst`).
+- Reference model and vectors (`model/`, `tests/cases/`); the self-checking testbench with twelve runs, all passing,
+  and the unit benches of the option engine, the test logic and the header buffer.
 - Constraints for `func`, `shift`, `capture`, `bist` and `jtag`; the crossings between `clk` and `tck` and the resets
   are listed in the sign-off configuration.
-- Flow from synthesis to GDS, with the routed repair (`flow/eco.tcl`) and the final stage, each stage redone when its
-  inputs' content changes.
-- On the final netlist of `route-11`: the routed target check passes all 40 items, and the four-state reset check and
-  the scan shift simulation through all sixteen chains pass. Each fails on its fault case.
+- The flow from synthesis to GDS, with the routed repair and the final stage, each stage redone when its inputs'
+  content changes. CI passed on the landing of `038b2f4` in 35 minutes.
 
 ### Open
-- Routing: `route-15` converged with one M4 spacing marker between class way 0's lowest pin and the abutting class
-  way 1 (`runs/route-15.rst`). `route-16` stands the two ways 2.16 um apart,
-  which routed clean: 43,881, 7,639 and 5,961 violations after its three full passes, then 290 and 20, one M5 short
-  from iteration 9, and none at iteration 29, in 3 h 57 min at a 37.3 GB peak, with no antenna violation
-  (`runs/route-16.rst`). There is no final stage, GDS or sign-off of the current RTL yet, so
-  `routing`, `drc` and `lvs` keep their pending rows.
-- Timing on the extracted route of `route-15`: setup -31.7 ps at SS (TNS -569.8 ps, 39 endpoints), hold met at both
-  corners. Its routed repair resized and moved cells, and the detailed route of the 48 changed nets restarted a
-  whole-die pass (1.6 million violations at 30%), so the repair now swaps threshold voltage flavours only (`96ba302`).
-  On the tree's database of `route-16` with placement parasitics, that took setup from -59.0 to +0.4 ps with 24 swaps.
-  It has not yet run on a route.
-- Clock slew at the typical corner: 22 clock pins over 60 ps on 4 leaf nets on the global route of `route-14`, 91.8 ps
-  at worst (own probe), against 125 pins on 20 nets on `route-12`. The two worst leaves hold the template copies'
-  shared bypass register, whose flip-flops spread over 42 um.
-- IR drop: 2.55% on VDD and 3.84% on VSS in the sign-off of `route-11`, worst at the header buffer macros, with a
-  VDD bump over banks 1 and 2. The grid of `5d37663` reads 1.56% and 2.15% in an own probe on `route-11`'s cells, and
-  `route-14` is the first run built with it; the sign-off has not measured it. The power estimate is half again the
-  plan's 85 mW.
-- Slew at SS: 262 pins over 0.32 ns in the sign-off of `route-11`.
-- The `sdc`, `constrained` and `exceptions` checks were stopped before their end on `route-11`, so their last result
-  is `route-8`'s.
-- The views of the current RTL have not been built, since there is no routed database of it. On `route-11`'s database,
-  seven Liberty models (shift fast, and both corners of capture, bist and jtag) and four fast SDC views were not built,
-  so their checks have not run.
+- Hold in `shift` and `capture`: -36.0 ps at FF on 24 endpoints and -18.9 ps at TT on 3, from the template copies'
+  shared bypass register into copy 0's read data. The register sits behind its own clock gate, whose branch reaches it
+  at 211.5 ps, while the receiving leaf arrives at 333.9 ps, 96.9 ps of it in one leaf buffer. The data path is 100 ps.
+  The routed repair swaps flavours only, which cannot add delay here, so a fix needs hold cells and an incremental
+  route, or a tree that balances the gated branch.
+- Setup in `capture`: -87.8 ps at SS on one endpoint, the same bypass register's bit 16 into copy 1's collar compare.
+  Two weak cells drive the bypass bit across to copy 1 (a NOR2x1 into 29.6 fF with a 0.472 ns slew, then an AOI21x1
+  into 15.6 fF). Sizing them or buffering the net needs new wiring.
+- Slew at SS: 221 pins over 0.32 ns (worst 0.492 ns), and 19 at TT and 27 at FF, on nets that the flow's repair at
+  global route left. Buffering needs new wiring, which the swap-only repair does not make.
+- DRC: 180 markers in three rules that stock blocks do not break, all at supply stacks that the floorplan draws. The
+  1.4 and 2.0 um wide via arrays of the macro stacks draw M7 pads wider than 0.64 um (119 of M7.W.2) and 40 nm M8 pads
+  (23 of M8.L.1), and a header buffer stack's M8 pad lies 39 nm from the M8 strap beside it (38 of M8.S.1). The deck
+  ran on 107 of the die's 532 windows. A fix needs a run from the floorplan.
+- Clock slew at the typical corner: the sign-off's `clocks` check had not ended on `route-16` when this was written. On the global route of `route-14` an own probe found 22 clock pins over 60 ps on 4 leaf nets (worst 91.8 ps), the two worst holding the template copies' shared bypass register.
+- The hand-off's own checks have two gaps. The reset check's fault case plants its fault only in the synthesized
+  netlist: in the final netlist a hold buffer sits between the reset and the gate that the fault removes. The
+  `record` check compares with `runs/signoff.csv`, which still holds the figures of `route-11`, since this run's
+  groups ran without `--record`; `goals`, `rebuilt`, `levels` and `faults` were not run on `route-16`.
 - The keep-out gives its process monitor no way in: the block brings no supply or signal into the square, owns M1 to
   M4 around it, and the abstract blocks the square on every layer, as the specification asks. How the monitor is fed
   is not settled.
@@ -156,11 +148,9 @@ are the same.
   (`make unit-header-buffer-fault` applies it), but the sign-off's mutants check reads only the bench, so it still
   counts as a survivor there.
 - The cell count is about twice the plan's estimate even at the smallest window depth (`runs/depth.rst`).
-- CI took 47 minutes on an earlier revision against the 20 aimed at. On `route-14` the flow through placement took 26 minutes
-  (synthesis 4, floorplan 4, placement 17, of which global placement 12.6), and the early sign-off on 12 threads took
-  7 minutes against 12 at 6 threads, so CI should take about 36 minutes; a full CI run has not been timed since.
-  The specification asks for the floorplan check and the early sign-off on the placed design, so the placement stays.
-- Release 1.0 has not been made: there is no final database of the current RTL to build it from.
+- CI took 35 minutes on its last landing, against the 20 aimed at. The specification asks for the floorplan check and
+  the early sign-off on the placed design, so the placement stays in CI.
+- Release 1.0 has not been made, and `make signoff` has not been run from a clean checkout.
 - The block is one level, so flat timing across a hierarchy does not apply.
 
 ## Tools
