@@ -155,6 +155,10 @@ chooses its swaps on the extracted route, writes them to a list, and applies the
 database, which it never extracts (``flow/eco_apply.tcl``). The final DEF of the rebuilt stage holds 218,943 patch
 rectangles, and the same 44 swaps.
 
+The same loss probably explains ``route-15``'s incremental route, which restarted a pass over the whole die (1.6 million
+violations at 30%) after a repair of 48 nets: that repair also ran ``extract_parasitics`` before its edits and its
+detailed route, so the router met a database without its patches. This is read from the scripts, not measured.
+
 The GDS merge
 =============
 
@@ -275,4 +279,20 @@ Hand-off views
 ==============
 
 ``make views VIEWS_RUN=route-16`` built all 28 views from the final database and GDS in about an hour on three
-sessions of two threads. VIEWS_BLOCK
+sessions of two threads: the GDS, the LEF abstract, both netlists, SPEF at both corners,
+Liberty and SDC for each of the five modes at both corners, the scan chain and BIST definitions and the manifest.
+``make views-check`` then read each in a session of its own, and ``make views-check-fault`` broke each once:
+
+.. code-block:: text
+
+   VIEWS CHECK TIMING PASS, tenon_ogw.lef and tenon_ogw_MODE_CORNER.lib      all ten models
+   VIEWS CHECK CORNERS PASS, 5 modes
+   VIEWS CHECK SPEF PASS, every net of tenon_ogw.v annotated from tenon_ogw_slow.spef (and _fast.spef)
+   VIEWS CHECK GDS PASS
+   views-check-lef-fault: PASS, the check rejected the broken view and named hin_valid
+   views-check-liberty-fault: PASS, the check rejected the broken view and named hin_valid
+   views-check-corners-fault: PASS, the check rejected the broken view and named first hout_valid
+   views-check-spef-fault: PASS, the net without parasitics is the dropped _001000_
+   views-check-gds-fault: PASS, the check rejected the broken view and named label hin_valid
+
+The views carry this run's timing, so the scan-mode misses above are in their models too.

@@ -105,8 +105,10 @@ same RTL and bench (`signoff-function`), and the logic group's `gatesim` after t
 - On the final netlist and database of `route-16`: the routed target check passes all 40 items, the four-state reset
   check passes, and the scan shift simulation passes through all sixteen chains. The routed check and the scan
   simulation each fail on their fault cases.
-- The hand-off views, built from the final database of `route-16` (`make views VIEWS_RUN=route-16`), with their checks
- .
+- The hand-off views, all 28 built from the final database of `route-16` (`make views VIEWS_RUN=route-16`): GDS, LEF
+  abstract with the keep-out's blockage, netlists with and without supplies, SPEF and Liberty at both corners, the SDC
+  of each mode and corner with every delay a number, the scan and BIST definitions and a manifest. `make views-check`
+  reads each in a session of its own and passes, and `make views-check-fault` shows each check failing on a broken view.
 - The integration notes for the top level (`doc/integration.rst`), the interface specification (`doc/interface.rst`),
   the plan (`doc/plan.rst`) and the review record (`doc/design_review.rst`).
 - Reference model and vectors (`model/`, `tests/cases/`); the self-checking testbench with twelve runs, all passing,
@@ -163,7 +165,7 @@ The project needs the installed tools below; `.ci/run` checks that they are ther
 | Verilator 5 | testbench and unit benches |
 | Yosys with `read_slang` | synthesis |
 | OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) | the flow to GDS, the views and the checks on the database |
-| Icarus Verilog | the four-state reset check and the scan shift simulation |
+| Icarus Verilog | the four-state reset check, the scan shift simulation and the BIST simulation of the final netlist |
 | Python 3 | the reference model and the vector generator |
 | KLayout (Python module, `$PYTHON_EXE`) | the GDS and the layout pictures |
 
@@ -177,7 +179,8 @@ steps passed and failed, and the minutes taken.
 
 `make signoff` builds everything to GDS and the hand-off views, runs every check of `signoff run` on the final database,
 and then the project's own checks on the routed design and the final netlist: the routed target check, the four-state
-reset check, the scan shift simulation through all sixteen chains and the view checks, each with its fault case. It
+reset check, the scan shift simulation through all sixteen chains, the BIST simulation and the view checks, each with
+its fault case. It
 takes hours. Other targets:
 
 | Target | What it does |
@@ -191,6 +194,7 @@ takes hours. Other targets:
 | `make views` | the hand-off views in `build/views/`, listed in `doc/integration.rst` |
 | `make views-check`, `make views-check-fault` | read each view in a session of its own against the others, and show each check failing on a broken view |
 | `make xcheck`, `make scan-sim` | the four-state reset check and the scan shift simulation |
+| `make bist-sim`, `make bist-sim-fault` | March C- through the TAP on the final netlist, clean and with a stuck-at bit in each macro, and the check failing on an unexpected fault |
 | `make layout-image`, `make layout-image-routed` | the placed and the routed layout pictures |
 
 Results go to `build/`, which you can make a link to a larger disk.
