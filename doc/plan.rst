@@ -1074,8 +1074,9 @@ level adds to the block's, so the margin between the block's measured drop and 1
 The derivation leaves out two things that decide the measured drop. The workload draws 132.6 mW, 91.3 mW of it in the
 macros, and each header buffer macro takes its current through the few stacks on its M4 supply pins. Run ``route-11``
 measured 17.8 mV on VDD and 26.9 mV on VSS on its grid and bumps, both worst at the header buffer macros
-(*Runs*, route-11). The current grid has not yet been through a routed run. The figures below for it are the project's
-own estimate, not a sign-off result. The estimate runs OpenROAD's ``analyze_power_grid`` on a copy of ``route-11``'s
+(*Runs*, route-11). Run ``route-16`` is the first routed run of the current grid, and its sign-off measured 10.7 mV on
+VDD and 14.9 mV on VSS (*Runs*, route-16). The estimate rows below are the project's own analysis, not sign-off
+results. The estimate runs OpenROAD's ``analyze_power_grid`` on a copy of ``route-11``'s
 routed database whose supply wiring is replaced by the current grid, with the instance powers of ``route-11``'s sign-off
 (132.6 mW in all) and each rail fed over the current pads. It therefore keeps ``route-11``'s cells and placement. On
 ``route-11``'s own grid it reads within 0.2 mV of the sign-off.
@@ -1100,10 +1101,14 @@ routed database whose supply wiring is replaced by the current grid, with the in
      - 10.9 mV (1.56%), header buffer bank 0
      - 15.1 mV (2.15%), header buffer bank 1
      - 8.5 and 12.6 mV
+   * - Current grid, sign-off of ``route-16``
+     - 10.7 mV (1.53%), header buffer bank 0
+     - 14.9 mV (2.12%), header buffer bank 1
+     - not given by the check
 
-If the next run's sign-off agrees with the estimate, both rails meet 16.8 mV, with about 5.9 mV left on VDD and about
-1.7 mV on VSS for the top level. The VSS margin is small, and the next run places its cells differently from
-``route-11``.
+The sign-off agrees with the estimate within 0.2 mV. Both rails meet 16.8 mV, with about 6.1 mV left on VDD and about
+1.9 mV on VSS for the top level. The VSS margin is small. All these figures rest on the specification's macro power
+and are estimates.
 
 Cell mix and scan wiring
 ------------------------
