@@ -3,6 +3,7 @@
 set check_label bist_final
 set check_verdict "BIST FINAL"
 source [file join [file dirname [info script]] simulation_lib.tcl]
+set include_dir [file normalize [file join [file dirname [info script]] .. tests netlist]]
 
 # Settings
 set netlist_path [setting BIST_NETLIST]
@@ -20,7 +21,7 @@ puts "bist_final: netlist $netlist_path, faults $faults, seed $seed"
 # Compile unless the inputs' contents are unchanged; runs that share a work folder compile it once beforehand
 set binary_path [file join $work_dir bist_final.vvp]
 set key_path $binary_path.key
-set key [lindex [exec sha256sum {*}$models {*}$cells $netlist_path $bench_path | sha256sum] 0]
+set key [lindex [exec sha256sum {*}$models {*}$cells $netlist_path $bench_path $include_dir/tap_tasks.vh | sha256sum] 0]
 if { [file isfile $binary_path] && [file isfile $key_path] && [string trim [exec cat $key_path]] eq $key } {
   puts "bist_final: compiled bench unchanged, kept"
 } else {
@@ -28,7 +29,7 @@ if { [file isfile $binary_path] && [file isfile $key_path] && [string trim [exec
   puts "bist_final: compiling with Icarus ([elapsed])"
   set compile_log [file join $work_dir compile.log]
   set compile_lines [run_streaming iverilog \
-    "iverilog -g2012 -s bist_final_tb -o $binary_path $models $cells $netlist_path $bench_path" $compile_log]
+    "iverilog -g2012 -s bist_final_tb -I $include_dir -o $binary_path $models $cells $netlist_path $bench_path" $compile_log]
   if { [llength $compile_lines] > 0 } {
     stop "the compiler printed [llength $compile_lines] lines, see $compile_log"
   }

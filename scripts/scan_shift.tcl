@@ -5,6 +5,7 @@ package require json
 set check_label scan_shift
 set check_verdict "SCAN SHIFT"
 source [file join [file dirname [info script]] simulation_lib.tcl]
+set include_dir [file normalize [file join [file dirname [info script]] .. tests netlist]]
 
 # Turn an OpenDB instance name into a Verilog reference
 proc verilog_name { name } {
@@ -198,7 +199,7 @@ puts "scan_shift: compiling with Icarus ([elapsed])"
 set parameters [list -Pscan_shift_tb.SHIFT_CYCLES=$shift_cycles -Pscan_shift_tb.CHAIN_COUNT=$chain_count \
   -Pscan_shift_tb.INVERTING_STAGES=[expr { $inverting ? 1 : 0 }] -Pscan_shift_tb.FLOP_SAMPLES=$flop_samples]
 set compile_lines [run_streaming iverilog \
-  "iverilog -g2012 -s scan_shift_tb -I $work_dir $parameters -o $binary_path $models $cells $netlist_path $bench_path" \
+  "iverilog -g2012 -s scan_shift_tb -I $work_dir -I $include_dir $parameters -o $binary_path $models $cells $netlist_path $bench_path" \
   $compile_log]
 if { [llength $compile_lines] > 0 } {
   stop "the compiler printed [llength $compile_lines] lines, see $compile_log"
