@@ -243,6 +243,27 @@ setup miss is a wiring problem on the same register: its bit 16 crosses to copy 
 (0.472 ns slew, 200 ps) and an AOI21x1 that drives 15.6 fF (255 ps). Both fixes need new cells or larger ones, and the
 slew misses need buffers, all of which need an incremental route; the repair of this run swaps flavours only.
 
+Why the flow never repaired these paths: the bypass register's clock gate (``ogw_clock_gate`` in
+``rtl/ogw_scan_bypass.sv``) takes ``scan_mode | write`` on its ENA pin, which the scan modes hold at 1. OpenSTA then
+passes no rising edge through the ICG, so in the flow's own analysis with scan mode at 1 the bypass registers are
+unclocked and their paths untimed, while the sign-off times them. A probe on the routed database with the capture
+constraints and the extracted parasitics of this run confirms it. It reads setup -54.4 ps at SS (TNS -3,613.6 ps) and
+hold +5.6 ps at the fast corner, with none of the bypass paths among its misses, and swapping every data cell of its
+102 failing paths one flavour faster (194 swaps in two rounds) takes its setup to +3.1 ps:
+
+.. code-block:: text
+
+   probe: capture, routed, slow, setup WNS -54.4 ps TNS -3613.6 ps, hold WNS 20.2 ps
+   probe: capture, routed, fast, setup WNS 135.0 ps TNS 0.0 ps, hold WNS 5.6 ps
+   probe: round 1, 100 failing, 190 swaps
+   probe: round 2, 2 failing, 4 swaps
+   probe: capture, after 194 swaps, slow, setup WNS 3.1 ps TNS 0.0 ps, hold WNS 20.2 ps
+
+The sign-off, which times the bypass, sees only one capture setup miss, so the flow's -54.4 ps comes from its own
+corner and extraction and not from paths that the sign-off finds. For the next run, the flow's repair with scan mode at
+1 must time the bypass registers: set the case analysis on the wrappers' read data selects rather than on the scan
+mode buffer, or leave the gate's enable free, so that hold cells and buffers go in before the route.
+
 The three DRC rules lie at supply stacks. At (165.16, 97.49) the via arrays ``via6_7_2000_96_1_18`` and
 ``via7_8_2000_96_1_18`` of the M4-to-M9 stack on class way 1's supply pin draw M7 1.97 um wide, against 0.64 um, and
 the 1.4 um arrays on the other macros do the same. At (156.99, 45.48) the M8 pad of a header buffer stack

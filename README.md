@@ -122,8 +122,10 @@ same RTL and bench (`signoff-function`), and the logic group's `gatesim` after t
 - Hold in `shift` and `capture`: -36.0 ps at FF on 24 endpoints and -18.9 ps at TT on 3, from the template copies'
   shared bypass register into copy 0's read data. The register sits behind its own clock gate, whose branch reaches it
   at 211.5 ps, while the receiving leaf arrives at 333.9 ps, 96.9 ps of it in one leaf buffer. The data path is 100 ps.
-  The routed repair swaps flavours only, which cannot add delay here, so a fix needs hold cells and an incremental
-  route, or a tree that balances the gated branch.
+  The routed repair swaps flavours only, which cannot add delay here. The flow never repaired these paths because its
+  analysis with scan mode at 1 holds the bypass clock gate's enable at 1, and OpenSTA then passes no clock edge through
+  the gate, so the bypass registers go untimed there while the sign-off times them (`runs/route-16.rst`). The next
+  run's repair with scan mode at 1 needs the case analysis on the read data selects instead.
 - Setup in `capture`: -87.8 ps at SS on one endpoint, the same bypass register's bit 16 into copy 1's collar compare.
   Two weak cells drive the bypass bit across to copy 1 (a NOR2x1 into 29.6 fF with a 0.472 ns slew, then an AOI21x1
   into 15.6 fF). Sizing them or buffering the net needs new wiring.
