@@ -218,6 +218,11 @@ folder, 15 threads in all:
            fail rule/M8.L.1: 23 of 'Minimum feature length of M8 : 40nm' at (206.82, 101.94) ...
            fail rule/M8.S.1: 38 of 'Min. spacing between two M8' edges ... : 40nm' at (156.99, 45.48) ...
            note: 54312 markers lie in 24 rules that stock blocks break too, and are not judged
+   PASS  exceptions   3 of 3 items passed, 10087 s
+   PASS  constrained  40 of 40 items passed, 10088 s
+   PASS  sdc          48 of 48 items passed, 10092 s
+   PASS  goals        5 of 5 items passed            (a run of its own with placement and the bench)
+   N/A   frozen, antenna, rebuilt, levels, faults
 CLOCKS_BLOCK
 
 Each of ``routing``, ``lvs`` and ``ir`` failed only its pending item, since nothing failed under its row, so those

@@ -82,7 +82,7 @@ same RTL and bench (`signoff-function`), and the logic group's `gatesim` after t
 | power | pass, 133.3 mW | ir | pass, 1.53% and 2.12% |
 | slack | open, 115 of 120 items (scan modes) | drc | open, 180 markers in 3 rules (supply stacks) |
 | electrical | open, 16 of 31 items (slew) | clocks | running when this was written |
-| sdc, constrained, exceptions | running when this was written | frozen, antenna, rebuilt, levels, faults | not applicable |
+| sdc, constrained, exceptions | pass, 48, 40 and 3 items | frozen, antenna, rebuilt, levels, faults | not applicable |
 | goals | pass, 5 of 5 (with placement and the bench) | record | not run on `route-16` (see Open) |
 
 ### Closed
