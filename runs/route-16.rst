@@ -223,7 +223,13 @@ folder, 15 threads in all:
    PASS  sdc          48 of 48 items passed, 10092 s
    PASS  goals        5 of 5 items passed            (a run of its own with placement and the bench)
    N/A   frozen, antenna, rebuilt, levels, faults
-CLOCKS_BLOCK
+   OPEN  clocks       35 of 40 items passed, 11794 s
+           fail slew/func/TT: 77.321 ps (at most 60), u_output.s0[15]$_SDFF_PP0_/CLK; 16 of 19624 pins over
+           (the same in shift, capture, bist and jtag)
+
+The timing and clock groups each ran the per-mode constraint audit, about 25 minutes a mode on one thread, so the two
+took 2 h 48 min and 3 h 17 min. The next full run should put ``clocks`` in the timing group, so that the audit runs
+once.
 
 Each of ``routing``, ``lvs`` and ``ir`` failed only its pending item, since nothing failed under its row, so those
 rows are removed from ``signoff/pending``.

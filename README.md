@@ -47,7 +47,8 @@ Run `route-16` is the current run (`runs/route-16.rst`). It takes the RTL of `fa
 to GDS, and every figure below it comes from that run and that commit unless the table names another. Its detailed
 route is the block's first clean one (no router violation after 30 iterations, 3 h 57 min), its routed repair swapped
 44 cells to a faster flavour, and the whole sign-off ran on its final database and GDS. The block is still not signed
-off: slack in the scan modes, slew, clock slew and three supply-grid DRC rules miss, as listed under Open.
+off: slack in the scan modes, slew, clock slew and three supply-grid DRC rules miss, as listed under Open. The
+figures come from commit `ab4a4ab` and the records of this session up to the commit that holds this README.
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
@@ -81,7 +82,7 @@ same RTL and bench (`signoff-function`), and the logic group's `gatesim` after t
 | corners, parasitics | pass | lvs | pass, 0 shorts, 0 opens in 112,922 nets |
 | power | pass, 133.3 mW | ir | pass, 1.53% and 2.12% |
 | slack | open, 115 of 120 items (scan modes) | drc | open, 180 markers in 3 rules (supply stacks) |
-| electrical | open, 16 of 31 items (slew) | clocks | running when this was written |
+| electrical | open, 16 of 31 items (slew) | clocks | open, 35 of 40 items (clock slew at TT, 16 pins) |
 | sdc, constrained, exceptions | pass, 48, 40 and 3 items | frozen, antenna, rebuilt, levels, faults | not applicable |
 | goals | pass, 5 of 5 (with placement and the bench) | record | not run on `route-16` (see Open) |
 
@@ -135,7 +136,9 @@ same RTL and bench (`signoff-function`), and the logic group's `gatesim` after t
   1.4 and 2.0 um wide via arrays of the macro stacks draw M7 pads wider than 0.64 um (119 of M7.W.2) and 40 nm M8 pads
   (23 of M8.L.1), and a header buffer stack's M8 pad lies 39 nm from the M8 strap beside it (38 of M8.S.1). The deck
   ran on 107 of the die's 532 windows. A fix needs a run from the floorplan.
-- Clock slew at the typical corner: the sign-off's `clocks` check had not ended on `route-16` when this was written. On the global route of `route-14` an own probe found 22 clock pins over 60 ps on 4 leaf nets (worst 91.8 ps), the two worst holding the template copies' shared bypass register.
+- Clock slew at the typical corner: 16 of 19,624 clock pins over 60 ps in every mode, worst 77.3 ps at
+  `u_output.s0[15]`, against 103 pins and 124.4 ps on `route-11`. The leaves of gated trees are capped at 10 sinks
+  since `5d37663`; the leaves that remain have not been traced on `route-16`, and a fix needs a new tree.
 - The hand-off's own checks have two gaps. The reset check's fault case plants its fault only in the synthesized
   netlist: in the final netlist a hold buffer sits between the reset and the gate that the fault removes. The
   `record` check compares with `runs/signoff.csv`, which still holds the figures of `route-11`, since this run's
