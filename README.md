@@ -48,7 +48,8 @@ to GDS, and every figure below it comes from that run and that commit unless the
 route is the block's first clean one (no router violation after 30 iterations, 3 h 57 min), its routed repair swapped
 44 cells to a faster flavour, and the whole sign-off ran on its final database and GDS. The block is still not signed
 off: slack in the scan modes, slew, clock slew and three supply-grid DRC rules miss, as listed under Open. The
-figures come from commit `ab4a4ab` and the records of this session up to the commit that holds this README.
+design and flow files of the build are those of `ab4a4ab`. Later commits change only records and the netlist benches,
+whose checks ran again on the same final design.
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
