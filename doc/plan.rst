@@ -411,6 +411,29 @@ Setup uncertainty is 30 ps and hold uncertainty 8 ps on both clocks in every mod
 early and late, and the SRAM macros by 10% because their views are typical only. The 174 clock gates are ``ICGx1`` cells
 with the test enable on ``scan_en``, so every gated register shifts.
 
+Clock tree
+----------
+
+The ``clk`` tree uses ``BUFx12`` in LVT, the flip-flops' own flavour, at every level, so that the delay per level
+stays even. The tree builder estimates the tree's wires on M5, where the tree mostly runs, because the platform's clock
+estimate of 51 ohm/um is near M2's and M5 has 19 ohm/um. The inner nets of the tree route on M4 to M7. The leaf nets
+route on M2 to M4 like signal nets.
+
+Each leaf of a gated tree is capped at 7 sinks. Below a clock gate with 200 sinks or fewer the builder splits the net
+by count alone, down to 15 sinks a leaf, and such leaves spread over 20 to 50 um. Runs ``route-11`` and ``route-12``
+saw clock slews of up to 122 ps at the typical corner on them, where the sign-off's clock check allows 60 ps. With a
+cap the builder splits each level exactly in half, so a leaf of a gate whose sinks sit in separate groups can take
+sinks from two groups 40 um apart. A cap of 10 left the command gate and the template bypass gate with leaves of 7 and
+8 sinks that routed 95 to 113 um and reached 77 ps in run ``route-16``. A cap of 7 takes those gates one level deeper,
+to 3 or 4 sinks a leaf, and leaves the register tree as it is. The cap is lifted once the tree is built, so that
+repair sees no fanout limit.
+
+The macros' clock pins are taken off their nets while the tree is built, so that the macros get no tree of their own.
+Each macro then joins the register tree through a buffer of its own beside its clock pin, driven by the net that
+drives the nearest register leaf buffer. The macro is thus as deep in the tree as the registers around it, and its
+25 fF clock pin stays off the registers' leaf nets. After the tree the scan chains are reordered by clock leaf (see
+Scan).
+
 Modes
 -----
 
@@ -469,6 +492,35 @@ In ``shift`` only the scan mode is set. Held at 1, ``scan_en`` would leave its o
 untimed, and an ``ICGx1`` whose test enable is held at 1 passes no rising edge in the timer, so every gated register
 would go untimed too. In ``capture`` and ``jtag`` the BIST selection stays free, because a capture pattern can load any
 state into the BIST controller and the TAP's crossings are timed with a run both starting and ending.
+
+Timing repair
+-------------
+
+The flow repairs timing after the clock tree, at global route and on the routed design, and the sign-off then times
+each mode from its own constraint file. The flow's own analysis holds scan mode at 0 on ``u_scan_mode_buffer``, or at
+1 on the inputs that scan mode selects. It never holds scan mode at 1 on the buffer. Each bypass register's clock gate
+(see Scan) takes scan mode or the write strobe on its enable, and OpenSTA passes no clock edge through an ICG whose
+enable is held at 1, so the bypass registers and every path from them would go untimed in the flow while the sign-off
+times them. With scan mode at 1 the enables of the four bypass clock gates are therefore left free, and the write
+strobe toggles them. The flow stops if any clock gate then passes no clock edge.
+
+After the tree the flow frees ``scan_en``, ``scan_in`` and the BIST selection for every later repair, so that it also
+sees the paths that only the test modes time. Scan mode is freed for one design repair, because held constant its two
+nets of 784 and 1,520 pins would never be buffered. Setup is then repaired in the functional mode and with scan mode
+at 1, and hold in the same two settings with the HB delay cells.
+
+At global route the flow repairs slew with scan mode free and aims 25% under the limit. A held scan mode keeps the
+repair off the SRAM wrappers' bypass terms, and the detailed route of run ``route-16`` raised their slew by up to 38%
+over the global route's estimate (*Runs*, route-17). Hold is then repaired with scan mode at 1 and at 0. Each repair is
+followed by an incremental global route that starts after it, as the stage's own script does.
+
+The routed repair chooses its changes on the extracted route and only swaps a cell to another threshold voltage flavour
+(R, L or SL) of the same outline and pins, so that no wire moves. It swaps the cells of failing paths one flavour faster
+for setup, the driver of each pin over its slew limit one flavour faster, and the cells of failing paths one flavour
+slower for hold, with setup and hold repaired in both scan mode values. A swap is put back when it leaves a path
+failing the other way, or when it slows the driver of a pin over its slew limit. The swaps are applied in a session of
+their own to the routed database, which is never extracted, so that the detailed router's patches stay (*Runs*,
+route-16). The final stage then runs the final report with extraction and writes the GDS.
 
 Crossings
 ---------
@@ -580,9 +632,16 @@ placement of the frozen RTL (run ``place-7``) gives:
      - under 5% of routed wirelength
      - 3.8%, an estimate
 
-The TAP (271 flip-flops) and the reset synchronizer (2) stay off the chains. The TAP holds the scan mode during test, so
-it must not shift. The reset synchronizer has an asynchronous reset, like 137 of the TAP's flip-flops, and the kit has
-no scan flip-flop with one.
+After the clock tree each chain is reordered by clock leaf, so that the flip-flops of one leaf net follow each other.
+In placement order neighbours often sat on different leaves, and the skew between leaves took about 5,400 hold delay
+cells on the scan inputs in run ``route-11`` (*Runs*, route-12). The reorder keeps each chain's members, its first and
+last flip-flop and its ports, so the chain lengths stay as stitched. It walks from the first flip-flop to the nearest
+one left, and counts a change of leaf as 5 um of scan wire. It handles no lockup latch and stops the flow on a chain
+that holds one.
+
+The TAP (271 flip-flops), the reset synchronizer (2) and the scan mode synchronizer (2) stay off the chains. The TAP
+and the scan mode synchronizer hold the scan mode during test, so they must not shift. The reset synchronizer has an
+asynchronous reset, like 137 of the TAP's flip-flops, and the kit has no scan flip-flop with one.
 
 In scan mode the SRAM wrappers return their write data in place of the macro output, so that no unknown value is
 captured. A bypass register holds the write data of the cycle before, so the wrapper answers one cycle after a request
@@ -593,8 +652,9 @@ buffer's four banks, 576 flip-flops in all. Its clock gate opens in scan mode an
 clocked, and timed, in the functional mode too. You enter scan mode through the TAP's SCAN register. The scan mode passes a two-flop synchronizer on ``clk``,
 so ``clk`` must run for at least two cycles after the update before you shift.
 
-The specification's limit on scan wiring counts the routed signal wirelength, so the figure above only estimates it
-until the block is routed.
+The specification's limit on scan wiring counts the routed signal wirelength, so the figure above is only an estimate.
+The reorder by clock leaf lengthens the scan wiring, in run ``route-14`` from 28,801 to 41,202 um flop to flop
+(*Runs*, route-14). The routed figure is given in Cell mix and scan wiring.
 
 BIST
 ----
@@ -717,10 +777,13 @@ or a failing test, and you then measure the area again before you change the out
 The placement figures come from run ``place-7``. The 53% covers the placed cells with their scan flip-flops. The clock
 tree and timing repair come on top of it.
 
-One change has been made since the freeze, for a setup miss of 41.0 ps on the header outputs at the global route of
-``place-7``: commit ``087afd0`` drives header out from flip-flops again. It adds 402 synthesized cells and fits the
-frozen outline, with 102,402 placed cells, 25,760 um2 of cells and macros and 53.13% of the core less the keep-out
-(run ``place-8``).
+Two changes have been made since the freeze. The first, for a setup miss of 41.0 ps on the header outputs at the
+global route of ``place-7``, is commit ``087afd0``, which drives header out from flip-flops again. It adds 402
+synthesized cells and fits the frozen outline, with 102,402 placed cells, 25,760 um2 of cells and macros and 53.13% of
+the core less the keep-out (run ``place-8``). The second, for a ``capture`` setup miss of 211.3 ps through the SRAM
+wrappers' combinational scan bypass in run ``route-11``, is commit ``faf78d0``, which registers the bypass with one
+register for each shared write data bus (see Scan). It also fits the frozen outline, at 53.26% of the core less the
+keep-out after placement (run ``route-16``).
 
 Keep-out
 --------
@@ -860,8 +923,9 @@ Pins
 Routing layers
 --------------
 
-Signals route on M2 to M7, with the cells' own pins on M1, and the clock on M4 to M7. The supply uses the M1 and M2
-rails and the M8 and M9 mesh. M3 to M7 carry nothing of the supply but via stacks.
+Signals route on M2 to M7, with the cells' own pins on M1. The inner nets of the clock tree route on M4 to M7, and its
+leaf nets route like signal nets (see Clock tree). The supply uses the M1 and M2 rails and the M8 and M9 mesh. M3 to M7
+carry nothing of the supply but via stacks.
 
 Power grid
 ----------
@@ -878,7 +942,8 @@ Power grid
      - Rails on every row, 0.018 um wide, joined by one V1 cut every 1.08 um.
    * - M8
      - horizontal
-     - Straps 0.23 um wide over every rail, each of its rail's net, so every 0.54 um for each net.
+     - Straps 0.23 um wide over every rail, each of its rail's net, so every 0.54 um for each net. Bridges join the
+       stack pads near a strap to the strap of their own net.
    * - M9
      - vertical
      - Straps 2.0 um wide, every 6.0 um for each net, VDD and VSS alternating 3.0 um apart. They are the block's supply
@@ -887,7 +952,7 @@ Power grid
      -
      - From the M2 rails to every second M9 strap of the same net, alternating rail by rail (two columns of cuts). From
        the M8 straps to M9 (2 x 10 cuts where no rail stack is centred). From the macros' M4 supply pins to M9, and in
-       the header buffer macros also from the M8 straps to the M4 supply pins.
+       the header buffer macros also from the M8 straps to the M4 supply pins. No M7 pad holds more than six cuts.
 
 An M8 strap that covered a rail of the other net would cut that rail off from its M9 stacks, so each M8 strap follows a
 rail of its own net. At 0.23 um it keeps the 0.04 um M8 spacing to the next strap and clears the other net's stack pads
@@ -920,10 +985,29 @@ long, would take the macro's current through the stacks under those straps alone
 from the M8 strap of the pin's own net wherever one runs over the pin, every 1.3 um between the stacks from M9. The
 four macros get 217 such stacks on 56 of their supply pins.
 
+The via arrays of a macro stack fill the whole overlap of the M4 pin and the M9 strap, so on a 2.0 um strap their V6
+and V7 arrays draw M7 pads 1.97 um wide. M7 is a vertical layer, and the kit allows it at most 0.64 um across. The
+grid therefore splits every supply via whose M7 pad is wider than that into groups of at most six cuts, as even as the
+count allows, each with an M7 pad of its own. Six cuts at the 0.114 um pitch make a 0.602 um pad, and the pads of two
+groups stay 0.082 um apart. Every cut is kept, and the V6 and V7 groups over the same cuts join through their pads.
+Each group is a via of its own, centred on its cuts, because the grid's connectivity check joins a via's layers only
+at the via's origin. The eleven V6 and V7 cuts of a header buffer stack share two M7 pads, of six and five cuts.
+
+A macro stack's M8 pad lies at its M4 pin, on a 1.536 um pitch that does not follow the 0.54 um pitch of the M8
+straps. A pad that stands 0.025 um out of a strap of its own net leaves edges shorter than the kit's 0.04 um minimum
+length of M8, and one that lies 0.021 um off the strap leaves a gap under the 0.04 um M8 spacing. An M8 bridge over the
+pad's width therefore joins each stack pad near a strap of its own net to that strap, from inside the strap to 0.04 um
+out of it or to the pad's far side. The other net's strap is cut around the bridge.
+
+The floorplan stage checks the supply shapes of both nets after the grid is built. It stops on an M7 run wider than
+0.64 um, an M8 edge shorter than 0.04 um, or two facing M8 edges, of either net, closer than 0.04 um. The sign-off's
+DRC of run ``route-16`` found all three faults at the supply stacks (*Runs*, route-16).
+
 Runs up to ``route-12`` used the earlier grid, with 1.2 um M9 straps, no extra stacks in the header buffer macros and
 the earlier bumps below. Run ``route-11`` had a rail stack under every strap, and ``route-12`` kept every second one
-without the end stacks. The next run is the first to build this grid, so its drop in this plan is an estimate until
-that run's sign-off (see IR drop in Budgets).
+without the end stacks. Run ``route-16`` was the first run of the 2.0 um M9 grid to reach GDS and the sign-off, whose
+drop is given in IR drop under Budgets. Run ``route-17`` is the first with the split M7 pads and the M8 bridges, and its
+figures are not yet in.
 
 Bumps
 -----
@@ -1000,8 +1084,8 @@ Walker recurrence
 The walker's recurrence closes in one cycle. From the offset register it selects a 5-bit length field out of 32 words in
 each of the four windows at once, picks the walker's window with a 4-to-1 select driven by a register, compares the
 length with the remaining words and adds one plus the length to the offset. The path is a 32-to-1 and a 4-to-1 select of
-5 bits, a 5-bit compare and a 5-bit add, against 913 ps less the 5% derate, about 870 ps. No timing figure of the
-current netlist exists yet.
+5 bits, a 5-bit compare and a 5-bit add, against 913 ps less the 5% derate, about 870 ps. The sign-off of run
+``route-16`` met setup in the ``func`` mode at every corner, this path included (*Runs*, route-16).
 
 SRAM read paths
 ---------------
@@ -1017,9 +1101,10 @@ Hold at macro inputs
 --------------------
 
 The macros need 50 ps of hold, to which the 8 ps hold uncertainty adds. The registers next to the macros have short
-paths, so hold repair must add delay there at the fast corner. The flow repairs hold with a 15 ps margin. The macros'
-clock pins will join the register tree rather than a tree of their own, so that the skew between a register and its
-macro stays small. No clock tree exists yet, because the flow ends at placement.
+paths, so hold repair must add delay there at the fast corner. The flow repairs hold with a 15 ps margin after the
+clock tree and at global route, and by flavour swaps on the routed design (see Timing repair). The macros' clock pins join the register tree rather than a tree
+of their own, each through a buffer beside the macro (see Clock tree), so that the skew between a register and its
+macro stays small.
 
 IR drop
 -------
@@ -1074,10 +1159,10 @@ level adds to the block's, so the margin between the block's measured drop and 1
 The derivation leaves out two things that decide the measured drop. The workload draws 132.6 mW, 91.3 mW of it in the
 macros, and each header buffer macro takes its current through the few stacks on its M4 supply pins. Run ``route-11``
 measured 17.8 mV on VDD and 26.9 mV on VSS on its grid and bumps, both worst at the header buffer macros
-(*Runs*, route-11). Run ``route-16`` is the first routed run of the current grid, and its sign-off measured 10.7 mV on
-VDD and 14.9 mV on VSS (*Runs*, route-16). The estimate rows below are the project's own analysis, not sign-off
-results. The estimate runs OpenROAD's ``analyze_power_grid`` on a copy of ``route-11``'s
-routed database whose supply wiring is replaced by the current grid, with the instance powers of ``route-11``'s sign-off
+(*Runs*, route-11). Run ``route-16`` was the first run of the 2.0 um M9 grid to reach the sign-off, which measured
+10.7 mV on VDD and 14.9 mV on VSS (*Runs*, route-16). The estimate rows below are the project's own analysis, not
+sign-off results. The estimate runs OpenROAD's ``analyze_power_grid`` on a copy of ``route-11``'s
+routed database whose supply wiring is replaced by the 2.0 um M9 grid, with the instance powers of ``route-11``'s sign-off
 (132.6 mW in all) and each rail fed over the current pads. It therefore keeps ``route-11``'s cells and placement. On
 ``route-11``'s own grid it reads within 0.2 mV of the sign-off.
 
@@ -1097,25 +1182,27 @@ routed database whose supply wiring is replaced by the current grid, with the in
      - 18.0 mV (2.57%), header buffer bank 3
      - 27.0 mV (3.85%), header buffer bank 2
      - 11.3 and 18.3 mV
-   * - Current grid, estimate
+   * - 2.0 um M9 grid, estimate
      - 10.9 mV (1.56%), header buffer bank 0
      - 15.1 mV (2.15%), header buffer bank 1
      - 8.5 and 12.6 mV
-   * - Current grid, sign-off of ``route-16``
+   * - 2.0 um M9 grid, sign-off of ``route-16``
      - 10.7 mV (1.53%), header buffer bank 0
      - 14.9 mV (2.12%), header buffer bank 1
      - not given by the check
 
 The sign-off agrees with the estimate within 0.2 mV. Both rails meet 16.8 mV, with about 6.1 mV left on VDD and about
 1.9 mV on VSS for the top level. The VSS margin is small. All these figures rest on the specification's macro power
-and are estimates.
+and are estimates. The current grid adds the split M7 pads and the M8 bridges (see Power grid) to the grid of
+``route-16`` and keeps every cut. No drop has been measured on it yet.
 
 Cell mix and scan wiring
 ------------------------
 
 SLVT cells may make up at most 35% of the cells. The synthesized netlist has 13.4% SLVT (15,224 cells), 19.3% LVT and
-67.3% RVT, before timing repair. Scan-only wiring must stay under 5% of the routed signal wirelength. Before routing it
-is estimated at 3.9% (see Scan).
+67.3% RVT, before timing repair. Scan-only wiring must stay under 5% of the routed signal wirelength. The placement of
+run ``place-7`` estimates it at 3.8% in placement order (see Scan). Run ``route-16``, whose chains are reordered by
+clock leaf, measured 3.51% of 1,116,935 um of routed signal wire with the routed target check (``make check-route``).
 
 Figures against the plan
 ========================
