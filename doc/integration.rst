@@ -48,8 +48,9 @@ changes.
      - The scan set-up sequence, and for each chain its ports, length, inversions and lockup latches and its flip-flops
        in shift order, traced in the database and held against the flow's chain definition.
    * - ``tenon_ogw_bist.json``
-     - TAP instruction codes, IDCODE, the BIST register's fields, the March and table clear cycle counts, and for each
-       macro its number, instance, size and its select, fail and address bits.
+     - TAP instruction codes, IDCODE, the BIST register's fields, the start and poll sequence with the word that a clean
+       run reads, the March and table clear cycle counts, and for each macro its number, instance, size, place and
+       orientation and its select, fail and address bits.
    * - ``tenon_ogw_manifest.json``
      - The run's name (``VIEWS_RUN``), the commit and any tracked file that differs from it, the time of writing, the
        digests of the database and the chain definition, the tool versions, and every view above with its size and
@@ -360,6 +361,12 @@ it. In run ``route-16`` the clock reached the 1,016 port registers in 452.0 to 5
 ps of skew) and in 225.2 to 264.9 ps at the fast corner (early, 39.8 ps of skew), on the extracted parasitics of its
 final route (*Runs*, route-16).
 
+The ``clk`` tree is built of ``BUFx12`` buffers in LVT at every level. Each leaf of a tree below a clock gate is
+capped at 7 sinks, and each macro's clock pin joins the register tree through a buffer of its own beside the macro
+(see *Tenon-OGW plan*, section Clock tree). Run ``route-16`` was built with a cap of 10 sinks. The cap of 7 takes the
+trees below some clock gates one level deeper and leaves the register tree as it is. No run of the current tree has
+been routed to the end yet, so the insertion delay and skew above are those of ``route-16``.
+
 Each mode has its own constraints, and you time the block in each mode that the chip uses.
 
 .. list-table::
@@ -374,7 +381,7 @@ Each mode has its own constraints, and you time the block in each mode that the 
      - Normal operation, scan mode 0, ``scan_en`` 0, BIST idle.
    * - ``shift``
      - 8 ns
-     - Scan shift, scan mode 1.
+     - Scan shift, scan mode 1, with ``scan_en`` and the BIST selection left free.
    * - ``capture``
      - 0.943 ns
      - At-speed scan capture, scan mode 1, ``scan_en`` 0.
@@ -445,8 +452,14 @@ Supply pins
 The block's supply pins are its M9 straps, which run north to south over the whole core height, 2.0 um wide, VDD and
 VSS alternating 3.0 um apart, every 6.0 um for each net (see the pin table). Neighbouring straps are 1.0 um apart, the
 M9 spacing for wide metal. Below them, an M8 strap 0.23 um wide runs east to west over every cell rail, of the rail's
-own net. The block uses M8 and M9 for its supply only. Runs up to ``route-12`` built 1.2 um straps at the same
-centres. The whole grid is described in *Tenon-OGW plan*, section Power grid.
+own net, and is cut around the other net's stack pads and bridges. Where the M8 pad of a supply stack lies near a
+strap of its own net, an M8 bridge over the pad's width joins the two. Via stacks join the M2 rails and the macros' M4
+supply pins to the M9 straps, and in the header buffer macros also join the M8 straps to the M4 pins. Every supply via
+whose M7 pad would be wider than the kit's 0.64 um is split into groups of at most six cuts, each with an M7 pad of its
+own, and every cut is kept. The floorplan stage stops on an M7 run wider than 0.64 um, an M8 edge shorter than
+0.04 um, or two facing M8 edges of either net closer than 0.04 um. The block uses M8 and M9 for its supply only. Runs
+up to ``route-12`` built 1.2 um straps at the same centres, and run ``route-16`` was built before the split M7 pads
+and the M8 bridges. The whole grid is described in *Tenon-OGW plan*, section Power grid.
 
 Bumps
 -----
@@ -541,6 +554,9 @@ block's grid about 4.5 mV (see *Tenon-OGW plan*, section Budgets), from a deriva
 macros, where both rails drop most. Agree the split of VSS with the block's owner before you commit your bump and
 package plan, since 1.9 mV is a small share.
 
+These drops were measured on the grid of ``route-16``. The current grid adds the split M7 pads and the M8 bridges to
+it and keeps every cut, and no drop has been measured on it yet.
+
 Routing over the block
 ======================
 
@@ -558,7 +574,7 @@ signal of the top level over the block. Your bump pads land on its M9 straps fro
      - Cell pins, supply rails
      - none
    * - M2, M3
-     - Signals, supply rails on M2, supply via stacks
+     - Signals, the clock tree's leaf nets, supply rails on M2, supply via stacks
      - none
    * - M4
      - Signals and clock, the header pins, the macros' pins, supply via stacks
@@ -567,17 +583,17 @@ signal of the top level over the block. Your bump pads land on its M9 straps fro
      - Signals and clock, the south pins, supply via stacks
      - none
    * - M6, M7
-     - Signals and clock, supply via stacks
+     - Signals and clock, supply via stacks (M7 pads of at most six cuts)
      - none
    * - M8
-     - Supply straps over every rail
+     - Supply straps over every rail, bridges from the stack pads to the straps
      - none
    * - M9
      - Supply straps, the block's supply pins
      - bump connections only
 
-Signals route on M2 to M7, with the cells' own pins on M1 and the clock on M4 to M7. M3 to M7 carry nothing of the
-supply but via stacks.
+Signals route on M2 to M7, with the cells' own pins on M1. The inner nets of the clock tree route on M4 to M7, and
+its leaf nets route on M2 to M4 like signal nets. M3 to M7 carry nothing of the supply but via stacks.
 
 Process monitor keep-out
 ========================
@@ -637,9 +653,10 @@ Scan test
 
 Every ``clk`` flip-flop but those of the reset synchronizer and the scan mode synchronizer is on one of sixteen chains,
 from ``scan_in[k]`` to ``scan_out[k]``, with one ``scan_en``. The TAP's flip-flops, on ``tck``, are on none. The chains
-shift on the rising edge of ``clk`` at up to 125 MHz, and every stage inverts. The chain definition of the current RTL
-holds 19,349 flip-flops in chains of 1,209 or 1,210, with no lockup latch, and all sixteen shift in the simulation of
-the final netlist of run ``route-16`` (*Runs*, route-16).
+shift on the rising edge of ``clk`` at up to 125 MHz, and every stage inverts. The chains are stitched in placement
+order after global placement and reordered by clock leaf after the clock tree, which keeps each chain's members and
+length. The chain definition of the current RTL holds 19,349 flip-flops in chains of 1,209 or 1,210, with no lockup
+latch, and all sixteen shift in the simulation of the final netlist of run ``route-16`` (*Runs*, route-16).
 ``tenon_ogw_scan_chains.txt`` gives the order, lengths and inversions of the layout that you receive.
 
 To enter scan mode and shift:

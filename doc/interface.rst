@@ -317,7 +317,7 @@ A Geneve packet is punted unchanged, whether its tunnel hits or misses, when:
    * - Code
      - Reason
    * - 1
-     - The option area is longer than the 128-byte option window.
+     - The option area is longer than the 96-byte option window.
    * - 2
      - The option area runs past the last byte of the packet.
    * - 3
@@ -334,7 +334,7 @@ On a tunnel hit, it is also punted when:
    * - 4
      - An option whose class lookup misses is critical.
    * - 5
-     - The new option area would be longer than 128 bytes.
+     - The new option area would be longer than the 96-byte option window.
    * - 6
      - The new packet would be longer than eight beats.
 
@@ -552,5 +552,6 @@ the macro output, one cycle after the request, as the macro would. Lookups and c
 127 to 0 of its own command beat (bits 63 to 0, upper half zero, for a class read). Forwarded packets keep their
 framing and metadata, and each beat's data is that of a beat offered at ``hin`` before it, though not in the stream's
 order, because the header buffer also returns its write data. With ``scan_en`` high, each of the sixteen chains shifts from ``scan_in[k]`` to ``scan_out[k]`` on the rising
-edge of ``clk`` at up to 125 MHz. The chain lengths, their order and their inversions are given in the chain definition file
-that comes with the layout. The TAP and the reset synchronizers are not on the chains.
+edge of ``clk`` at up to 125 MHz. The chain lengths, their order and their inversions are given in the scan chain view
+(``tenon_ogw_scan_chains.txt``) that comes with the layout. The TAP, the reset synchronizer and the scan mode
+synchronizer are not on the chains.
