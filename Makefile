@@ -33,7 +33,7 @@ help:
 	@echo "make views-check      read each view in a session of its own; views-check-fault shows each check failing"
 	@echo "make check-route      hold the routed design to the floorplan, scan, cell mix, wiring and clock targets"
 	@echo "make scan-mode-fault  show the flow's scan mode check rejecting scan mode held on its buffer"
-	@echo "make scan-sim-final   shift all sixteen chains of the final netlist; scan-sim-fault shows the check failing"
+	@echo "make scan-sim-final   shift all sixteen chains of the final netlist; scan-sim-fault-final shows the check failing"
 	@echo "make bist-sim         March C- through the TAP on the final netlist, clean and with a stuck-at bit per macro;"
 	@echo "                      bist-sim-fault shows the check failing"
 	@echo "make ci               what CI runs"
@@ -94,8 +94,8 @@ ci:
 # Each own check runs even when one before it failed, so that one run shows every miss. The sign-off takes hours and
 # uses SIGNOFF_CORES threads; the own checks run one at a time on the remaining cores, and its log is printed at the end.
 FINAL_RESULTS := build/flow/results/asap7/tenon_ogw/base
-SIGNOFF_OWN_STEPS := check-route check-route-fault scan-mode-fault xcheck-final xcheck-fault scan-sim-final scan-sim-fault \
-	bist-sim bist-sim-fault views-check views-check-fault
+SIGNOFF_OWN_STEPS := check-route check-route-fault scan-mode-fault xcheck-final xcheck-fault scan-sim-final \
+	scan-sim-fault-final bist-sim bist-sim-fault views-check views-check-fault
 
 signoff: final views
 	@mkdir -p build/signoff; passed=0; failed=0; \
@@ -123,3 +123,7 @@ xcheck-final:
 
 scan-sim-final:
 	@$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(abspath $(FINAL_RESULTS))/6_final.odb
+
+# Read the final database, since the chain file follows the reorder after the tree and no longer matches the placement
+scan-sim-fault-final:
+	@$(MAKE) --no-print-directory scan-sim-fault SCAN_ODB=$(abspath $(FINAL_RESULTS))/6_final.odb

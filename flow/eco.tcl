@@ -122,15 +122,19 @@ proc swap_candidates { path_end step } {
   return [lmap entry [lsort -integer -decreasing -index 0 $candidates] { lindex $entry 1 }]
 }
 
+# Repair setup to 10 ps over the limit. The sign-off read route-17's port path from hout_ready at least 5.2 ps worse
+# than the flow did, since it counts the port budget from a mean clock arrival of its own.
+set setup_margin 10.0
+
 # Swap the cells of each failing path, round by round, with scan mode at 0 and then at 1
-proc repair_paths { check path_delay corner step } {
+proc repair_paths { check path_delay corner step { margin 0 } } {
   set min_max [expr { $path_delay eq "max" ? "max" : "min" }]
   set scene [sta::find_scene $corner]
   foreach scan_mode_value {0 1} {
     hold_scan_mode $scan_mode_value
     for { set round 1 } { $round <= 20 } { incr round } {
       set path_ends [find_timing_paths -path_delay $path_delay -scenes $corner -group_path_count 1000 \
-        -endpoint_path_count 1 -slack_max 0]
+        -endpoint_path_count 1 -slack_max $margin]
       if { [llength $path_ends] == 0 } {
         break
       }
@@ -141,8 +145,8 @@ proc repair_paths { check path_delay corner step } {
           incr round_swaps
         }
       }
-      puts [format "eco: %s, scan mode at %d, round %d, %d failing endpoints, %d swaps, WNS now %.1f ps" $check \
-        $scan_mode_value $round [llength $path_ends] $round_swaps [sta::time_sta_ui [sta::worst_slack_scene $scene $min_max]]]
+      puts [format "eco: %s, scan mode at %d, round %d, %d endpoints under %.1f ps, %d swaps, WNS now %.1f ps" $check \
+        $scan_mode_value $round [llength $path_ends] $margin $round_swaps [sta::time_sta_ui [sta::worst_slack_scene $scene $min_max]]]
       if { $round_swaps == 0 } {
         break
       }
@@ -200,13 +204,13 @@ lassign [worst_slacks] setup_slack hold_slack
 set swap_list $::env(RESULTS_DIR)/5_4_eco_swaps.txt
 set slew_pins [llength [slew_violators]]
 puts "eco: $slew_pins pins over their slew limit at the slow corner"
-if { $setup_slack >= 0 && $hold_slack >= 0 && $slew_pins == 0 } {
-  puts "eco: timing and slew met at both corners with scan mode at 0 and 1, no swap"
+if { $setup_slack >= $setup_margin && $hold_slack >= 0 && $slew_pins == 0 } {
+  puts "eco: timing and slew met at both corners with scan mode at 0 and 1, setup by $setup_margin ps, no swap"
   close [open $swap_list w]
   exit
 }
 
-repair_paths setup max slow 1
+repair_paths setup max slow 1 $setup_margin
 repair_slew
 repair_paths hold min fast -1
 

@@ -207,14 +207,14 @@ steps on the way. ``72fef72`` was the revision of a CI run that did not land.
      - 0 router markers; 180 deck markers in 3 supply-stack rules
      - 112,199 cells final, 53.26% placed
    * - ``route-17``
-     - ``faf78d0``; flow ``d44c66e``, scan mode timing, slew margin, leaf cap 7, split M7 pads; release run
-     - detailed route under way (see its record)
-     - global route: -21.6 (SS); -28.6 with scan mode at 1
-     - -88.3
-     - global route: +13.0 (FF) in both scan mode values
+     - ``faf78d0``; flow ``1313b40``, scan mode timing, slew margin, leaf cap 7, split M7 pads, M8 bridges; release run
+     - GDS; sign-off groups run on it except clocks and the audits; routing, LVS, IR, electrical pass
+     - sign-off: -4.5 in func, capture, bist, jtag (SS, one port path); shift met
+     - -4.5
+     - +0.7 shift and capture (FF); met everywhere
      - 0
-     - not yet
-     - 53.25% placed
+     - 0 router markers; 12 deck markers of M8.S.4
+     - 114,728 cells final, 53.25% placed
 
 Records
 =======

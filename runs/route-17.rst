@@ -264,3 +264,175 @@ on the bypass gates' enables, which the hold cells and the slew buffers cost. Th
 repair's swaps took back on ``route-16`` (-13.2 to +3.1 ps) and in its trial (-237.1 to -4.2 ps), so the detailed
 route was let run. It started at 11:45 on 14 threads and needs about four hours, more than this session has left; it
 saves its database after each iteration for ``make route-resume``.
+
+The detailed route
+==================
+
+The session that followed started the detailed route again from the fourth global route, with the router's own
+schedule from its first iteration, since only its first iteration had been saved. It ran on 14 threads:
+
+.. code-block:: text
+
+   iteration                violations   elapsed    CPU        memory (peak)
+   0  full reroute          45,814       0:47:17    10:08:55   29.3 GB (32.6)
+   1  full reroute           7,687       1:05:35    13:56:58   37.1 GB peak
+   2  full reroute           6,107       0:59:35    12:06:28
+   3  repair                   344       0:38:32     7:53:00
+   4  repair                     8       0:08:36     0:42:12
+   5 to 8                        4, 4, 4, 4
+   9 and later                   2, then 0
+   total                         0       3:44:38    45:17:34   peak 37.1 GB
+
+   [INFO DRT-0198] Complete detail routing.
+   [INFO ANT-0002] Found 0 net violations.
+
+The first pass left 45,814 violations against 43,881 on ``route-16``, with the same mix: M2 end-of-line keep-outs
+(16,767) and rechecks (5,677) make up half. The route ended clean, with no antenna violation, in 3 h 45 min, 12 minutes
+faster than ``route-16``'s, and at the same 37.1 GB peak.
+
+The routed repair
+=================
+
+.. code-block:: text
+
+   eco: routed, scan mode at 0, slow corner, setup WNS -14.3 ps TNS -33.4 ps, hold WNS 23.4 ps TNS 0.0 ps
+   eco: routed, scan mode at 0, fast corner, setup WNS 184.4 ps TNS 0.0 ps, hold WNS 0.7 ps TNS 0.0 ps
+   eco: routed, scan mode at 1, slow corner, setup WNS -55.4 ps TNS -134.1 ps, hold WNS 23.4 ps TNS 0.0 ps
+   eco: 0 pins over their slew limit at the slow corner
+   eco: setup, scan mode at 0, round 1, 8 failing endpoints, 32 swaps, WNS now 0.7 ps
+   eco: setup, scan mode at 1, round 1, 2 failing endpoints, 8 swaps, WNS now -24.0 ps
+   eco: setup, scan mode at 1, round 2, 1 failing endpoints, 4 swaps, WNS now 0.7 ps
+   eco: 41 threshold voltage swaps kept
+   eco: after repair, scan mode at 0, slow corner, setup WNS 0.7 ps TNS 0.0 ps, hold WNS 23.4 ps TNS 0.0 ps
+   eco: after repair, scan mode at 0, fast corner, setup WNS 184.4 ps TNS 0.0 ps, hold WNS 0.7 ps TNS 0.0 ps
+   eco: after repair, scan mode at 1, slow corner, setup WNS 0.7 ps TNS 0.0 ps, hold WNS 23.4 ps TNS 0.0 ps
+   eco: after repair, scan mode at 1, fast corner, setup WNS 184.4 ps TNS 0.0 ps, hold WNS 0.7 ps TNS 0.0 ps
+
+The extracted route read 7 ps better in setup than the global route in the functional mode and 27 ps worse with scan
+mode at 1, on the bypass gates' enables. No pin was over its slew limit, so the slew swaps had nothing to do, and hold
+met at both corners in both scan mode values, so no cell was swapped slower. Forty-one cells were swapped one
+flavour faster, and setup met by 0.7 ps in both scan mode values. Hold at the fast corner is met by only 0.7 ps. These
+are the flow's figures, with the flow's two scan mode settings and the one set of extraction rules at both corners. The
+sign-off's figures follow.
+
+The final stage and the views
+=============================
+
+``make final`` ran the fill, the final report with extraction and the GDS merge, and ``make views`` then built every
+view from ``6_final.odb`` (25 sessions, three side by side). Each timing model's session printed the slack of its mode
+at its corner alone, with the mode's constraints less ``set_driving_cell``:
+
+.. code-block:: text
+
+   views liberty func slow: setup WNS 0.7 ps, hold WNS 12.3 ps
+   views liberty func fast: setup WNS 199.0 ps, hold WNS -7.8 ps
+   views liberty shift fast: setup WNS 820.4 ps, hold WNS -7.8 ps
+   (bist, capture and jtag read as func)
+
+The -7.8 ps at the fast corner is the views' reading without port drivers. The sign-off, with the drivers, reads hold
+met at FF in every mode (below).
+
+The sign-off, by groups
+=======================
+
+The release run's sign-off takes over three hours, most of it the per-mode constraint audit behind ``sdc``,
+``constrained``, ``exceptions`` and ``clocks`` (``route-16``). It could not end within the session, so the session ran
+the groups without the audit on the final database and GDS, in two runs side by side with four threads each:
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 114 s
+   PASS  grid         7 of 7 items passed, 124 s
+   PASS  macros       15 of 15 items passed, 159 s
+   PASS  lvs          7 of 7 items passed, 503 s
+   PASS  power        4 of 4 items passed, 1049 s          (134.3 mW, 91.3 mW of it the macros)
+   PASS  routing      6 of 6 items passed, 1324 s          (0 router violations, 1,130,189 um, 1,328,872 vias)
+   PASS  ir           2 of 2 items passed, 1431 s
+           drop/VDD: 1.6199 % (at most 2.4), 11.3 mV at delaybuf_56_clk (139.266, 35.91)
+           drop/VSS: 2.1147 % (at most 2.4), 14.8 mV at u_header_buffer.u_bank_1.u_macro (134.116, 50.832)
+   OPEN  drc          3 of 4 items passed, 2488 s          (107 of 532 windows)
+           fail rule/M8.S.4: 12 of 'Min. spacing between two M8' edges, when one of the edges is >= 60 nm and
+                < 80 nm : 60nm' at (66.77, 105.42) ...; stock blocks have none
+   PASS  parasitics   3 of 3 items passed, 2462 s
+   PASS  corners      20 of 20 items passed, 2478 s
+   FAIL  electrical   31 of 32 items passed, 2463 s
+           fail pending/*: nothing fails under the pending row tenon_ogw:electrical: remove the row
+   OPEN  slack        116 of 120 items passed, 2477 s
+           fail setup/func/SS: -0.004523 ns, hout_ready to u_output.hout_data[251]$_DFFE_PP_/D; 1 of 40398
+                endpoints miss (capture, bist and jtag the same)
+   figures: setup_slack_ns=-0.004523 hold_slack_ns=0.000691
+
+Four of ``route-16``'s classes are closed on this route. No pin is over its slew limit at any corner, so the
+``electrical`` row is removed from ``signoff/pending``. Hold is met in every mode at every corner, by 0.7 ps at FF in
+``shift`` and ``capture`` and 6.6 ps in ``func``, and ``capture``'s setup through the template bypass is met. The three
+supply-stack rules of ``route-16`` (M7.W.2, M8.L.1, M8.S.1) are gone from the deck's windows.
+
+What misses:
+
+- Setup at SS by 4.5 ps on one endpoint in ``func``, ``capture``, ``bist`` and ``jtag``: the input ``hout_ready``
+  through the input buffer, five gates and a hold delay cell (``HB4xp67``, 127 ps) into ``u_output.hout_data[251]``.
+  The port budget counts from the mean clock arrival, which the sign-off sets on a reference pin of its own. The flow's
+  routed repair read the same design as met by 0.7 ps, so its swaps stopped one path short. The routed repair now swaps
+  until setup is met by 10 ps in its own reading.
+- DRC: 12 markers of M8.S.4. By the deck's rule, an M8 polygon that has an edge of 60 to 80 nm must stand 60 nm from
+  its neighbours. The markers span whole M8 straps in the macro band (for example 2.16 to 167.16 um at y = 155.07 um)
+  against the straps 40 nm beside them, so a short edge somewhere on each strap, where a bridge joins it or where it is
+  cut around the other net's bridge, puts the whole strap under the 60 nm rule. The shapes have not yet been traced one
+  by one. The fix changes M8 supply shapes only; no signal routes on M8.
+
+The ``clocks`` group and the audits had not run on this route when the session ended. The routed target check read
+the port registers' clock arrival at 457.5 to 541.6 ps at the slow corner and 226.9 to 286.3 ps at the fast corner.
+
+The own checks
+==============
+
+The own checks of ``make signoff`` ran one after another on the final database and netlist:
+
+.. code-block:: text
+
+   check_route: PASS ... 40 items                                      make check-route
+   check-route-fault, scan-mode-fault, xcheck-final, xcheck-fault      passed
+   SCAN SHIFT PASS 16 chains of 1209 to 1210 flops (782.7 s)           make scan-sim-final
+   scan_shift: FAIL .../scan_chains.json is newer than .../3_place.odb, so the database is not the one that was stitched
+   bist-sim                                                            passed
+
+The scan simulation's fault case failed before it simulated: ``make signoff`` called ``scan-sim-fault`` on its default
+database, the placed one, while the chain file is the one that the tree stage rewrites after its reorder by clock
+leaf. The step now runs as ``scan-sim-fault-final`` on the final database, as the clean simulation does.
+
+The routed repair with a setup margin
+=====================================
+
+The routed repair was run again on ``route-17``'s routed database, in a folder of its own, with a 10 ps setup margin
+(``flow/eco.tcl``):
+
+.. code-block:: text
+
+   eco: setup, scan mode at 0, round 1, 21 endpoints under 10.0 ps, 84 swaps, WNS now 9.8 ps
+   eco: setup, scan mode at 0, round 2, 1 endpoints under 10.0 ps, 4 swaps, WNS now 13.1 ps
+   eco: setup, scan mode at 1, round 1, 2 endpoints under 10.0 ps, 8 swaps, WNS now -12.9 ps
+   eco: setup, scan mode at 1, round 2, 1 endpoints under 10.0 ps, 4 swaps, WNS now 13.1 ps
+   eco: 97 threshold voltage swaps kept
+   eco: after repair, scan mode at 0, slow corner, setup WNS 13.1 ps TNS 0.0 ps, hold WNS 23.4 ps TNS 0.0 ps
+   eco: after repair, scan mode at 0, fast corner, setup WNS 187.9 ps TNS 0.0 ps, hold WNS 0.7 ps TNS 0.0 ps
+
+Ninety-seven swaps take the flow's setup reading to +13.1 ps in both scan mode values with hold unchanged. This run
+chose its swaps only; the final stage and the sign-off have not run on them.
+
+The M8 markers
+==============
+
+The M8 shapes around three of the markers, read from the final GDS with KLayout:
+
+.. code-block:: text
+
+   strap 2.16 to 274.32 um, y 105.388 to 105.685, 12 points: edges of 0.067 um at x = 59.164, 61.156, 72.434, 73.158
+   other net's strap piece 61.21 to 72.382 um, y 105.185 to 105.415
+   strap 175.21 to 274.32 um, y 126.245 to 126.548: edges of 0.073 um at x = 212.164, 214.156, 218.164, 220.156
+
+Each flagged strap carries two bridges that reach 67 or 73 nm down into the gap where the strap of the other net is cut
+around them. The bridges' sides are edges of 60 to 80 nm, and the cut leaves 54 nm between them and the other strap's
+ends, against the 60 nm of M8.S.4. The deck then flags the whole strap polygon, since the rule takes every polygon that
+touches such an edge. The cut's clearance is 0.05 um (``flow/pdn_mesh.tcl``); a clearance of 0.06 um or more clears
+the rule, and 0.12 um would also clear M8.S.6 at the 0.23 um strap ends. The floorplan's supply-shape check does not
+test this rule.

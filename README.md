@@ -8,11 +8,11 @@ forwarding. Headers that it cannot process leave on a credit-based punt port. It
 
 ![Placed layout](runs/tenon_ogw_place.png)
 
-The picture is the placed design of run `route-16` (RTL `faf78d0`, flow `e1d01c9`): the twelve macros in blue, the
+The picture is the placed design of run `route-17` (RTL `faf78d0`, flow `1313b40`): the twelve macros in blue, the
 process-monitor keep-out in red, flip-flops in orange and other cells in grey-blue, the M9 supply straps outlined (VDD
 red, VSS blue), and the pins in green on the west, east and south edges. The north band holds the eight lookup and
 template macros, with the 2.16 um gap between the two class ways east of the keep-out, and the four header buffer banks
-sit in the south half. The global route's congestion map of `route-16` is `runs/tenon_ogw_congestion.png`, and its
+sit in the south half. The global route's congestion map of `route-17` is `runs/tenon_ogw_congestion.png`, and its
 routed picture, drawn from the final GDS, is `runs/tenon_ogw_route.png`.
 
 ## Status
@@ -48,16 +48,13 @@ The flow has changed since the freeze, each time for a reason that a run gave:
 | `4f8737a`, `06d8a56` | the routed repair also swaps flavours for slew and hold | on `route-16`'s routed database the swaps take slew from 221 pins to 70 and the scan mode hold from -36.0 to -21.6 ps (`runs/route-17.rst`) |
 | `1e851e2`, `fbab368`, `1313b40` | global route's incremental passes start after each repair, as the stage's own script does, and allow congestion; hold repaired there in both scan mode values after the slew repair | started ahead of the repair, the incremental route counted 65,532 overflow on one tile, and the slew repair's buffers took hold with scan mode at 1 to -39.4 ps (`runs/route-17.rst`) |
 
-Run `route-16` is the current run (`runs/route-16.rst`). It takes the RTL of `faf78d0` through the flow of `ab4a4ab`
-to GDS, and every figure below it comes from that run and that commit unless the table names another. Its detailed
-route is the block's first clean one (no router violation after 30 iterations, 3 h 57 min), its routed repair swapped
-44 cells to a faster flavour, and the whole sign-off ran on its final database and GDS. The block is still not signed
-off: slack in the scan modes, slew, clock slew and three supply-grid DRC rules miss, as listed under Open. The
-design and flow files of the build are those of `ab4a4ab`. Later commits up to `7e37699` change only records and the
-netlist benches, whose checks ran again on the same final design.
-
-Run `route-17` takes the flow of `1313b40`, with a fix for each of those four classes, from a clean checkout through
-`make signoff`, as the release run (`runs/route-17.rst`). Until it has finished, the figures below are `route-16`'s.
+Run `route-17` is the current run (`runs/route-17.rst`). It takes the RTL of `faf78d0` from a clean checkout through
+the flow of `1313b40` to GDS and the hand-off views, and every figure below comes from that run unless the table names
+another. Its detailed route ended clean in 3 h 45 min, its routed repair swapped 41 cells to a faster flavour, and
+the sign-off ran on its final database and GDS in groups, all but `clocks` and the constraint audits, which take over
+three hours. The block is still not signed off: one port path misses setup by 4.5 ps and the deck finds 12 markers of
+one M8 spacing rule, as listed under Open. Later commits up to the one that holds this README change only records,
+documents and the routed repair, whose change has not yet run to GDS.
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
@@ -65,45 +62,50 @@ Run `route-17` takes the flow of `1313b40`, with a fix for each of those four cl
 | Throughput, longer headers | slot ratio at most 1.0 | 0.8766 | bench run `long`, `9004926` |
 | Latency, first beat in to first beat out | at most 24 cycles | 20 | bench run `workload`, `9004926` |
 | BIST, clean and with one stuck-at bit a macro | at most 50,000 cycles | 5,483 and 5,737 on the RTL; 3,004 and 3,004 on the final netlist, polled every 327 cycles | bench runs `bist`, `bist_fault`; `make bist-sim`, `route-16` |
-| Cells | about 50,000 | 100,301 synthesized, 112,199 in the final design | run `route-16` |
-| Utilization over the core less the keep-out | 53% | 52.8% synthesized, 53.26% placed | run `route-16` |
-| Aspect | 1.5:1 | 1.500 (272.16 x 181.44 um core) | run `route-16` |
-| SLVT share | at most 35% | 10.1% in the final design | `make check-route`, `route-16` |
-| Setup at SS, `func`, `bist`, `jtag` | 0.943 ns | met at SS, TT and FF | `signoff run`, `route-16` |
-| Setup at SS, `capture` | 0.943 ns | -87.8 ps on 1 endpoint, the template bypass into copy 1's collar compare | `signoff run`, `route-16` |
-| Hold | met | met in `func`, `bist` and `jtag`; -36.0 ps on 24 endpoints in `shift` and `capture` at FF, the template bypass register into copy 0's read data | `signoff run`, `route-16` |
-| Slew | at most 0.32 ns | 221 pins over at SS (worst 0.492 ns), 19 at TT, 27 at FF | `signoff run`, `route-16` |
-| Power, `workload` | about 85 mW | 133.3 mW, of which 91.3 mW are the macros (estimate: the macros' power is the specification's) | `signoff run`, `route-16` |
-| IR drop | at most 2.4% | 1.53% on VDD, 2.12% on VSS (estimate, on that power) | `signoff run`, `route-16` |
+| Cells | about 50,000 | 100,301 synthesized, 114,728 in the final design | run `route-17` |
+| Utilization over the core less the keep-out | 53% | 52.8% synthesized, 53.25% placed | run `route-17` |
+| Aspect | 1.5:1 | 1.500 (272.16 x 181.44 um core) | run `route-17` |
+| SLVT share | at most 35% | 10.0% in the final design | `make check-route`, `route-17` |
+| Setup at SS | 0.943 ns | met in `shift`; -4.5 ps on 1 endpoint in `func`, `capture`, `bist` and `jtag`, the input `hout_ready` into `u_output.hout_data[251]`; met at TT and FF | `signoff run --only slack`, `route-17` |
+| Hold | met | met in every mode at SS, TT and FF, worst +0.7 ps at FF in `shift` and `capture` | `signoff run --only slack`, `route-17` |
+| Slew | at most 0.32 ns | met at SS, TT and FF in every mode | `signoff run --only electrical`, `route-17` |
+| Power, `workload` | about 85 mW | 134.3 mW, of which 91.3 mW are the macros (estimate: the macros' power is the specification's) | `signoff run --only power`, `route-17` |
+| IR drop | at most 2.4% | 1.62% on VDD, 2.11% on VSS (estimate, on that power) | `signoff run --only ir`, `route-17` |
 | Scan chains | 16, lengths within 2% | 16 of 1,209 to 1,210, shifting on the final netlist | `make scan-sim-final`, `route-16` |
-| Scan-only wiring | under 5% of signal wire | 3.51% of 1,116,935 um | `make check-route`, `route-16` |
+| Scan-only wiring | under 5% of signal wire | 3.53% of 1,130,003 um | `make check-route`, `route-17` |
 | Coverage, lines and branches | at least 90% | 99.6% and 98.4% | `signoff run --only coverage`, `9004926` |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 29 of 30 and 19 of 20 (two survivors, listed under Open) | `signoff run --only mutants`, `9004926` |
 
-The sign-off ran on the final database and GDS of `route-16` in seven groups side by side, each with its own output
-folder (`signoff run --only ...`), which together cover every check of the block. The function group ran on the
-same RTL and bench (`signoff-function`), and the logic group's `gatesim` after the bench's fix of `2882c52`.
+The sign-off ran on the final database and GDS of `route-17` in two group runs side by side (`signoff run --only ...`),
+which cover every check but `clocks` and the constraint audits (`sdc`, `constrained`, `exceptions`). Those take over
+three hours on this design and had not run on `route-17` when these figures were written, so their results below are
+`route-16`'s. The function group ran on the same RTL and bench (`signoff-function`).
 
 | Check | Result | Check | Result |
 |---|---|---|---|
-| lock, design, bench, coverage, mutants | pass | placement, macros, grid | pass |
-| size, structure, equiv, crossings, rtl, gatesim | pass | routing | pass, 0 router markers, 1,117,123 um |
-| corners, parasitics | pass | lvs | pass, 0 shorts, 0 opens in 112,922 nets |
-| power | pass, 133.3 mW | ir | pass, 1.53% and 2.12% |
-| slack | open, 115 of 120 items (scan modes) | drc | open, 180 markers in 3 rules (supply stacks) |
-| electrical | open, 16 of 31 items (slew) | clocks | open, 35 of 40 items (clock slew at TT, 16 pins) |
-| sdc, constrained, exceptions | pass, 48, 40 and 3 items | frozen, antenna, rebuilt, levels, faults | not applicable |
-| goals | pass, 5 of 5 (with placement and the bench) | record | not run on `route-16` (see Open) |
+| lock, design, bench, coverage, mutants | pass (`9004926`) | placement, macros, grid | pass |
+| size, structure, equiv, crossings, rtl, gatesim | pass (`route-16`) | routing | pass, 0 router markers, 1,130,189 um |
+| corners, parasitics | pass | lvs | pass |
+| power | pass, 134.3 mW | ir | pass, 1.62% and 2.11% |
+| slack | open, 116 of 120 items (one port path at SS) | drc | open, 12 markers of M8.S.4 |
+| electrical | pass (its pending row is removed) | clocks | not run on `route-17`; open on `route-16`, 16 pins of clock slew at TT |
+| sdc, constrained, exceptions | not run on `route-17`; pass on `route-16` | frozen, antenna, rebuilt, levels, faults | not applicable |
+| goals | pass on `route-16` | record | not run (see Open) |
 
 ### Closed
-- A converged route: `route-16` routed clean in detail, and the sign-off's `routing` and `lvs` pass on it, with the
-  router's patches kept through the routed repair and the GDS drawn to the database's wire ends (`ab4a4ab`).
-- Static IR drop: 1.53% on VDD and 2.12% on VSS against 2.4%, with the grid of `5d37663` (2.0 um M9 straps, stacks
-  into the header buffer pins, bumps half a pitch north), where `route-11` read 2.55% and 3.84%.
-- Setup and hold in the `func`, `bist` and `jtag` modes at every corner, after the routed repair's 44 swaps.
-- The capture mode's path through the SRAM wrappers' scan bypass, in the design: the wrappers' read data in scan mode
-  comes from a bypass register, one for each shared write data bus (`faf78d0`). The 211.3 ps miss of `route-11` is
-  gone; the one capture miss left is described under Open.
+- A converged route: `route-17` routed clean in detail in 3 h 45 min, and the sign-off's `routing` and `lvs` pass on
+  it, with the router's patches kept through the routed repair and the GDS drawn to the database's wire ends.
+- Slew: no pin over its limit at any corner in any mode on `route-17`, where `route-16` had 221 at SS. Slew is
+  repaired at global route with scan mode free and 25% under the limit (`e3762a6`).
+- Hold in every mode at every corner on `route-17`, including the `shift` and `capture` paths from the template
+  bypass register that missed by 36.0 ps on `route-16`. The flow now times the bypass registers with scan mode at 1
+  and repairs hold there after the tree and at global route (`e3762a6`, `1313b40`).
+- Setup in `capture` through the SRAM wrappers' scan bypass, in the design and in the flow: the wrappers' read data in
+  scan mode comes from a bypass register, one for each shared write data bus (`faf78d0`), and the 87.8 ps miss of
+  `route-16` is gone.
+- Static IR drop: 1.62% on VDD and 2.11% on VSS against 2.4% on `route-17`, where `route-11` read 2.55% and 3.84%.
+- The supply-stack DRC rules of `route-16` (M7.W.2, M8.L.1, M8.S.1): the M7 pads are split into groups of at most six
+  cuts and the M8 pads are bridged to their straps (`3df193d`).
 - Hold cells after the tree: the chains are reordered by clock leaf after the tree, and hold repair took 145 cells on
   `route-16` against 5,420 on `route-11`.
 - The interface specification says when each macro is enabled, including the one access that a request register's
@@ -131,30 +133,17 @@ same RTL and bench (`signoff-function`), and the logic group's `gatesim` after t
   content changes. CI passed on the landing of `038b2f4` in 35 minutes.
 
 ### Open
-- Hold in `shift` and `capture`: -36.0 ps at FF on 24 endpoints and -18.9 ps at TT on 3, from the template copies'
-  shared bypass register into copy 0's read data. The register sits behind its own clock gate, whose branch reaches it
-  at 211.5 ps, while the receiving leaf arrives at 333.9 ps, 96.9 ps of it in one leaf buffer. The data path is 100 ps.
-  The routed repair swaps flavours only, which cannot add delay here. The flow never repaired these paths because its
-  analysis with scan mode at 1 holds the bypass clock gate's enable at 1, and OpenSTA then passes no clock edge through
-  the gate, so the bypass registers go untimed there while the sign-off times them (`runs/route-16.rst`). The flow of
-  `route-17` holds scan mode on the inputs that it selects, leaves the gates' enables free, and repairs hold with scan
-  mode at 1 after the tree, and its routed repair swaps flavours for setup, hold and slew in both scan mode values.
-- Setup in `capture`: -87.8 ps at SS on one endpoint, the same bypass register's bit 16 into copy 1's collar compare.
-  Two weak cells drive the bypass bit across to copy 1 (a NOR2x1 into 29.6 fF with a 0.472 ns slew, then an AOI21x1
-  into 15.6 fF). Sizing them or buffering the net needs new wiring, which `route-17` makes before the route.
-- Slew at SS: 221 pins over 0.32 ns (worst 0.492 ns), and 19 at TT and 27 at FF, on nets that the flow's repair at
-  global route left. These are the bypass terms of the SRAM wrappers' read data and their neighbours, which
-  `repair_design` skipped while the case analysis held them constant. `route-17` repairs slew at global route with scan
-  mode free and 25% under the limit.
-- DRC: 180 markers in three rules that stock blocks do not break, all at supply stacks that the floorplan draws. The
-  1.4 and 2.0 um wide via arrays of the macro stacks draw M7 pads wider than 0.64 um (119 of M7.W.2) and 40 nm M8 pads
-  (23 of M8.L.1), and a header buffer stack's M8 pad lies 39 nm from the M8 strap beside it (38 of M8.S.1). The deck
-  ran on 107 of the die's 532 windows. `route-17`'s grid splits those M7 pads into groups of at most six cuts, bridges
-  the M8 pads to their straps, and stops the floorplan on any such shape.
-- Clock slew at the typical corner: 16 of 19,624 clock pins over 60 ps in every mode, worst 77.3 ps at
-  `u_output.s0[15]`, against 103 pins and 124.4 ps on `route-11`. The leaves of gated trees are capped at 10 sinks
-  since `5d37663`. The 16 pins lie on three leaves of the command gate and the template bypass gate, each of 7 or 8
-  sinks in two groups about 40 um apart, and `route-17` caps those leaves at 7 sinks.
+- Setup at SS: -4.5 ps on one endpoint in `func`, `capture`, `bist` and `jtag`, the input `hout_ready` through its
+  input buffer, five gates and a hold delay cell into `u_output.hout_data[251]`. The routed repair read the design as
+  met by 0.7 ps and stopped, while the sign-off counts the port budget from a mean clock arrival of its own. The routed
+  repair now swaps until setup is met by 10 ps in its own reading; that change has not yet run to GDS.
+- DRC: 12 markers of M8.S.4, a rule that stock blocks do not break. An M8 polygon with an edge of 60 to 80 nm must stand
+  60 nm from its neighbours, and each marker spans a whole M8 strap in the macro band against the strap 40 nm beside it.
+  The short edges come where an M8 bridge of the supply stacks joins a strap or where a strap is cut around the other
+  net's bridge, though the shapes have not yet been traced one by one. No signal routes on M8, so the fix changes
+  supply shapes only. The deck ran on 107 of the die's 532 windows. `route-16`'s three supply-stack rules are gone.
+- Clock slew at the typical corner: 16 of 19,624 clock pins over 60 ps on `route-16`. `route-17` caps the leaves of
+  gated trees at 7 sinks, and its `clocks` group has not yet run.
 - The `record` check compares with `runs/signoff.csv`, which still holds the figures of `route-11`, since the groups
   of `route-16` ran without `--record`. The release run records its own.
 - The keep-out gives its process monitor no way in: the block brings no supply or signal into the square, owns M1 to
