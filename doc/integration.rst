@@ -357,15 +357,14 @@ constraints use 30 ps of setup and 8 ps of hold uncertainty on both clocks, 5% e
 on the SRAM macros, whose views are typical only.
 
 The Liberty models carry the block's clock insertion delay in their arcs, so you balance the neighbours' clocks against
-it. In run ``route-16`` the clock reached the 1,016 port registers in 452.0 to 510.1 ps at the slow corner (late, 58.1
-ps of skew) and in 225.2 to 264.9 ps at the fast corner (early, 39.8 ps of skew), on the extracted parasitics of its
-final route (*Runs*, route-16).
+it. In run ``route-17`` the clock reached the 1,016 port registers in 457.5 to 541.6 ps at the slow corner (late, 84.1
+ps of skew) and in 226.9 to 286.3 ps at the fast corner (early, 59.3 ps of skew), on the extracted parasitics of its
+final route (*Runs*, route-17).
 
 The ``clk`` tree is built of ``BUFx12`` buffers in LVT at every level. Each leaf of a tree below a clock gate is
 capped at 7 sinks, and each macro's clock pin joins the register tree through a buffer of its own beside the macro
-(see *Tenon-OGW plan*, section Clock tree). Run ``route-16`` was built with a cap of 10 sinks. The cap of 7 takes the
-trees below some clock gates one level deeper and leaves the register tree as it is. No run of the current tree has
-been routed to the end yet, so the insertion delay and skew above are those of ``route-16``.
+(see *Tenon-OGW plan*, section Clock tree). The cap of 7 takes the trees below some clock gates one level deeper than
+the cap of 10 of run ``route-16`` did, and leaves the register tree as it is.
 
 Each mode has its own constraints, and you time the block in each mode that the chip uses.
 
@@ -512,7 +511,7 @@ pins 41 to 55 um from the nearest VSS bump.
 Power and IR drop
 -----------------
 
-The block's power was measured by the sign-off on run ``route-16`` (*Runs*, route-16), on the workload of back-to-back
+The block's power was measured by the sign-off on run ``route-17`` (*Runs*, route-17), on the workload of back-to-back
 four-option headers with every table read each cycle, at the typical corner (0.7 V). The macro power in that analysis
 is the specification's (5, 3 and 2 mW per 256x128, 256x64 and 64x64 macro) added to the typical-only models' own power,
 so these figures are estimates and set the macros above the stated condition.
@@ -522,9 +521,9 @@ so these figures are estimates and set the macros above the stated condition.
    :widths: 50 50
 
    * - Figure
-     - Run ``route-16``, estimate
+     - Run ``route-17``, estimate
    * - Power on the workload
-     - 133.3 mW, of which 91.3 mW in the macros and 42.0 mW in the cells
+     - 134.3 mW, of which 91.3 mW in the macros and 43.0 mW in the cells
    * - Current per rail at 0.7 V
      - about 190 mA
    * - Mean current per pad
@@ -541,21 +540,21 @@ block's, and the two together must stay within 16.8 mV.
 
    * - Rail
      - Budget, both levels
-     - Run ``route-16``, sign-off, estimate
+     - Run ``route-17``, sign-off, estimate
    * - VDD
      - 16.8 mV (2.4%)
-     - 10.7 mV (1.53%) at ``u_header_buffer.u_bank_0.u_macro``
+     - 11.3 mV (1.62%) at ``delaybuf_56_clk``, in the clock tree's root delay buffers
    * - VSS
      - 16.8 mV (2.4%)
-     - 14.9 mV (2.12%) at ``u_header_buffer.u_bank_1.u_macro``
+     - 14.8 mV (2.11%) at ``u_header_buffer.u_bank_1.u_macro``
 
-The block therefore leaves about 6.1 mV of the budget to your side on VDD and about 1.9 mV on VSS. The plan gave the
+The block therefore leaves about 5.5 mV of the budget to your side on VDD and about 2.0 mV on VSS. The plan gave the
 block's grid about 4.5 mV (see *Tenon-OGW plan*, section Budgets), from a derivation that leaves out the header buffer
 macros, where both rails drop most. Agree the split of VSS with the block's owner before you commit your bump and
-package plan, since 1.9 mV is a small share.
+package plan, since 2.0 mV is a small share.
 
-These drops were measured on the grid of ``route-16``. The current grid adds the split M7 pads and the M8 bridges to
-it and keeps every cut, and no drop has been measured on it yet.
+These drops were measured on the current grid, with the split M7 pads and the M8 bridges. On the grid of run
+``route-16``, without them, the sign-off read 10.7 mV on VDD and 14.9 mV on VSS (*Runs*, route-16).
 
 Routing over the block
 ======================
@@ -603,7 +602,7 @@ vertical centre line with its centre a third of the core height below the core's
 band, between the tunnel ways in the west and the class ways in the east.
 
 Inside the keep-out the block has no cells, macros, rows or rails, and no wire or via on M1 to M4. The routed target
-check of run ``route-16`` found no wire or via on M1 to M4 inside it (*Runs*, route-16). Above M4 the square is the
+check of run ``route-17`` found no wire or via on M1 to M4 inside it (*Runs*, route-17). Above M4 the square is the
 block's. The block routes its own signals across it on M5 to M7, and its M8 and M9 straps and the vias between them run
 over it. You may therefore use M1 to M4 inside the square, and nothing above, for the monitor and its wiring.
 
@@ -656,7 +655,7 @@ from ``scan_in[k]`` to ``scan_out[k]``, with one ``scan_en``. The TAP's flip-flo
 shift on the rising edge of ``clk`` at up to 125 MHz, and every stage inverts. The chains are stitched in placement
 order after global placement and reordered by clock leaf after the clock tree, which keeps each chain's members and
 length. The chain definition of the current RTL holds 19,349 flip-flops in chains of 1,209 or 1,210, with no lockup
-latch, and all sixteen shift in the simulation of the final netlist of run ``route-16`` (*Runs*, route-16).
+latch, and all sixteen shift in the simulation of the final netlist of run ``route-17`` (*Runs*, route-17).
 ``tenon_ogw_scan_chains.txt`` gives the order, lengths and inversions of the layout that you receive.
 
 To enter scan mode and shift:
@@ -753,10 +752,10 @@ macro sets its fail bit and gives the first address at which its read data diffe
    * - ``bist_fault``, one stuck-at bit in each macro
      - 5,737
      - Every macro failed at the address of its fault
-   * - ``make bist-sim`` on the final netlist of run ``route-16``, clean macros
+   * - ``make bist-sim`` on the final netlist of run ``route-17``, clean macros
      - 3,004
      - Done, no failure
-   * - ``make bist-sim`` on the final netlist of run ``route-16``, one stuck-at bit in each macro
+   * - ``make bist-sim`` on the final netlist of run ``route-17``, one stuck-at bit in each macro
      - 3,004
      - Every macro failed at the address of its fault
 
@@ -780,7 +779,7 @@ on them and are estimates.
    * - Every timing figure of a path through a macro, in the sign-off, the run records and the Liberty models
      - The macros' timing is the typical view at both corners. The constraints derate it by 10%, but the models carry
        no derates.
-   * - The block's power, 133.3 mW in run ``route-16``, and the current per rail and per pad
+   * - The block's power, 134.3 mW in run ``route-17``, and the current per rail and per pad
      - The macro power is the specification's per-macro figure added to the typical models' own power.
-   * - The block's IR drop, 10.7 mV (1.53%) on VDD and 14.9 mV (2.12%) on VSS in the sign-off of run ``route-16``
+   * - The block's IR drop, 11.3 mV (1.62%) on VDD and 14.8 mV (2.11%) on VSS in the sign-off of run ``route-17``
      - It rests on that power.

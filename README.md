@@ -47,6 +47,7 @@ The flow has changed since the freeze, each time for a reason that a run gave:
 | `3df193d` | the supply stacks' M7 pads split into groups of at most six cuts, M8 bridges from stack pads to their straps, and a check of the supply shapes at the floorplan | `route-16`'s three DRC rules at the supply stacks (`runs/route-17.rst`) |
 | `4f8737a`, `06d8a56` | the routed repair also swaps flavours for slew and hold | on `route-16`'s routed database the swaps take slew from 221 pins to 70 and the scan mode hold from -36.0 to -21.6 ps (`runs/route-17.rst`) |
 | `1e851e2`, `fbab368`, `1313b40` | global route's incremental passes start after each repair, as the stage's own script does, and allow congestion; hold repaired there in both scan mode values after the slew repair | started ahead of the repair, the incremental route counted 65,532 overflow on one tile, and the slew repair's buffers took hold with scan mode at 1 to -39.4 ps (`runs/route-17.rst`) |
+| `df809d1` | the routed repair swaps until setup is met by 10 ps in its own reading | the sign-off read one port path of `route-17` 4.5 ps short where the repair read it met (`runs/route-17.rst`); not yet run to GDS |
 
 Run `route-17` is the current run (`runs/route-17.rst`). It takes the RTL of `faf78d0` from a clean checkout through
 the flow of `1313b40` to GDS and the hand-off views, and every figure below comes from that run unless the table names
@@ -61,7 +62,7 @@ documents and the routed repair, whose change has not yet run to GDS.
 | Throughput, four-beat four-option headers | at most 4.0 cycles a header | 4.000 | bench run `workload`, `9004926` |
 | Throughput, longer headers | slot ratio at most 1.0 | 0.8766 | bench run `long`, `9004926` |
 | Latency, first beat in to first beat out | at most 24 cycles | 20 | bench run `workload`, `9004926` |
-| BIST, clean and with one stuck-at bit a macro | at most 50,000 cycles | 5,483 and 5,737 on the RTL; 3,004 and 3,004 on the final netlist, polled every 327 cycles | bench runs `bist`, `bist_fault`; `make bist-sim`, `route-16` |
+| BIST, clean and with one stuck-at bit a macro | at most 50,000 cycles | 5,483 and 5,737 on the RTL; 3,004 and 3,004 on the final netlist, polled every 327 cycles | bench runs `bist`, `bist_fault`; `make bist-sim`, `route-17` |
 | Cells | about 50,000 | 100,301 synthesized, 114,728 in the final design | run `route-17` |
 | Utilization over the core less the keep-out | 53% | 52.8% synthesized, 53.25% placed | run `route-17` |
 | Aspect | 1.5:1 | 1.500 (272.16 x 181.44 um core) | run `route-17` |
@@ -71,7 +72,7 @@ documents and the routed repair, whose change has not yet run to GDS.
 | Slew | at most 0.32 ns | met at SS, TT and FF in every mode | `signoff run --only electrical`, `route-17` |
 | Power, `workload` | about 85 mW | 134.3 mW, of which 91.3 mW are the macros (estimate: the macros' power is the specification's) | `signoff run --only power`, `route-17` |
 | IR drop | at most 2.4% | 1.62% on VDD, 2.11% on VSS (estimate, on that power) | `signoff run --only ir`, `route-17` |
-| Scan chains | 16, lengths within 2% | 16 of 1,209 to 1,210, shifting on the final netlist | `make scan-sim-final`, `route-16` |
+| Scan chains | 16, lengths within 2% | 16 of 1,209 to 1,210, shifting on the final netlist | `make scan-sim-final`, `route-17` |
 | Scan-only wiring | under 5% of signal wire | 3.53% of 1,130,003 um | `make check-route`, `route-17` |
 | Coverage, lines and branches | at least 90% | 99.6% and 98.4% | `signoff run --only coverage`, `9004926` |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 29 of 30 and 19 of 20 (two survivors, listed under Open) | `signoff run --only mutants`, `9004926` |
@@ -112,17 +113,18 @@ three hours on this design and had not run on `route-17` when these figures were
   power-up value can make at the first edge of reset, and the bench fails on a macro read in an idle cycle, which kills
   the class way 1 enable mutant. The test logic bench checks the bypass's one-cycle latency and its loading on writes.
 - The reset check's fault case plants its fault in the final netlist too, past the hold buffers in front of the flop
-  (`d44c66e`), and `make xcheck-fault` rejects `route-16`'s final netlist with it.
-- BIST on the final netlist (`make bist-sim`): March C- through the TAP passes on all twelve clean macros, and with
-  one stuck-at bit in each macro flags each at its own address, both within 3,004 cycles. `make bist-sim-fault` shows
-  the check failing on an unexpected fault in macro 5.
-- On the final netlist and database of `route-16`: the routed target check passes all 40 items, the four-state reset
-  check passes, and the scan shift simulation passes through all sixteen chains. The routed check and the scan
-  simulation each fail on their fault cases.
-- The hand-off views, all 28 built from the final database of `route-16` (`make views VIEWS_RUN=route-16`): GDS, LEF
-  abstract with the keep-out's blockage, netlists with and without supplies, SPEF and Liberty at both corners, the SDC
-  of each mode and corner with every delay a number, the scan and BIST definitions and a manifest. `make views-check`
-  reads each in a session of its own and passes, and `make views-check-fault` shows each check failing on a broken view.
+  (`d44c66e`), and `make xcheck-fault` rejects `route-17`'s final netlist with it.
+- BIST on the final netlist of `route-17` (`make bist-sim`): March C- through the TAP passes on all twelve clean
+  macros, and with one stuck-at bit in each macro flags each at its own address, both within 3,004 cycles.
+  `make bist-sim-fault` shows the check failing on an unexpected fault in macro 5.
+- On the final netlist and database of `route-17`: the routed target check passes all 40 items, the four-state reset
+  check passes, and the scan shift simulation passes through all sixteen chains of 1,209 to 1,210 flops. The routed
+  check, the reset check and the flow's scan mode check each fail on their fault cases.
+- The hand-off views, built from the final database of `route-17` by `make views`: GDS, LEF abstract with the
+  keep-out's blockage, netlists with and without supplies, SPEF and Liberty at both corners, the SDC of each mode and
+  corner with every delay a number, the scan and BIST definitions and a manifest. `make views-check` reads each in a
+  session of its own, and `make views-check-fault` shows each check failing on a broken view (both passed on
+  `route-16`'s views; see Open for `route-17`'s).
 - The integration notes for the top level (`doc/integration.rst`), the interface specification (`doc/interface.rst`),
   the plan (`doc/plan.rst`) and the review record (`doc/design_review.rst`).
 - Reference model and vectors (`model/`, `tests/cases/`); the self-checking testbench with twelve runs, all passing,
@@ -130,7 +132,7 @@ three hours on this design and had not run on `route-17` when these figures were
 - Constraints for `func`, `shift`, `capture`, `bist` and `jtag`; the crossings between `clk` and `tck` and the resets
   are listed in the sign-off configuration.
 - The flow from synthesis to GDS, with the routed repair and the final stage, each stage redone when its inputs'
-  content changes. CI passed on the landing of `038b2f4` in 35 minutes.
+  content changes. CI passed on the landing of `1b97ca9` in 30 minutes.
 
 ### Open
 - Setup at SS: -4.5 ps on one endpoint in `func`, `capture`, `bist` and `jtag`, the input `hout_ready` through its
@@ -145,7 +147,10 @@ three hours on this design and had not run on `route-17` when these figures were
 - Clock slew at the typical corner: 16 of 19,624 clock pins over 60 ps on `route-16`. `route-17` caps the leaves of
   gated trees at 7 sinks, and its `clocks` group has not yet run.
 - The `record` check compares with `runs/signoff.csv`, which still holds the figures of `route-11`, since the groups
-  of `route-16` ran without `--record`. The release run records its own.
+  of `route-16` and `route-17` ran without `--record`. The release run records its own.
+- The scan simulation's fault case on `route-17` first failed before simulating, because `make signoff` ran it on the
+  placed database against the chain file that the tree stage rewrites. It now runs on the final database
+  (`scan-sim-fault-final`). The view checks on `route-17`'s views were still running when this README was written.
 - The keep-out gives its process monitor no way in: the block brings no supply or signal into the square, owns M1 to
   M4 around it, and the abstract blocks the square on every layer, as the specification asks. How the monitor is fed
   is not settled.
@@ -158,10 +163,11 @@ three hours on this design and had not run on `route-17` when these figures were
   (`make unit-header-buffer-fault` applies it), but the sign-off's mutants check reads only the bench, so it still
   counts as a survivor there.
 - The cell count is about twice the plan's estimate even at the smallest window depth (`runs/depth.rst`).
-- CI took 38 minutes on its last landing, against the 20 aimed at. Synthesis, the floorplan and the placement take
+- CI took 30 minutes on its last landing, against the 20 aimed at. Synthesis, the floorplan and the placement take
   most of it (41 minutes on this machine in `route-17`), and the specification asks for the floorplan check and the
   early sign-off on the placed design, so the placement stays in CI.
-- Release 1.0 has not been made, and `make signoff` has not been run from a clean checkout.
+- Release 1.0 has not been made. `make signoff` ran from a clean checkout through the views in `route-17`, but its
+  sign-off with `--release` did not finish within the session, since the constraint audits alone take over three hours.
 - The block is one level, so flat timing across a hierarchy does not apply.
 
 ## Tools
