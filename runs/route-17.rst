@@ -394,11 +394,19 @@ The own checks of ``make signoff`` ran one after another on the final database a
    check-route-fault, scan-mode-fault, xcheck-final, xcheck-fault      passed
    SCAN SHIFT PASS 16 chains of 1209 to 1210 flops (782.7 s)           make scan-sim-final
    scan_shift: FAIL .../scan_chains.json is newer than .../3_place.odb, so the database is not the one that was stitched
-   bist-sim                                                            passed
+   bist-sim, bist-sim-fault                                            passed, 3,004 cycles clean and with one fault a macro
+   views-check: every check passed on .../build/views                  make views-check
+   views-check-fault                                                   passed, each broken view rejected
 
 The scan simulation's fault case failed before it simulated: ``make signoff`` called ``scan-sim-fault`` on its default
 database, the placed one, while the chain file is the one that the tree stage rewrites after its reorder by clock
-leaf. The step now runs as ``scan-sim-fault-final`` on the final database, as the clean simulation does.
+leaf. The step now runs as ``scan-sim-fault-final`` on the final database, as the clean simulation does, and there it
+passed:
+
+.. code-block:: text
+
+   scan-sim-fault: PASS, chain_elements_swapped rejected on chain 5 alone
+   scan-sim-fault: PASS, scan_input_cut rejected on chain 9 alone
 
 The routed repair with a setup margin
 =====================================

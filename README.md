@@ -55,7 +55,8 @@ another. Its detailed route ended clean in 3 h 45 min, its routed repair swapped
 the sign-off ran on its final database and GDS in groups, all but `clocks` and the constraint audits, which take over
 three hours. The block is still not signed off: one port path misses setup by 4.5 ps and the deck finds 12 markers of
 one M8 spacing rule, as listed under Open. Later commits up to the one that holds this README change only records,
-documents and the routed repair, whose change has not yet run to GDS.
+documents, the routed repair, whose change has not yet run to GDS, and the list of own checks that `make signoff`
+runs.
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
@@ -119,12 +120,12 @@ three hours on this design and had not run on `route-17` when these figures were
   `make bist-sim-fault` shows the check failing on an unexpected fault in macro 5.
 - On the final netlist and database of `route-17`: the routed target check passes all 40 items, the four-state reset
   check passes, and the scan shift simulation passes through all sixteen chains of 1,209 to 1,210 flops. The routed
-  check, the reset check and the flow's scan mode check each fail on their fault cases.
+  check, the reset check, the scan simulation and the flow's scan mode check each fail on their fault cases.
 - The hand-off views, built from the final database of `route-17` by `make views`: GDS, LEF abstract with the
   keep-out's blockage, netlists with and without supplies, SPEF and Liberty at both corners, the SDC of each mode and
   corner with every delay a number, the scan and BIST definitions and a manifest. `make views-check` reads each in a
-  session of its own, and `make views-check-fault` shows each check failing on a broken view (both passed on
-  `route-16`'s views; see Open for `route-17`'s).
+  session of its own and passes on `route-17`'s views, and `make views-check-fault` shows each check failing on a
+  broken view.
 - The integration notes for the top level (`doc/integration.rst`), the interface specification (`doc/interface.rst`),
   the plan (`doc/plan.rst`) and the review record (`doc/design_review.rst`).
 - Reference model and vectors (`model/`, `tests/cases/`); the self-checking testbench with twelve runs, all passing,
@@ -148,9 +149,6 @@ three hours on this design and had not run on `route-17` when these figures were
   gated trees at 7 sinks, and its `clocks` group has not yet run.
 - The `record` check compares with `runs/signoff.csv`, which still holds the figures of `route-11`, since the groups
   of `route-16` and `route-17` ran without `--record`. The release run records its own.
-- The scan simulation's fault case on `route-17` first failed before simulating, because `make signoff` ran it on the
-  placed database against the chain file that the tree stage rewrites. It now runs on the final database
-  (`scan-sim-fault-final`). The view checks on `route-17`'s views were still running when this README was written.
 - The keep-out gives its process monitor no way in: the block brings no supply or signal into the square, owns M1 to
   M4 around it, and the abstract blocks the square on every layer, as the specification asks. How the monitor is fed
   is not settled.
