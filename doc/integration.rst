@@ -428,7 +428,7 @@ Each reset acts alone as follows (see *Tenon-OGW interface*, section Resets).
      - Not affected. A stopped BIST run reopens the header input after its table clear.
    * - Tables
      - Cleared in 256 cycles after the release, with ``hin_ready`` low. Write them again afterwards.
-     - Cleared only when a BIST run was in progress.
+     - Cleared only when a BIST run was in progress, once every packet taken before its start has left.
    * - TAP
      - Not affected.
      - The instruction register selects IDCODE, and the SCAN and BIST registers clear.

@@ -473,7 +473,8 @@ Resets
        ``clk`` edge after ``rst_n`` rises. The TAP is not affected.
    * - ``trst_n`` or Test-Logic-Reset
      - The IR selects IDCODE, the SCAN and BIST registers clear, and a running BIST stops. If a run was stopped, the core
-       clears its tables as after any BIST run. Traffic is not otherwise affected.
+       clears its tables as after any BIST run, once every packet taken before the start has left. Traffic is not
+       otherwise affected.
 
 Your integration resets the ingress parser, forwarding and the punt consumer together with the block.
 

@@ -24,15 +24,16 @@ module ogw_bist_controller
   input  logic                             table_init_busy
 );
 
-  typedef enum logic [2:0] {
-    STATE_RECOVER      = 3'd0,
-    STATE_IDLE         = 3'd1,
-    STATE_DRAIN        = 3'd2,
-    STATE_MARCH        = 3'd3,
-    STATE_CLEAR_RUN    = 3'd4,
-    STATE_CLEAR_STOP   = 3'd5,
-    STATE_ABORT_WAIT   = 3'd6,
-    STATE_DONE         = 3'd7
+  typedef enum logic [3:0] {
+    STATE_RECOVER      = 4'd0,
+    STATE_IDLE         = 4'd1,
+    STATE_DRAIN        = 4'd2,
+    STATE_MARCH        = 4'd3,
+    STATE_CLEAR_RUN    = 4'd4,
+    STATE_CLEAR_STOP   = 4'd5,
+    STATE_ABORT_WAIT   = 4'd6,
+    STATE_DONE         = 4'd7,
+    STATE_DRAIN_STOP   = 4'd8
   } state_t;
 
   state_t        state;
@@ -141,10 +142,18 @@ module ogw_bist_controller
         // Close the input and wait for an empty pipeline
         STATE_DRAIN: begin
           if (!request) begin
-            table_init_start <= 1'b1;
-            state <= STATE_CLEAR_STOP;
+            state <= STATE_DRAIN_STOP;
           end else if (pipeline_empty && !table_init_busy) begin
             state <= STATE_MARCH;
+          end
+        end
+
+        // Finish the drain of a stopped start before its clear
+        // The packets taken before the start still read the tables, so the clear waits until the last has left.
+        STATE_DRAIN_STOP: begin
+          if (pipeline_empty && !table_init_busy) begin
+            table_init_start <= 1'b1;
+            state <= STATE_CLEAR_STOP;
           end
         end
 
@@ -189,6 +198,10 @@ module ogw_bist_controller
             run_done <= 1'b0;
             state <= STATE_IDLE;
           end
+        end
+
+        default: begin
+          state <= STATE_RECOVER;
         end
 
       endcase
