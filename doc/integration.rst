@@ -396,9 +396,13 @@ Punt credit loop
 
 ``punt_valid`` has no ready. The block sends a flit only while it holds a credit, starts with 16 credits after a core
 reset and spends one per flit. Your consumer must take every flit offered, buffer at least 16 flits, and return one
-``punt_credit`` pulse, one cycle high, for each flit that it frees. Pulses during a core reset are ignored. To sustain
-one flit a cycle, the round trip from a flit leaving the block to its credit being counted must stay within 16 cycles.
-A punted header's message is at most 34 flits long, a configuration reply at most 25.
+``punt_credit`` pulse, one cycle high, for each flit that it frees. Pulses during a core reset are ignored.
+
+The block sends a message's flits in consecutive cycles while it holds credits. When the next message is waiting, the
+port idles between two messages for up to the next punted header's beats plus three cycles, or for one cycle before a
+configuration reply. Within a message, the round trip from a flit leaving the block to its credit being counted must
+stay within 15 cycles to avoid a stall, so return each flit's pulse at most 14 cycles after the flit. A punted header's
+message is at most 34 flits long, a configuration reply at most 25.
 
 Resets
 ======
@@ -689,7 +693,7 @@ To run it:
    punt consumer must keep returning credits.
 4. Poll the register by shifting 128 bits with bit 0 at 0 until the captured bit 0 (done) reads 1. A poll with bit 0 at
    1 after done would start another run.
-5. Read the result from the same captured word. It holds until the next start.
+5. Read the result from the same captured word. It holds until the next start or a TAP reset, which clears it.
 
 .. list-table:: BIST register
    :header-rows: 1

@@ -28,7 +28,8 @@ which are asynchronous.
    * - ``rst_n``
      - in
      - 1
-     - Core reset, active low, asserted asynchronously and released synchronously inside the block.
+     - Core reset, active low, asserted asynchronously and released synchronously inside the block. A low pulse of any
+       length, even with no ``clk`` edge while it is low, resets the core.
    * - ``hin_valid``
      - in
      - 1
@@ -108,7 +109,7 @@ which are asynchronous.
    * - ``tck``, ``tms``, ``tdi``, ``trst_n``
      - in
      - 1
-     - IEEE 1149.1 test access port, ``tck`` at 50 MHz, asynchronous to ``clk``.
+     - IEEE 1149.1 test access port, ``tck`` at up to 50 MHz, asynchronous to ``clk``. ``tck`` may stop.
    * - ``tdo``
      - out
      - 1
@@ -119,9 +120,10 @@ Header in
 =========
 
 A packet is one to eight beats, the last marked by ``hin_last``. A beat is taken in every cycle in which ``hin_valid`` and
-``hin_ready`` are both high. ``hin_meta`` is read with the first beat and ``hin_empty`` with the last, so the packet's length
-in bytes is 32 times its beats less ``hin_empty``. If you send more than eight beats, the block takes and discards the beats
-after the eighth up to ``hin_last`` and handles the packet as its first eight beats with an ``hin_empty`` of zero.
+``hin_ready`` are both high. Once ``hin_valid`` is high, hold it and the beat unchanged until the beat is taken.
+``hin_meta`` is read with the first beat and ``hin_empty`` with the last, so the packet's length in bytes is 32 times its
+beats less ``hin_empty``. If you send more than eight beats, the block takes and discards the beats after the eighth up
+to ``hin_last`` and handles the packet as its first eight beats with an ``hin_empty`` of zero.
 
 ``hin_ready`` can fall at any time, also inside a packet. It is low while the core is in reset, during the table clear that
 follows a reset or a BIST run, while BIST is running, and while the block's buffers are full. A packet occupies the input for
@@ -346,8 +348,8 @@ Punt port
 
 The punt port sends 64-bit flits. The block sends a flit only when it holds a credit. It starts with 16 credits after a
 core reset, spends one per flit, gains one for every cycle in which ``punt_credit`` is high, and never counts above 16.
-Messages are never interleaved and leave in the order in which their packets arrived. The order between punt messages and
-forwarded packets is free.
+A flit can spend a pulse's credit from the second cycle after the pulse. Messages are never interleaved and leave in the
+order in which their packets arrived. The order between punt messages and forwarded packets is free.
 
 A punt message starts with a reason word:
 
@@ -452,10 +454,14 @@ Where two requests can meet on one entry or resource, the outcome is as follows.
 Throughput and latency
 ======================
 
-A packet costs ``max(4, beats in, beats out, options)`` cycles of the block's throughput, where options counts the options
-of the packet as it arrived. Back-to-back headers of four beats
-and four options therefore move at one header every four cycles. For such a header, without backpressure, the first beat
+A header costs ``max(4, beats in, beats out, options)`` cycles of the block's throughput, where options counts the options
+of the header as it arrived. Back-to-back headers of four beats and four options therefore move at one header every four
+cycles. For such a header, with the header's beats taken in consecutive cycles and without backpressure, the first beat
 leaves at most 24 cycles after the first beat was taken.
+
+A configuration packet starts only once every earlier configuration packet has executed its commands and taken its turn
+on the punt port, where it sends its reply if it has reads. Until then the block holds its first beat and takes no
+further beat.
 
 Resets
 ======
@@ -468,13 +474,16 @@ Resets
      - Effect
    * - ``rst_n`` (core)
      - ``hin_ready``, ``hout_valid`` and ``punt_valid`` fall at once. Every packet in flight is dropped, the punt credits
-       return to 16, and a running BIST ends with an aborted status. The reset is released on the second ``clk`` edge after
+       return to 16, and a running BIST ends with an aborted status, which reads done and aborted once the table clear
+       that follows the reset has ended. A core reset in the three ``tck`` cycles after the input reopens at the end of a
+       run may also report the run aborted. A core reset within a ``tck`` cycle of a start's Update-DR either aborts that
+       run or lets it run after the reset's table clear. The reset is released on the second ``clk`` edge after
        ``rst_n`` rises. The tables are then cleared in 256 cycles, after which ``hin_ready`` rises, so that the first beat is taken on the 260th
        ``clk`` edge after ``rst_n`` rises. The TAP is not affected.
    * - ``trst_n`` or Test-Logic-Reset
      - The IR selects IDCODE, the SCAN and BIST registers clear, and a running BIST stops. If a run was stopped, the core
-       clears its tables as after any BIST run, once every packet taken before the start has left. Traffic is not
-       otherwise affected.
+       clears its tables as after any BIST run, once every packet taken before the start has left. A stop during the run's
+       own table clear lets that clear finish. Traffic is not otherwise affected.
 
 Your integration resets the ingress parser, forwarding and the punt consumer together with the block.
 
@@ -542,17 +551,20 @@ first: ``tdi`` enters at the most significant bit and ``tdo`` shows bit 0.
 
 BIST runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) on the selected macros in parallel. A start
 first closes the header input and waits until every packet has left. done rises after the run and the table clear that
-follows it, and the status holds until the next start. A start with no macro selected completes at once with no failure.
-Read the status only after done.
+follows it, and the status holds until the next start or a TAP reset, which clears it. A start with no macro selected
+completes at once with no failure, leaves the header input open and the tables unchanged. Read the status only after
+done.
 
 Scan test
 =========
 
 Writing 1 to the SCAN register puts the block in scan mode, in which the SRAM wrappers return their write data in place of
-the macro output, one cycle after the request, as the macro would. Lookups and configuration reads then return no stored entry, and each configuration read returns bits
-127 to 0 of its own command beat (bits 63 to 0, upper half zero, for a class read). Forwarded packets keep their
+the macro output, one cycle after the request, as the macro would. Lookups and configuration reads then return no stored
+entry, and each configuration read returns bits 127 to 0 of its own command beat (bits 63 to 0, upper half zero, for a
+class read). Configuration writes still store their entries. The outcome of a VXLAN-GPE or Geneve packet that is not
+punted with code 1 to 3 is free, since its lookups can hit on the write data. Forwarded packets of kind other keep their
 framing and metadata, and each beat's data is that of a beat offered at ``hin`` before it, though not in the stream's
-order, because the header buffer also returns its write data. With ``scan_en`` high, each of the sixteen chains shifts from ``scan_in[k]`` to ``scan_out[k]`` on the rising
-edge of ``clk`` at up to 125 MHz. The chain lengths, their order and their inversions are given in the scan chain view
-(``tenon_ogw_scan_chains.txt``) that comes with the layout. The TAP, the reset synchronizer and the scan mode
-synchronizer are not on the chains.
+order, because the header buffer also returns its write data. With ``scan_en`` high, each of the sixteen chains shifts
+from ``scan_in[k]`` to ``scan_out[k]`` on the rising edge of ``clk`` at up to 125 MHz. The chain lengths, their order
+and their inversions are given in the scan chain view (``tenon_ogw_scan_chains.txt``) that comes with the layout. The
+TAP, the reset synchronizer and the scan mode synchronizer are not on the chains.
