@@ -369,7 +369,9 @@ The specification allows 24 cycles, and the testbench measures 20.
 Throughput
 ----------
 
-A packet costs ``max(4, beats in, beats out, options)`` cycles. The input takes one beat a cycle in a slot of at least
+A header costs ``max(4, beats in, beats out, options)`` cycles. A configuration packet starts only once every earlier
+configuration packet has executed its commands and taken its turn on the punt port, so back-to-back configuration
+packets run far slower. The input takes one beat a cycle in a slot of at least
 four cycles, the walker and the class lookup take one option a cycle, the rewriter issues one slot a cycle with at least
 four slots for a built packet, and the output stage sends one beat a cycle. The sign-off function checks
 (``make signoff-function``) on the current RTL measure:
@@ -998,11 +1000,14 @@ A macro stack's M8 pad lies at its M4 pin, on a 1.536 um pitch that does not fol
 straps. A pad that stands 0.025 um out of a strap of its own net leaves edges shorter than the kit's 0.04 um minimum
 length of M8, and one that lies 0.021 um off the strap leaves a gap under the 0.04 um M8 spacing. An M8 bridge over the
 pad's width therefore joins each stack pad near a strap of its own net to that strap, from inside the strap to 0.04 um
-out of it or to the pad's far side. The other net's strap is cut around the bridge.
+out of it or to the pad's far side. The other net's strap is cut around the bridge with 0.12 um to spare on each
+side. The bridge's sides are 60 to 80 nm long where it reaches into the cut, and the strap's end is 0.23 um long, so
+the kit asks 60 nm (M8.S.4) and 120 nm (M8.S.6) between them. Run ``route-17`` cut with 0.05 um and broke M8.S.4.
 
 The floorplan stage checks the supply shapes of both nets after the grid is built. It stops on an M7 run wider than
-0.64 um, an M8 edge shorter than 0.04 um, or two facing M8 edges, of either net, closer than 0.04 um. The sign-off's
-DRC of run ``route-16`` found all three faults at the supply stacks (*Runs*, route-16).
+0.64 um, an M8 edge shorter than 0.04 um, two facing M8 edges, of either net, closer than 0.04 um, or two facing M8
+edges closer than the kit's M8.S.4, M8.S.5 or M8.S.6 spacing for the length of either edge. The sign-off's DRC of run
+``route-16`` found the first three faults at the supply stacks (*Runs*, route-16).
 
 Runs up to ``route-12`` used the earlier grid, with 1.2 um M9 straps, no extra stacks in the header buffer macros and
 the earlier bumps below. Run ``route-11`` had a rail stack under every strap, and ``route-12`` kept every second one

@@ -14,7 +14,7 @@ export SYNTH_HDL_FRONTEND = slang
 export WINDOW_BYTES      ?= 96
 export VERILOG_DEFINES    = -D OGW_OPTION_WINDOW_BYTES=$(WINDOW_BYTES)
 
-# Synthesis, mapped with the area script. The registered scan bypass (1,152 flip-flops) took the placed design to
+# Synthesis, mapped with the area script. The registered scan bypass (576 flip-flops) took the placed design to
 # 54.6% of the core less the keep-out, past the 53 +-1% target of the frozen outline. The area script maps the same
 # netlist into 293 um2 less logic (2.2% of the cells), with the same worst slack before placement, and the clock tree
 # stage repairs timing.
@@ -93,7 +93,7 @@ export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/strip_density.tcl
 
 # Clock tree: BUFx12 in LVT, the flops' own flavor, at every level, with the tree's inner wires estimated on M5
 # (flow/clock_tree.tcl). One strong buffer keeps the delay per level even. The leaf nets route on M2 to M4 like
-# signal nets, so flow/clock_tree.tcl caps a leaf at 10 sinks to keep its slew under the 60 ps limit. The macros'
+# signal nets, so flow/clock_tree.tcl caps a gated leaf at 7 sinks to keep its slew under the 60 ps limit. The macros'
 # clock pins join the register tree afterwards, and flow/cts.tcl then reads the constraints again and repairs timing.
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL            = $(FLOW_DIR)/clock_tree.tcl

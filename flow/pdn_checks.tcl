@@ -227,7 +227,8 @@ proc format_um { values } {
 }
 
 # Check the stack pads and straps that the kit's deck measures on M7 and M8: no M7 run wider than 0.64 um across
-# (M7.W.2), no merged M8 edge shorter than 0.04 um (M8.L.1), and 0.04 um between facing M8 edges (M8.S.1)
+# (M7.W.2), no merged M8 edge shorter than 0.04 um (M8.L.1), 0.04 um between facing M8 edges (M8.S.1), and more beside
+# short edges (M8.S.4 to M8.S.6)
 set m7_width_limit [um_to_dbu 0.64]
 set m8_edge_limit [um_to_dbu 0.04]
 set m8_spacing [um_to_dbu 0.04]
@@ -274,6 +275,42 @@ foreach gap [lrange $gaps 0 4] {
 }
 puts "supply shapes: [llength $gaps] M8 gaps under 0.040 um"
 incr shape_faults [llength $gaps]
+
+# Check the wider spacing that the deck asks beside short M8 edges: 60 nm where either facing edge is 60 to 80 nm
+# long (M8.S.4), 80 nm for 80 to 120 nm (M8.S.5) and 120 nm for 120 to 500 nm (M8.S.6). Bridge sides and strap ends
+# at the cuts in a strap are such edges. M8.S.6 is only counted, because stock blocks break it too and the sign-off
+# does not judge it.
+foreach rule {{M8.S.4 0.060 0.060 0.080 1} {M8.S.5 0.080 0.080 0.120 1} {M8.S.6 0.120 0.120 0.500 0}} {
+  lassign $rule rule_name spacing shortest longest judged
+  set shortest [um_to_dbu $shortest]
+  set longest [um_to_dbu $longest]
+  set spacing_dbu [um_to_dbu $spacing]
+  set count 0
+  foreach gap [concat [facing_gaps $horizontal $spacing_dbu] [facing_gaps $vertical $spacing_dbu]] {
+    lassign $gap size first second
+    set qualifies 0
+    foreach edge [list $first $second] {
+      set length [expr { [lindex $edge 2] - [lindex $edge 1] }]
+      if { $length >= $shortest && $length < $longest } {
+        set qualifies 1
+      }
+    }
+    if { !$qualifies } {
+      continue
+    }
+    if { $count < 5 } {
+      puts "supply shapes: $rule_name gap of [format %.3f [dbu_to_um $size]] um between edges\
+        [format_um [lrange $first 0 2]] and [format_um [lrange $second 0 2]] (position, from, to)"
+    }
+    incr count
+  }
+  if { $judged } {
+    puts "supply shapes: $count M8 gaps under $spacing um beside an edge of the $rule_name length"
+    incr shape_faults $count
+  } else {
+    puts "supply shapes: $count M8 gaps under $spacing um beside an edge of the $rule_name length, counted only"
+  }
+}
 if { $shape_faults > 0 } {
   utl::error FLW 926 "$shape_faults supply shape faults on M7 and M8"
 }

@@ -15,7 +15,7 @@ set m9 [$tech findLayer M9]
 lassign [core_box] core_x0 core_y0 core_x1 core_y1
 set strap_pitch 0.54
 set half_width 0.115
-set clearance 0.05
+set clearance 0.12
 
 # Return a net's M8 footprints, M9 straps and M8-to-M9 cuts
 proc supply_shapes { net_name } {
