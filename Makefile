@@ -36,6 +36,7 @@ help:
 	@echo "make scan-sim-final   shift all sixteen chains of the final netlist; scan-sim-fault-final shows the check failing"
 	@echo "make bist-sim         March C- through the TAP on the final netlist, clean and with a stuck-at bit per macro;"
 	@echo "                      bist-sim-fault shows the check failing"
+	@echo "make unit-cells       the cell count of each unit, hierarchy kept"
 	@echo "make ci               what CI runs"
 	@echo "make signoff          the whole flow and the full sign-off"
 

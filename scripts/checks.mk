@@ -151,3 +151,9 @@ bist-sim-fault: checks-cells
 	fi
 
 checks-faults: xcheck-fault scan-sim-fault bist-sim-fault
+
+# Count the cells of each unit in a mapping of the RTL with its hierarchy kept; the flow maps the flat design, so
+# the counts differ from its own
+.PHONY: unit-cells
+unit-cells:
+	@$(PYTHON_EXE) $(CHECKS_ROOT)/scripts/unit_cells.py

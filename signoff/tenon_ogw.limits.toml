@@ -2,8 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size is about 50,000 cells; the ceiling is twice that
-cells = 100000
+# about 50,000 cells with test logic, an estimate
+cells = 50000
 
 [limits]
 # 3% per rail at 1.25 times the workload's power; static drop scales with current, so 3 / 1.25
