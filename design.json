@@ -79,6 +79,7 @@
       "+test=reset",
       "+test=bist",
       "+test=bist_fault",
+      "+test=bist_stop",
       "+test=tap"
     ]
   },

@@ -2,7 +2,7 @@
 
 BENCH_THREADS := 8
 BENCH_TOP := tenon_ogw_tb
-BENCH_RUNS := workload long mixed punt config backpressure credits reset bist bist_fault tap scan_capture
+BENCH_RUNS := workload long mixed punt config backpressure credits reset bist bist_fault bist_stop tap scan_capture
 BENCH_PERIOD_NS := 0.943
 
 # Design and model sources, package first; BENCH_DUT and BENCH_MODELS can point at other files
@@ -30,7 +30,7 @@ endif
 
 BENCH_BINARY := $(BENCH_DIR)/obj/V$(BENCH_TOP)
 
-.PHONY: bench bench-build
+.PHONY: bench bench-build bench-reset-fault
 
 bench-build: $(BENCH_BINARY)
 
@@ -63,3 +63,25 @@ bench: $(BENCH_BINARY) $(BENCH_VECTORS)
 	done; \
 	echo "bench: $$(echo "$$(date +%s.%N) - $$total_start" | bc | xargs printf '%.1f') s in all, $$failed unexpected failures"; \
 	test $$failed -eq 0
+
+# Show the power-up read check rejecting the tunnel ways' request register held enabled through reset
+BENCH_RESET_FAULT := $(BENCH_DIR)-reset-fault
+BENCH_RESET_FAULT_RTL := $(BENCH_RESET_FAULT)/ogw_tunnel_lookup.sv
+
+bench-reset-fault: $(BENCH_VECTORS)
+	@mkdir -p $(BENCH_RESET_FAULT)
+	@sed "s/way_enable <= 4'd0;/way_enable <= 4'hF;/" rtl/ogw_tunnel_lookup.sv > $(BENCH_RESET_FAULT_RTL)
+	@if cmp -s rtl/ogw_tunnel_lookup.sv $(BENCH_RESET_FAULT_RTL); then \
+	  echo "bench-reset-fault: FAIL, the fault was not applied"; exit 1; fi
+	@echo "bench-reset-fault: building with the way requests held enabled in reset"
+	@$(MAKE) --no-print-directory -f tb/bench.mk bench-build BENCH_DIR=$(BENCH_RESET_FAULT) \
+	  BENCH_DUT="$(filter-out rtl/ogw_tunnel_lookup.sv,$(BENCH_DUT)) $(BENCH_RESET_FAULT_RTL)" \
+	  > $(BENCH_RESET_FAULT)/make.log 2>&1 || { tail -20 $(BENCH_RESET_FAULT)/make.log; exit 1; }
+	@$(BENCH_RESET_FAULT)/obj/V$(BENCH_TOP) +test=workload +period_ns=$(BENCH_PERIOD_NS) +cases=$(BENCH_CASES) \
+	  +verilator+quiet > $(BENCH_RESET_FAULT)/workload.log 2>&1; \
+	if grep -q '^ERROR.*read [0-9]* times in reset after the first clk edge' $(BENCH_RESET_FAULT)/workload.log \
+	    && grep -q 'BENCH FAIL' $(BENCH_RESET_FAULT)/workload.log; then \
+	  echo "bench-reset-fault: PASS, the bench rejected the way requests held enabled in reset"; \
+	  grep -m 1 '^ERROR' $(BENCH_RESET_FAULT)/workload.log; \
+	else echo "bench-reset-fault: FAIL, the bench did not report reads in reset"; \
+	  grep -v '^- ' $(BENCH_RESET_FAULT)/workload.log | tail -n 3; exit 1; fi

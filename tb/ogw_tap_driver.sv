@@ -14,9 +14,11 @@ interface ogw_tap_driver (
   localparam realtime HALF_PERIOD = 10.0;
   localparam realtime START_OFFSET = 7.3;
 
-  // Times of the last Update-DR (falling edge) and of the first bit read in Shift-DR
+  // Times of the last Update-DR (falling edge), of the first bit read in Shift-DR and of the last TAP reset (trst_n
+  // falling, or the first rising edge that samples TMS high)
   realtime update_time = 0.0;
   realtime first_bit_time = 0.0;
+  realtime reset_time = 0.0;
 
   // Failures of the TDO edge check
   int edge_errors = 0;
@@ -60,7 +62,9 @@ interface ogw_tap_driver (
 
   // Reach Run-Test/Idle through Test-Logic-Reset with TMS
   task automatic reset_by_tms();
-    idle(5, 1'b1);
+    idle(1, 1'b1);
+    reset_time = $realtime;
+    idle(4, 1'b1);
     idle(1, 1'b0);
   endtask
 
@@ -70,6 +74,7 @@ interface ogw_tap_driver (
     #3.7;
     tms = 1'b1;
     trst_n = 1'b0;
+    reset_time = $realtime;
     #(low_time);
     trst_n = 1'b1;
     edge_check = 1'b1;

@@ -808,14 +808,29 @@ module tenon_ogw_tb;
   endfunction
 
   // Power-up resets of both domains
-  // Hold trst_n with rst_n and release it first, so that no TAP state from before reset can start a BIST. The reads
-  // while rst_n is low come from the request registers' power-up values, which the interface specification allows at
-  // the first edge of the reset, so the lookup read check counts from the release.
+  // Hold trst_n with rst_n and release it first, so that no TAP state from before reset can start a BIST. At the first
+  // clk edge with rst_n low each macro sees its request register's power-up value and may be read once, as the
+  // interface specification allows. The read counts taken after that edge must then hold until the release, and the
+  // lookup read check counts from them.
   task automatic power_up();
+    longint first_edge_reads;
     #(0.25 * period_ns);
+    for (int m = 0; m < MACROS; m++) power_up_reads[m] = ogw_fault_pkg::read_count[m];
     rst_n = 1'b0;
     tap.trst_n = 1'b0;
-    repeat (2) @(posedge clk);
+
+    // Take the read counts after the first edge in reset, once the models have counted on it
+    @(posedge clk);
+    @(negedge clk);
+    for (int m = 0; m < MACROS; m++) begin
+      first_edge_reads = ogw_fault_pkg::read_count[m] - power_up_reads[m];
+      if (first_edge_reads > 1) begin
+        fail($sformatf("macro %0d read %0d times at the first clk edge with rst_n low, where once is allowed", m,
+                       first_edge_reads));
+      end
+      power_up_reads[m] = ogw_fault_pkg::read_count[m];
+    end
+    @(posedge clk);
     reset_check_armed = 1'b1;
     repeat (8) @(posedge clk);
     @(posedge tck);
@@ -824,7 +839,14 @@ module tenon_ogw_tb;
     tap.edge_check = 1'b1;
     repeat (2) @(posedge clk);
     #(0.5 * period_ns);
-    for (int m = 0; m < MACROS; m++) power_up_reads[m] = ogw_fault_pkg::read_count[m];
+
+    // Check that no macro was read after the first edge in reset
+    for (int m = 0; m < MACROS; m++) begin
+      if (ogw_fault_pkg::read_count[m] != power_up_reads[m]) begin
+        fail($sformatf("macro %0d read %0d times in reset after the first clk edge with rst_n low", m,
+                       ogw_fault_pkg::read_count[m] - power_up_reads[m]));
+      end
+    end
     rst_n = 1'b1;
     tap.reset_by_tms();
   endtask
@@ -1766,6 +1788,310 @@ module tenon_ogw_tb;
     check_bist_status(status, 1'b1, 1'b0, 12'h000, 96'h0, 12'hFFF, "BIST without faults");
   endtask
 
+  // Stopped BIST start while headers wait behind stalled forwarding
+  // The backpressure vectors give the tables and the headers with the reference model's outputs. Each trial resets
+  // the core, writes the tables, offers 30 Geneve headers that hit them while hout_ready is low, starts BIST through
+  // the TAP and resets the TAP during the drain. Every header taken before the start must leave as the model says, and
+  // the headers taken after the stop's table clear must leave as tunnel misses.
+  logic [335:0] library_input[$];
+  logic [335:0] library_output[$];
+  logic [67:0]  library_flits[$];
+  int           library_start[$];
+  int           library_beats[$];
+  role_t        library_role[$];
+  int           library_output_start[$];
+  int           library_output_beats[$];
+  int           library_flit_start[$];
+  int           library_flit_count[$];
+  int           library_config[$];
+  int           library_headers[$];
+
+  // Copy the loaded vectors into the library and clear the streams
+  function automatic void load_library(input string run);
+    logic [63:0] meta;
+    logic [7:0] reason;
+    int next;
+
+    append_case(run, "");
+    if (!index_valid) begin
+      fail($sformatf("%s vectors: packets cannot be matched to the outputs", run));
+      return;
+    end
+    library_input = input_beats;
+    library_output = expected_beats;
+    library_flits = expected_flits;
+    for (int p = 0; p < input_packet_start.size(); p++) begin
+      library_start.push_back(input_packet_start[p]);
+      library_beats.push_back(input_packet_beats[p]);
+      library_role.push_back(input_packet_role[p]);
+      library_output_start.push_back(-1);
+      library_output_beats.push_back(0);
+      library_flit_start.push_back(-1);
+      library_flit_count.push_back(0);
+      if (input_packet_output[p] >= 0) begin
+        next = input_packet_output[p] + 1;
+        next = (next < output_packet_start.size()) ? output_packet_start[next] : expected_beats.size();
+        library_output_start[p] = output_packet_start[input_packet_output[p]];
+        library_output_beats[p] = next - library_output_start[p];
+      end
+      if (input_packet_message[p] >= 0) begin
+        library_flit_start[p] = message_start[input_packet_message[p]];
+        library_flit_count[p] = message_length[input_packet_message[p]];
+      end
+
+      // Sort the packets: the configuration ahead of the traffic, then Geneve headers that hit or punt with code 4 to 6
+      if (library_role[p] == ROLE_CONFIG && library_headers.size() == 0) library_config.push_back(p);
+      if (library_role[p] == ROLE_FORWARD && library_beats[p] <= 8) begin
+        meta = expected_beats[library_output_start[p]][319:256];
+        if (meta[62] && meta[59:58] == 2'd2) library_headers.push_back(p);
+      end
+      if (library_role[p] == ROLE_PUNT && library_beats[p] <= 8) begin
+        reason = expected_flits[library_flit_start[p]][55:48];
+        if (reason >= 8'd4 && reason <= 8'd6) library_headers.push_back(p);
+      end
+    end
+    clear_streams();
+    $display("[%s] library of %s: %0d configuration packets ahead of the traffic, %0d Geneve headers that hit",
+             test_name, run, library_config.size(), library_headers.size());
+  endfunction
+
+  // Output of a library header as a tunnel miss: its beats unchanged, with the miss flag and the Geneve kind
+  // A header that hits or punts with code 4 to 6 has no reason 1 to 3, so on a miss it is forwarded.
+  function automatic void miss_beats(input int p, output logic [335:0] beats[$]);
+    logic [335:0] beat;
+    logic [63:0] meta;
+    beats.delete();
+    meta = library_input[library_start[p]][319:256];
+    meta[63:56] = {1'b1, 3'b000, 2'd2, 2'b00};
+    for (int b = 0; b < library_beats[p]; b++) begin
+      beat = library_input[library_start[p] + b];
+      beats.push_back({8'd0, 2'b00, beat[325:320], meta, beat[255:0]});
+    end
+  endfunction
+
+  // Check the miss rule against the model's own Geneve misses in the library
+  function automatic void check_miss_rule();
+    logic [335:0] beats[$];
+    logic [335:0] expected;
+    logic [255:0] used;
+    logic [63:0] meta;
+    int checked;
+    checked = 0;
+    for (int p = 0; p < library_start.size(); p++) begin
+      if (library_role[p] != ROLE_FORWARD) continue;
+      meta = library_output[library_output_start[p]][319:256];
+      if (!(meta[63] && meta[59:58] == 2'd2)) continue;
+      miss_beats(p, beats);
+      if (beats.size() != library_output_beats[p]) begin
+        fail($sformatf("miss rule: packet %0d leaves in %0d beats, the model says %0d", p, beats.size(),
+                       library_output_beats[p]));
+        continue;
+      end
+      foreach (beats[b]) begin
+        expected = library_output[library_output_start[p] + b];
+        used = '1;
+        if (expected[325]) used = used << (8 * expected[324:320]);
+        if (beats[b][325:256] !== expected[325:256] || (beats[b][255:0] & used) !== (expected[255:0] & used)) begin
+          fail($sformatf("miss rule: packet %0d beat %0d differs from the model's output", p, b));
+        end
+      end
+      checked++;
+    end
+    if (checked == 0) fail("miss rule: the library holds no Geneve miss to check it against");
+    $display("[%s] miss rule matches the model on %0d Geneve misses", test_name, checked);
+  endfunction
+
+  // Append a library packet's input beats with no gap, and its expected output as the model gives it
+  function automatic void append_library_packet(input int p, input logic keep_gap);
+    logic [335:0] beat;
+    for (int b = 0; b < library_beats[p]; b++) begin
+      beat = library_input[library_start[p] + b];
+      if (!keep_gap) beat[335:328] = 8'd0;
+      input_beats.push_back(beat);
+    end
+    for (int b = 0; b < library_output_beats[p]; b++) begin
+      expected_beats.push_back(library_output[library_output_start[p] + b]);
+    end
+    for (int f = 0; f < library_flit_count[p]; f++) begin
+      expected_flits.push_back(library_flits[library_flit_start[p] + f]);
+    end
+  endfunction
+
+  // One trial: reset the TAP delay cycles after the update, by trst_n or by TMS, with forwarding raised before the
+  // reset when moving is set
+  task automatic bist_stop_trial(input int number, input int delay, input logic by_trst, input logic moving);
+    localparam int HEADERS = 30;
+    logic [335:0] beats[$];
+    logic [127:0] captured;
+    int chosen[$];
+    int output_end[$];
+    int flit_end[$];
+    int first;
+    int taken;
+    int waited;
+    int closed;
+    int left_at_reset;
+    int forwarded;
+    int reset_cycles;
+    longint last_cycle;
+    longint reopen_cycle;
+    realtime update_time;
+    string label;
+    string method;
+    string raised;
+    int errors_before;
+
+    label = $sformatf("trial %0d", number);
+    errors_before = errors;
+    method = by_trst ? "trst_n" : "TMS";
+    raised = moving ? ", with forwarding raised before it" : "";
+    $display("[bist_stop] %s: TAP reset by %s %0d cycles after the update%s", label, method, delay, raised);
+
+    // Reset the core and its neighbours, and wait for the table clear
+    if (number > 0) begin
+      driver_enable = 1'b0;
+      clear_streams();
+      core_reset(20, 0, label);
+      check_ready_rise(label);
+    end
+
+    // Write the tables
+    foreach (library_config[i]) append_library_packet(library_config[i], 1'b1);
+    index_streams();
+    driver_enable = 1'b1;
+    drain($sformatf("%s: tables written", label), 4000, 20);
+
+    // Offer the headers behind stalled forwarding until the input closes
+    hout_mode = HOUT_STALLED;
+    repeat (2) @(posedge clk);
+    first = input_packet_start.size();
+    for (int i = 0; i < HEADERS; i++) begin
+      chosen.push_back(library_headers[(number * 11 + i) % library_headers.size()]);
+      append_library_packet(chosen[i], 1'b0);
+      output_end.push_back(expected_beats.size());
+      flit_end.push_back(expected_flits.size());
+    end
+    index_streams();
+    waited = 0;
+    closed = 0;
+    while (closed < 20 && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+      closed = (hin_valid && !hin_ready) ? closed + 1 : 0;
+    end
+    if (closed < 20) begin
+      fail($sformatf("%s: stalled forwarding did not close the input", label));
+      return;
+    end
+
+    // Start BIST through the TAP
+    select_instruction(IR_BIST, "BIST select");
+    bist_start(12'hFFF, update_time);
+    repeat (8) @(posedge clk);
+    taken = input_first_cycle.size() - first;
+    $display("[bist_stop] %s: %0d of %0d headers taken before the start", label, taken, HEADERS);
+    if (taken < 1 || taken >= HEADERS) begin
+      fail($sformatf("%s: %0d headers taken before the start, expected some but not all", label, taken));
+      return;
+    end
+
+    // Expect the headers not yet taken to leave as tunnel misses after the table clear
+    if (output_position > output_end[taken - 1] || punt_position > flit_end[taken - 1]) begin
+      fail($sformatf("%s: output of a header not yet taken has left", label));
+    end
+    while (expected_beats.size() > output_end[taken - 1]) void'(expected_beats.pop_back());
+    while (expected_flits.size() > flit_end[taken - 1]) void'(expected_flits.pop_back());
+    for (int i = taken; i < HEADERS; i++) begin
+      miss_beats(chosen[i], beats);
+      foreach (beats[b]) expected_beats.push_back(beats[b]);
+    end
+    index_streams();
+
+    fork
+      // Note the cycle on which the last output of the headers taken before the start leaves
+      begin
+        last_cycle = -1;
+        waited = 0;
+        while (last_cycle < 0 && waited < 20000) begin
+          @(negedge clk);
+          waited++;
+          if (output_position >= output_end[taken - 1] && punt_position >= flit_end[taken - 1]) begin
+            last_cycle = cycle - 1;
+          end
+        end
+      end
+
+      // Reset the TAP during the drain, then raise forwarding
+      begin
+        while (cycles_between(update_time, $realtime) < delay) @(posedge clk);
+        if (moving) hout_mode = HOUT_READY;
+        // Count the forwarded headers gone when trst_n falls, or on the third TMS-high edge, which enters
+        // Test-Logic-Reset from Run-Test/Idle
+        fork
+          if (by_trst) begin
+            tap.reset_by_trst();
+            tap.idle(1);
+          end else begin
+            tap.reset_by_tms();
+          end
+          begin
+            if (by_trst) @(negedge trst_n);
+            else begin
+              @(posedge tms);
+              repeat (3) @(posedge tck);
+            end
+            left_at_reset = output_packets_done;
+          end
+        join
+        reset_cycles = cycles_between(update_time, tap.reset_time);
+        repeat (300) @(posedge clk);
+        hout_mode = HOUT_READY;
+        drain(label, 4000, 300);
+      end
+    join
+
+    // Report where the reset fell and when the input reopened
+    forwarded = 0;
+    for (int i = 0; i < taken; i++) if (library_role[chosen[i]] == ROLE_FORWARD) forwarded++;
+    $display("[bist_stop] %s: TAP reset %0d cycles after the update, when %0d of the %0d headers to forward had left",
+             label, reset_cycles, left_at_reset, forwarded);
+    if (left_at_reset >= forwarded || (moving && left_at_reset == 0)) begin
+      fail($sformatf("%s: the TAP reset fell outside the drain, when %0d of %0d headers to forward had left", label,
+                     left_at_reset, forwarded));
+    end
+    if (last_cycle < 0 || input_first_cycle.size() <= first + taken) begin
+      fail($sformatf("%s: the headers taken before the start did not all leave, or the input did not reopen", label));
+    end else begin
+      reopen_cycle = input_first_cycle[first + taken];
+      $display("[bist_stop] %s: input reopened %0d cycles after the last header taken before the start had left",
+               label, reopen_cycle - last_cycle);
+      if (reopen_cycle - last_cycle < 256) begin
+        fail($sformatf("%s: input reopened %0d cycles after the last header taken before the start had left, %s",
+                       label, reopen_cycle - last_cycle, "too soon for a table clear of 256 cycles"));
+      end
+    end
+
+    // Check that the TAP reset cleared the BIST register
+    select_instruction(IR_BIST, "BIST select");
+    tap.shift_dr(128, 128'h0, captured);
+    if (captured !== 128'h0) fail($sformatf("%s: BIST register %h after the TAP reset, not zero", label, captured));
+    $display("[bist_stop] %s: %0d errors", label, errors - errors_before);
+  endtask
+
+  task automatic run_bist_stop();
+    int delays[7] = '{20, 20, 150, 150, 400, 400, 40};
+    logic by_trst[7] = '{1'b1, 1'b0, 1'b1, 1'b0, 1'b1, 1'b0, 1'b1};
+    logic moving[7] = '{1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1};
+
+    load_library("backpressure");
+    check_miss_rule();
+    if (library_config.size() == 0 || library_headers.size() < 30) begin
+      fail("bist_stop: the backpressure vectors lack the tables or 30 Geneve headers that hit them");
+      return;
+    end
+    foreach (delays[t]) bist_stop_trial(t, delays[t], by_trst[t], moving[t]);
+  endtask
+
   // Select and run
   initial begin
     $timeformat(-9, 3, "", 0);
@@ -1792,6 +2118,7 @@ module tenon_ogw_tb;
       "reset": run_reset();
       "bist": run_bist();
       "bist_fault": run_bist_fault();
+      "bist_stop": run_bist_stop();
       "tap": run_tap();
       "scan_capture": run_scan_capture();
       default: fail($sformatf("unknown test %s", test_name));
@@ -1799,7 +2126,7 @@ module tenon_ogw_tb;
 
     // Account for every lookup read in the runs without BIST or a core reset
     case (test_name)
-      "reset", "bist", "bist_fault", "tap": begin
+      "reset", "bist", "bist_fault", "bist_stop", "tap": begin
         $display("[%s] lookup macro reads not counted: BIST or a core reset", test_name);
       end
       default: check_lookup_reads();
