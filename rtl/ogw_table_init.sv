@@ -12,7 +12,7 @@ module ogw_table_init (
   logic [7:0] index;
 
   // Sweep every index once after reset and on each start
-  // Reset holds index 0 active, so the sweep begins in the first cycle after release.
+  // Reset holds index 0 pending, so the sweep begins in the first cycle after release.
   always_ff @(posedge clk) begin
     if (reset || start) begin
       active <= 1'b1;
@@ -25,7 +25,10 @@ module ogw_table_init (
     end
   end
 
-  assign table_clear.active = active;
+  // Keep the macros idle through reset
+  // The class ways and template copies take their enables straight from the clear, so a clear left active in reset
+  // would write index 0 on every edge.
+  assign table_clear.active = active & ~reset;
   assign table_clear.index = index;
 
   // Report busy from the start pulse on, so the requester never sees a gap
