@@ -30,7 +30,7 @@ endif
 
 BENCH_BINARY := $(BENCH_DIR)/obj/V$(BENCH_TOP)
 
-.PHONY: bench bench-build bench-reset-fault
+.PHONY: bench bench-build bench-reset-fault bench-reset-clear-fault
 
 bench-build: $(BENCH_BINARY)
 
@@ -64,24 +64,63 @@ bench: $(BENCH_BINARY) $(BENCH_VECTORS)
 	echo "bench: $$(echo "$$(date +%s.%N) - $$total_start" | bc | xargs printf '%.1f') s in all, $$failed unexpected failures"; \
 	test $$failed -eq 0
 
-# Show the power-up read check rejecting the tunnel ways' request register held enabled through reset
+# Power-up reset faults
+# Each target builds the bench on RTL with one fault and runs the workload from a start of zeros, of all ones and of
+# three random values, as the gate-level runs do. It passes when every start fails with four errors of the reset check.
+BENCH_FAULT_STARTS := zeros ones random-1 random-2 random-3
+
+# Build the bench in folder $(1) with the faulted copy $(3) of RTL file $(2)
+define bench_fault_build
+	@if cmp -s $(2) $(3); then echo "$@: FAIL, the fault was not applied"; exit 1; fi
+	@$(MAKE) --no-print-directory -f tb/bench.mk bench-build BENCH_DIR=$(1) \
+	  BENCH_DUT="$(filter-out $(2),$(BENCH_DUT)) $(3)" > $(1)/make.log 2>&1 || { tail -20 $(1)/make.log; exit 1; }
+endef
+
+# Run the workload in folder $(1) from every start, expecting four error lines that match $(2) in each
+define bench_fault_runs
+	@failed=0; \
+	for start in $(BENCH_FAULT_STARTS); do \
+	  case $$start in \
+	    zeros) options=+verilator+rand+reset+0 ;; \
+	    ones) options=+verilator+rand+reset+1 ;; \
+	    *) options="+verilator+rand+reset+2 +verilator+seed+$${start#random-}" ;; \
+	  esac; \
+	  log=$(1)/workload-$$start.log; \
+	  $(1)/obj/V$(BENCH_TOP) +test=workload +period_ns=$(BENCH_PERIOD_NS) +cases=$(BENCH_CASES) +verilator+quiet \
+	    $$options > $$log 2>&1; \
+	  if [ "$$(grep -c '$(2)' $$log)" -eq 4 ] && grep -q '^BENCH FAIL' $$log; then \
+	    echo "$@: rejected from $$start, $$(grep -m 1 '$(2)' $$log | cut -d ' ' -f 4-)"; \
+	  else \
+	    echo "$@: FAIL, not rejected as expected from $$start"; grep -v '^- ' $$log | tail -n 3; failed=1; \
+	  fi; \
+	done; \
+	test $$failed -eq 0
+endef
+
+# Show the reset check rejecting the tunnel way requests held enabled through reset, which read every way on each edge
 BENCH_RESET_FAULT := $(BENCH_DIR)-reset-fault
 BENCH_RESET_FAULT_RTL := $(BENCH_RESET_FAULT)/ogw_tunnel_lookup.sv
+BENCH_RESET_FAULT_ERROR := ^ERROR .* macro [0-3] accessed [0-9]* times ([0-9]* reads, 0 writes) in reset after the first clk edge$$
 
 bench-reset-fault: $(BENCH_VECTORS)
 	@mkdir -p $(BENCH_RESET_FAULT)
 	@sed "s/way_enable <= 4'd0;/way_enable <= 4'hF;/" rtl/ogw_tunnel_lookup.sv > $(BENCH_RESET_FAULT_RTL)
-	@if cmp -s rtl/ogw_tunnel_lookup.sv $(BENCH_RESET_FAULT_RTL); then \
-	  echo "bench-reset-fault: FAIL, the fault was not applied"; exit 1; fi
-	@echo "bench-reset-fault: building with the way requests held enabled in reset"
-	@$(MAKE) --no-print-directory -f tb/bench.mk bench-build BENCH_DIR=$(BENCH_RESET_FAULT) \
-	  BENCH_DUT="$(filter-out rtl/ogw_tunnel_lookup.sv,$(BENCH_DUT)) $(BENCH_RESET_FAULT_RTL)" \
-	  > $(BENCH_RESET_FAULT)/make.log 2>&1 || { tail -20 $(BENCH_RESET_FAULT)/make.log; exit 1; }
-	@$(BENCH_RESET_FAULT)/obj/V$(BENCH_TOP) +test=workload +period_ns=$(BENCH_PERIOD_NS) +cases=$(BENCH_CASES) \
-	  +verilator+quiet > $(BENCH_RESET_FAULT)/workload.log 2>&1; \
-	if grep -q '^ERROR.*read [0-9]* times in reset after the first clk edge' $(BENCH_RESET_FAULT)/workload.log \
-	    && grep -q 'BENCH FAIL' $(BENCH_RESET_FAULT)/workload.log; then \
-	  echo "bench-reset-fault: PASS, the bench rejected the way requests held enabled in reset"; \
-	  grep -m 1 '^ERROR' $(BENCH_RESET_FAULT)/workload.log; \
-	else echo "bench-reset-fault: FAIL, the bench did not report reads in reset"; \
-	  grep -v '^- ' $(BENCH_RESET_FAULT)/workload.log | tail -n 3; exit 1; fi
+	@echo "$@: building with the tunnel way requests held enabled in reset"
+	$(call bench_fault_build,$(BENCH_RESET_FAULT),rtl/ogw_tunnel_lookup.sv,$(BENCH_RESET_FAULT_RTL))
+	$(call bench_fault_runs,$(BENCH_RESET_FAULT),$(BENCH_RESET_FAULT_ERROR))
+	@echo "$@: PASS, the bench rejected tunnel way reads on every clk edge of the reset from every start"
+
+# Show the reset check rejecting a table clear left active in reset, which writes the class ways and template copies at
+# index 0 on each edge
+BENCH_RESET_CLEAR_FAULT := $(BENCH_DIR)-reset-clear-fault
+BENCH_RESET_CLEAR_FAULT_RTL := $(BENCH_RESET_CLEAR_FAULT)/ogw_table_init.sv
+BENCH_RESET_CLEAR_FAULT_ERROR := ^ERROR .* macro [4-7] accessed [0-9]* times (0 reads, [0-9]* writes) in reset after the first clk edge$$
+
+bench-reset-clear-fault: $(BENCH_VECTORS)
+	@mkdir -p $(BENCH_RESET_CLEAR_FAULT)
+	@sed "s/table_clear.active = active & ~reset;/table_clear.active = active;/" rtl/ogw_table_init.sv \
+	  > $(BENCH_RESET_CLEAR_FAULT_RTL)
+	@echo "$@: building with the table clear's active flag ungated in reset"
+	$(call bench_fault_build,$(BENCH_RESET_CLEAR_FAULT),rtl/ogw_table_init.sv,$(BENCH_RESET_CLEAR_FAULT_RTL))
+	$(call bench_fault_runs,$(BENCH_RESET_CLEAR_FAULT),$(BENCH_RESET_CLEAR_FAULT_ERROR))
+	@echo "$@: PASS, the bench rejected class and template writes on every clk edge of the reset from every start"

@@ -809,26 +809,33 @@ module tenon_ogw_tb;
 
   // Power-up resets of both domains
   // Hold trst_n with rst_n and release it first, so that no TAP state from before reset can start a BIST. At the first
-  // clk edge with rst_n low each macro sees its request register's power-up value and may be read once, as the
-  // interface specification allows. The read counts taken after that edge must then hold until the release, and the
-  // lookup read check counts from them.
+  // clk edge with rst_n low each macro sees its request register's power-up value and may be read or written once, as
+  // the interface specification allows. Each macro's reads and writes are counted from time zero to that edge, must
+  // then hold until the release, and the lookup read check counts from the reads taken after that edge.
   task automatic power_up();
-    longint first_edge_reads;
+    longint power_up_writes [MACROS];
+    longint reads;
+    longint writes;
+    for (int m = 0; m < MACROS; m++) begin
+      power_up_reads[m] = ogw_fault_pkg::read_count[m];
+      power_up_writes[m] = ogw_fault_pkg::write_count[m];
+    end
     #(0.25 * period_ns);
-    for (int m = 0; m < MACROS; m++) power_up_reads[m] = ogw_fault_pkg::read_count[m];
     rst_n = 1'b0;
     tap.trst_n = 1'b0;
 
-    // Take the read counts after the first edge in reset, once the models have counted on it
+    // Take the counts after the first edge in reset, once the models have counted on it
     @(posedge clk);
     @(negedge clk);
     for (int m = 0; m < MACROS; m++) begin
-      first_edge_reads = ogw_fault_pkg::read_count[m] - power_up_reads[m];
-      if (first_edge_reads > 1) begin
-        fail($sformatf("macro %0d read %0d times at the first clk edge with rst_n low, where once is allowed", m,
-                       first_edge_reads));
+      reads = ogw_fault_pkg::read_count[m] - power_up_reads[m];
+      writes = ogw_fault_pkg::write_count[m] - power_up_writes[m];
+      if (reads + writes > 1) begin
+        fail($sformatf("macro %0d accessed %0d times (%0d reads, %0d writes) by the first clk edge in reset", m,
+                       reads + writes, reads, writes));
       end
       power_up_reads[m] = ogw_fault_pkg::read_count[m];
+      power_up_writes[m] = ogw_fault_pkg::write_count[m];
     end
     @(posedge clk);
     reset_check_armed = 1'b1;
@@ -840,11 +847,13 @@ module tenon_ogw_tb;
     repeat (2) @(posedge clk);
     #(0.5 * period_ns);
 
-    // Check that no macro was read after the first edge in reset
+    // Check that no macro was read or written after the first edge in reset
     for (int m = 0; m < MACROS; m++) begin
-      if (ogw_fault_pkg::read_count[m] != power_up_reads[m]) begin
-        fail($sformatf("macro %0d read %0d times in reset after the first clk edge with rst_n low", m,
-                       ogw_fault_pkg::read_count[m] - power_up_reads[m]));
+      reads = ogw_fault_pkg::read_count[m] - power_up_reads[m];
+      writes = ogw_fault_pkg::write_count[m] - power_up_writes[m];
+      if (reads + writes != 0) begin
+        fail($sformatf("macro %0d accessed %0d times (%0d reads, %0d writes) in reset after the first clk edge", m,
+                       reads + writes, reads, writes));
       end
     end
     rst_n = 1'b1;

@@ -10,6 +10,7 @@ module fakeram_256x128 (
 );
 
   import ogw_fault_pkg::count_read;
+  import ogw_fault_pkg::count_write;
 
   logic [127:0] mem [256];
   int number;
@@ -27,6 +28,7 @@ module fakeram_256x128 (
   always @(posedge clk) begin
     if (ce_in && we_in) begin
       mem[addr_in] <= wd_in;
+      count_write(number);
     end
     if (ce_in && !we_in) begin
       rd_out <= ogw_fault_pkg::apply(number, addr_in, mem[addr_in]);

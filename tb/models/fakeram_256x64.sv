@@ -10,6 +10,7 @@ module fakeram_256x64 (
 );
 
   import ogw_fault_pkg::count_read;
+  import ogw_fault_pkg::count_write;
 
   logic [63:0] mem [256];
   int number;
@@ -26,6 +27,7 @@ module fakeram_256x64 (
   always @(posedge clk) begin
     if (ce_in && we_in) begin
       mem[addr_in] <= wd_in;
+      count_write(number);
     end
     if (ce_in && !we_in) begin
       rd_out <= 64'(ogw_fault_pkg::apply(number, addr_in, 128'(mem[addr_in])));

@@ -13,6 +13,7 @@ module fakeregfile_64x64 (
 );
 
   import ogw_fault_pkg::count_read;
+  import ogw_fault_pkg::count_write;
 
   logic [63:0] mem [64];
   int number;
@@ -29,6 +30,7 @@ module fakeregfile_64x64 (
   always @(posedge wclk) begin
     if (wen_in) begin
       mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+      count_write(number);
     end
   end
 

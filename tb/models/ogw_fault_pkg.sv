@@ -14,8 +14,9 @@ package ogw_fault_pkg;
   bit [ogw_pkg::MACRO_COUNT-1:0][6:0]  second_fault_bit = '0;
   bit [ogw_pkg::MACRO_COUNT-1:0]       second_fault_value = '0;
 
-  // Reads per macro, counted by the models for the testbench's enable check
+  // Reads and writes per macro, counted by the models for the testbench's enable and reset checks
   longint                              read_count [ogw_pkg::MACRO_COUNT];
+  longint                              write_count [ogw_pkg::MACRO_COUNT];
 
   // Find a token in an instance path
   function automatic bit contains(string text, string token);
@@ -64,6 +65,11 @@ package ogw_fault_pkg;
   // The models call this through an import, since Icarus takes no package-scoped variable as an assignment target.
   function automatic void count_read(int number);
     read_count[number] = read_count[number] + 1;
+  endfunction
+
+  // Count one write of a macro
+  function automatic void count_write(int number);
+    write_count[number] = write_count[number] + 1;
   endfunction
 
   // Set the first stuck-at bit of a macro, for benches that cannot assign package variables
