@@ -26,6 +26,12 @@ module ogw_header_buffer
   logic [5:0] release_pointer;
   logic [6:0] occupied;
   logic [5:0] read_offset;
+  logic       bank_write_enable;
+
+  // Keep the banks' write ports idle in reset
+  // Each bank has a read and a write request register, so at the first edge of a reset both could act on their
+  // power-up values. Gating the writes with the reset, which is already asserted at that edge, leaves at most the read.
+  assign bank_write_enable = write_enable & ~reset;
 
   // Hold the write data for the banks' read data in scan mode
   logic [255:0] bypass_data;
@@ -43,7 +49,7 @@ module ogw_header_buffer
   // Place the four banks, bank k holding beat bits 255 - 64k down to 192 - 64k
   ogw_regfile_64x64 u_bank_0 (
     .clk           (clk),
-    .write_enable  (write_enable),
+    .write_enable  (bank_write_enable),
     .write_address (write_address),
     .write_data    (write_data[255:192]),
     .read_enable   (read_enable),
@@ -58,7 +64,7 @@ module ogw_header_buffer
 
   ogw_regfile_64x64 u_bank_1 (
     .clk           (clk),
-    .write_enable  (write_enable),
+    .write_enable  (bank_write_enable),
     .write_address (write_address),
     .write_data    (write_data[191:128]),
     .read_enable   (read_enable),
@@ -73,7 +79,7 @@ module ogw_header_buffer
 
   ogw_regfile_64x64 u_bank_2 (
     .clk           (clk),
-    .write_enable  (write_enable),
+    .write_enable  (bank_write_enable),
     .write_address (write_address),
     .write_data    (write_data[127:64]),
     .read_enable   (read_enable),
@@ -88,7 +94,7 @@ module ogw_header_buffer
 
   ogw_regfile_64x64 u_bank_3 (
     .clk           (clk),
-    .write_enable  (write_enable),
+    .write_enable  (bank_write_enable),
     .write_address (write_address),
     .write_data    (write_data[63:0]),
     .read_enable   (read_enable),
