@@ -21,6 +21,8 @@ help:
 	@echo "make bench            build the testbench and run every run on the RTL"
 	@echo "make bench-reset-fault"
 	@echo "                      show the power-up reset check rejecting macro requests held enabled in reset"
+	@echo "make bench-reset-clear-fault"
+	@echo "                      show it rejecting the table clear left active in reset"
 	@echo "make unit-option      the option engine's unit bench"
 	@echo "make unit-header-buffer"
 	@echo "                      the header buffer's unit bench; unit-header-buffer-fault shows it failing"

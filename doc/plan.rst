@@ -1002,7 +1002,7 @@ straps. A pad that stands 0.025 um out of a strap of its own net leaves edges sh
 length of M8, and one that lies 0.021 um off the strap leaves a gap under the 0.04 um M8 spacing. An M8 bridge over the
 pad's width therefore joins each stack pad near a strap of its own net to that strap, from inside the strap to 0.04 um
 out of it or to the pad's far side. The other net's strap is cut around the bridge with 0.12 um to spare on each
-side. The bridge's sides are 60 to 80 nm long where it reaches into the cut, and the strap's end is 0.23 um long, so
+side, where any of the other net's M8 shapes within 0.05 um of the strap's edges cuts it. The bridge's sides are 60 to 80 nm long where it reaches into the cut, and the strap's end is 0.23 um long, so
 the kit asks 60 nm (M8.S.4) and 120 nm (M8.S.6) between them. Run ``route-17`` cut with 0.05 um and broke M8.S.4.
 
 The floorplan stage checks the supply shapes of both nets after the grid is built. It stops on an M7 run wider than

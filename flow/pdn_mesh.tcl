@@ -15,7 +15,8 @@ set m9 [$tech findLayer M9]
 lassign [core_box] core_x0 core_y0 core_x1 core_y1
 set strap_pitch 0.54
 set half_width 0.115
-set clearance 0.12
+set clearance 0.05
+set end_clearance 0.12
 
 # Return a net's M8 footprints, M9 straps and M8-to-M9 cuts
 proc supply_shapes { net_name } {
@@ -407,11 +408,14 @@ foreach net_name {VDD VSS} first_rail {0.27 0.54} other_m8 [list $vss_m8 $vdd_m8
     set own_near [expr { [dict exists $own_bins $index] ? [dict get $own_bins $index] : {} }]
 
     # Cut the strap around the other net's M8 shapes
+    # A shape within 0.05 um of the strap's edges cuts it, so the other net's stack pads on the next rail, 0.115 um
+    # away, do not. The cut leaves 0.12 um on each side, since the ends face the 60 to 80 nm sides of a bridge
+    # (M8.S.4, 60 nm) and are 0.23 um edges themselves (M8.S.6, 120 nm).
     set blocked {}
     foreach box $other_near {
       lassign $box bx0 by0 bx1 by1
       if { $by1 > $low - $clearance && $by0 < $high + $clearance } {
-        lappend blocked [list [expr { $bx0 - $clearance }] [expr { $bx1 + $clearance }]]
+        lappend blocked [list [expr { $bx0 - $end_clearance }] [expr { $bx1 + $end_clearance }]]
       }
     }
     set segments {}
