@@ -81,7 +81,7 @@ severity, the fix or the reason for none, and the test or run that covers it. Ru
      - ``cells = 100000`` with the size ratio of 1.5 would let a 150,000-cell netlist pass the size check.
      - medium
      - The locked limits hold the specification's 50,000 cells, so the size check bars 75,000. It is open while the
-       synthesized netlist has 91,828 cells without buffers and ties.
+       synthesized netlist has 91,657 cells without buffers and ties.
      - ``signoff`` size check, ``make unit-cells``
    * - S1
      - Options of 4, 1, 1 and 2 words: strip A, keep B, rewrite C to two words, keep D. B moves by 4 and D by 3, so the

@@ -730,7 +730,7 @@ of about 50,000 cells. The design uses 96 bytes, the depth nearest the estimate.
 
 ``make synth`` on the frozen RTL gives 98,573 cells (12 of them macros) and 24,086 um2, of which 5,581 um2 are
 sequential in 19,096 flip-flops. The size check bars 1.5 times the specification's estimate, 75,000 cells without
-buffers and ties, so it stays open. The current RTL maps to 91,828 such cells.
+buffers and ties, so it stays open. The current RTL maps to 91,657 such cells.
 
 The floorplan stage counts 25,687 um2 with the macros and with the 1,382 um2 that the scan flip-flops add. The macros
 take 10,768 um2 (six 16.72 x 84 um, two 16.72 x 42 um and four 8.36 x 28 um). The outline follows from 53% utilization

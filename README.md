@@ -86,7 +86,7 @@ three hours on this design and had not run on `route-17` when these figures were
 | Check | Result | Check | Result |
 |---|---|---|---|
 | lock, design, bench, coverage, mutants | pass (`9004926`) | placement, macros, grid | pass |
-| size | open, 91,828 cells against 75,000 (synthesis of `253e939`) | routing | pass, 0 router markers, 1,130,189 um |
+| size | open, 91,657 cells against 75,000 (synthesis of `35cbe30`) | routing | pass, 0 router markers, 1,130,189 um |
 | corners, parasitics | pass | lvs | pass |
 | power | pass, 134.3 mW | ir | pass, 1.62% and 2.11% |
 | slack | open, 116 of 120 items (one port path at SS) | drc | open, 12 markers of M8.S.4 |
@@ -161,11 +161,11 @@ three hours on this design and had not run on `route-17` when these figures were
   timing, and the sign-off's bench may not reach inside the design. The header buffer's unit bench kills it
   (`make unit-header-buffer-fault` applies it), but the sign-off's mutants check reads only the bench, so it still
   counts as a survivor there.
-- Size: the synthesized netlist has 91,828 cells without buffers and ties (100,261 in all), against the sign-off's bar
+- Size: the synthesized netlist has 91,657 cells without buffers and ties (100,118 in all), against the sign-off's bar
   of 75,000, 1.5 times the specification's estimate of about 50,000 cells with test logic. The window is already at its
   smallest accepted depth of 96 bytes (`runs/depth.rst`). `make unit-cells` maps the RTL with its hierarchy kept and
   puts 34,856 cells in the option engine, 19,000 in the output stage, 9,210 in the parser, 8,958 in the tunnel lookup
-  and 8,000 in the configuration store, of 90,211. Only a smaller design of these units would meet the estimate.
+  and 8,000 in the configuration store, of 90,215. Only a smaller design of these units would meet the estimate.
 - CI took 30 minutes on its last landing, against the 20 aimed at. Synthesis, the floorplan and the placement take
   most of it (41 minutes on this machine in `route-17`), and the specification asks for the floorplan check and the
   early sign-off on the placed design, so the placement stays in CI.
