@@ -215,6 +215,15 @@ steps on the way. ``72fef72`` was the revision of a CI run that did not land.
      - 0
      - 0 router markers; 12 deck markers of M8.S.4
      - 114,728 cells final, 53.25% placed
+   * - ``route-18``
+     - ``35cbe30``; flow ``1c45da3``, BIST drain on stop, macros idle in reset, M8 cut ends 0.12 um, routed repair to 10 ps
+     - in progress: clock tree done
+     - -21.1 after the tree (SS)
+     - -38.5
+     - -0.0 (FF) after the tree
+     - not yet
+     - floorplan check: 0 M8.S.4 gaps
+     - 105,688 cells placed, 53.23%
 
 Records
 =======
@@ -245,3 +254,4 @@ Records
 - `A converged detailed route <route-15.rst>`_
 - `Class way gap, swap-only repair and the first full sign-off of a clean route <route-16.rst>`_
 - `Scan mode timing, slew margin, tree and grid fixes <route-17.rst>`_
+- `BIST drain, macros idle in reset, M8 cut ends <route-18.rst>`_

@@ -1,0 +1,105 @@
+======================================================
+BIST drain, macros idle in reset, M8 cut ends
+======================================================
+
+Run ``route-18`` takes the RTL of ``35cbe30`` through the flow of ``1c45da3``. It is the first run of the RTL that
+lets a stopped BIST start drain before its table clear and keeps the macros idle through a core reset, and the first
+with the wider ends of the M8 strap cut and the 10 ps setup margin of the routed repair. It runs in the working
+checkout's build folder with ``make final``, stage by stage, so its figures are the flow's own. The release run from a
+clean checkout is still to come.
+
+Changes
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Reason
+   * - A dropped BIST request in the drain waits for an empty pipeline and an idle table clear before the clear
+       starts (``253e939``, ``ogw_bist_controller``)
+     - A TAP reset in the drain cleared the tables under the headers still held behind a stalled ``hout_ready``
+   * - The table clear's active flag reaches the tables gated by the core reset (``7ce28ce``)
+     - The class ways and template copies took their enables from it and were written at index 0 on every edge of a
+       core reset
+   * - The header buffer banks' write ports are gated by the core reset (``35cbe30``)
+     - A bank's read and write request registers could both act on their power-up values at the first edge of reset
+   * - The cut in an M8 strap around the other net's shapes keeps 0.12 um at its ends, with its reach left at
+       0.05 um, and the floorplan's supply-shape check tests M8.S.4 and M8.S.5 (``fd32005``, ``1c45da3``)
+     - ``route-17``'s 12 markers of M8.S.4: bridge sides of 67 and 73 nm stood 54 nm from strap ends
+   * - The routed repair swaps until setup is met by 10 ps in its own reading (``df809d1``)
+     - The sign-off read one port path of ``route-17`` 4.5 ps short where the repair read it met
+
+Checks of the changes
+=====================
+
+Bench run ``bist_stop`` fails on the controller before ``253e939`` with 1,682 errors in all seven trials, the first of
+them a lost rewrite (IPv6 payload length 0x03C6 where the model gives 0x03D6) and a header wrongly punted with code 5.
+It passes on ``35cbe30``. The power-up check of the bench, which counts every macro read and write, rejects the table
+clear before ``7ce28ce`` with 23 writes to each of macros 4 to 7 in reset (``make bench-reset-clear-fault``). Before
+``35cbe30`` it failed from 29 of 300 random power-up states on a header buffer bank read and written at the first edge.
+After it, the workload run passes from 40 random power-up states.
+
+The supply-shape check stops the floorplan with the cut of ``route-17`` (0.05 um everywhere), on the synthesis of
+``253e939`` in a folder of its own:
+
+.. code-block:: text
+
+   supply shapes: M8.S.4 gap of 0.054 um between edges 113.110,39.305,39.535 and 113.164,39.265,39.332 (position, from, to)
+   supply shapes: 710 M8 gaps under 0.060 um beside an edge of the M8.S.4 length
+   supply shapes: 0 M8 gaps under 0.080 um beside an edge of the M8.S.5 length
+   supply shapes: 4375 M8 gaps under 0.120 um beside an edge of the M8.S.6 length, counted only
+   [ERROR FLW-0926] 710 supply shape faults on M7 and M8
+
+The first fix (``fd32005``) set one clearance of 0.12 um for both the cut's reach and its ends. The check then passed,
+but the other net's stack pads on the next rail, 0.115 um from the strap, also cut it, and each net's M8 had 28,222
+horizontal merged edges against 5,998. The reach went back to 0.05 um with only the ends at 0.12 um (``1c45da3``).
+The floorplan of ``route-18`` then has the 3,189 strap pieces and 12,782 M8-M9 via arrays of ``route-17``'s grid:
+
+.. code-block:: text
+
+   power grid: 3189 M8 strap pieces, 12782 M8-M9 via arrays
+   supply shapes: VDD 39828 M8 shapes, 5998 horizontal and 5998 vertical merged edges, 0 shorter than 0.040 um
+   supply shapes: 0 M8 gaps under 0.040 um
+   supply shapes: 0 M8 gaps under 0.060 um beside an edge of the M8.S.4 length
+   supply shapes: 0 M8 gaps under 0.080 um beside an edge of the M8.S.5 length
+   supply shapes: 44 M8 gaps under 0.120 um beside an edge of the M8.S.6 length, counted only
+   supply shapes: M7 and M8 pass
+
+M8.S.6 is one of the rules that stock blocks break, which the sign-off does not judge. The five gaps that the check
+prints lie between a full-length strap and the 0.282 um edge of a shape 0.063 to 0.117 um from it.
+
+Synthesis and placement
+=======================
+
+.. code-block:: text
+
+   flow checks: 100118 standard cells, LVT 21.5%, RVT 62.5%, SLVT 16.1%
+   flow checks: 105688 standard cells, LVT 33.1%, RVT 56.7%, SLVT 10.2%
+   worst slack max -3.2
+   tns max -5.8
+   check_floorplan: PASS utilization 53.23% of the core less the keep-out (cells 15039 um2, macros 10768 um2; target 53 +-1)
+   check_floorplan: PASS scan_chain_lengths 1209 to 1210 flops (within 2%)
+   check_floorplan: PASSED, 36 items
+   check-bumps: PASS, tenon_ogw.bumps.toml holds the floorplan's feed points
+
+The sign-off's size check reads 91,657 cells without buffers and ties against its bar of 75,000 (open). The early
+sign-off on the placed database passes lock, placement, sdc (48 items), constrained (40) and exceptions (3). The
+function checks pass on the same RTL and bench: coverage 99.7% of lines and 98.4% of branches, mutants 29 of 30 and 19
+of 20, with the two survivors of earlier runs.
+
+The clock tree
+==============
+
+.. code-block:: text
+
+   [INFO RSZ-0032] Inserted 55 hold buffers.
+   [INFO RSZ-0032] Inserted 6 hold buffers.
+   clock tree: slow corner after repair, setup WNS -21.1 ps TNS -38.5 ps, hold WNS 18.0 ps TNS 0.0 ps
+   clock tree: fast corner after repair, setup WNS 202.3 ps TNS 0.0 ps, hold WNS -0.0 ps TNS -0.0 ps
+   clock tree: slow corner with scan mode at 1, setup WNS -21.1 ps, hold WNS 18.0 ps
+   clock tree: fast corner with scan mode at 1, setup WNS 202.3 ps, hold WNS -0.0 ps
+
+The tree stage took 21 minutes. Setup after the tree is 16 ps worse than ``route-17``'s -4.9 ps, within what the
+routed repair took back on ``route-17`` (-14.3 ps to +0.7 ps).

@@ -19,12 +19,14 @@ routed picture, drawn from the final GDS, is `runs/tenon_ogw_route.png`.
 
 The design is **not signed off**, and release 1.0 has not been made. The RTL was frozen at commit `da61a57`, and the
 outline with it (commit `77ea316`): a 272.16 x 181.44 um core in a 276.48 x 185.76 um die, `die_area_um2` 51,360
-(`doc/plan.rst`, RTL freeze). Three RTL changes have been made since, each for a miss that a run or CI showed:
+(`doc/plan.rst`, RTL freeze). The RTL has changed since, each time for a miss that a run, CI or a bench showed:
 
 | Commit | Change | Reason |
 |---|---|---|
 | `087afd0` | header out driven from flip-flops again | the global route missed the header outputs' budget by 41.0 ps (`runs/place-7.rst`) |
 | `faf78d0` | the SRAM wrappers' scan bypass registered, its gate open in scan mode and on writes, one register for each shared write data bus | `capture` missed setup by 211.3 ps through the combinational bypass on `route-11` (`runs/route-11.rst`); one register for each macro filled 54.56% of the core less the keep-out against 53 +-1% (`runs/route-13.rst`) |
+| `253e939` | a BIST start stopped by a TAP reset while it drains waits for the pipeline to empty before its table clear | headers held behind a stalled `hout_ready` were processed against cleared tables (bench run `bist_stop`) |
+| `7ce28ce`, `35cbe30` | the table clear and the header buffer banks' write ports gated by the core reset | the class ways and template copies were written on every edge of a core reset, and a header buffer bank could be read and written at its first edge (the power-up check of the bench) |
 
 The flow has changed since the freeze, each time for a reason that a run gave:
 
@@ -47,25 +49,25 @@ The flow has changed since the freeze, each time for a reason that a run gave:
 | `3df193d` | the supply stacks' M7 pads split into groups of at most six cuts, M8 bridges from stack pads to their straps, and a check of the supply shapes at the floorplan | `route-16`'s three DRC rules at the supply stacks (`runs/route-17.rst`) |
 | `4f8737a`, `06d8a56` | the routed repair also swaps flavours for slew and hold | on `route-16`'s routed database the swaps take slew from 221 pins to 70 and the scan mode hold from -36.0 to -21.6 ps (`runs/route-17.rst`) |
 | `1e851e2`, `fbab368`, `1313b40` | global route's incremental passes start after each repair, as the stage's own script does, and allow congestion; hold repaired there in both scan mode values after the slew repair | started ahead of the repair, the incremental route counted 65,532 overflow on one tile, and the slew repair's buffers took hold with scan mode at 1 to -39.4 ps (`runs/route-17.rst`) |
-| `df809d1` | the routed repair swaps until setup is met by 10 ps in its own reading | the sign-off read one port path of `route-17` 4.5 ps short where the repair read it met (`runs/route-17.rst`); not yet run to GDS |
+| `df809d1` | the routed repair swaps until setup is met by 10 ps in its own reading | the sign-off read one port path of `route-17` 4.5 ps short where the repair read it met (`runs/route-17.rst`) |
+| `fd32005`, `1c45da3` | the cut in an M8 strap around the other net's shapes keeps 0.12 um at its ends, and the floorplan's supply-shape check tests M8.S.4 and M8.S.5 | `route-17`'s 12 markers of M8.S.4, where bridge sides stood 54 nm from strap ends (`runs/route-17.rst`, `runs/route-18.rst`) |
 
-Run `route-17` is the current run (`runs/route-17.rst`). It takes the RTL of `faf78d0` from a clean checkout through
-the flow of `1313b40` to GDS and the hand-off views, and every figure below comes from that run unless the table names
-another. Its detailed route ended clean in 3 h 45 min, its routed repair swapped 41 cells to a faster flavour, and
-the sign-off ran on its final database and GDS in groups, all but `clocks` and the constraint audits, which take over
-three hours. The block is still not signed off: one port path misses setup by 4.5 ps and the deck finds 12 markers of
-one M8 spacing rule, as listed under Open. Later commits up to the one that holds this README change only records,
-documents, the routed repair, whose change has not yet run to GDS, and the list of own checks that `make signoff`
-runs.
+Run `route-18` (`runs/route-18.rst`) takes the current RTL, `35cbe30`, through the current flow, `1c45da3`.
+It had passed synthesis, the floorplan, the placement and the clock tree when this README was written, and
+its global and detailed routes were still to come. The layout figures below are therefore still those of `route-17` (`runs/route-17.rst`), which took the RTL
+of `faf78d0` through the flow of `1313b40` from a clean checkout to GDS and the hand-off views. The RTL changes since
+`faf78d0` add one state to the BIST controller and two reset gates in front of macro enables, so `route-17` shows the
+layout of nearly the same design, not of this one. The function checks, the size check and the placement figures come
+from the current RTL, as the tables say.
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| Throughput, four-beat four-option headers | at most 4.0 cycles a header | 4.000 | bench run `workload`, `9004926` |
-| Throughput, longer headers | slot ratio at most 1.0 | 0.8766 | bench run `long`, `9004926` |
-| Latency, first beat in to first beat out | at most 24 cycles | 20 | bench run `workload`, `9004926` |
-| BIST, clean and with one stuck-at bit a macro | at most 50,000 cycles | 5,483 and 5,737 on the RTL; 3,004 and 3,004 on the final netlist, polled every 327 cycles | bench runs `bist`, `bist_fault`; `make bist-sim`, `route-17` |
-| Cells | about 50,000 | 100,301 synthesized, 114,728 in the final design | run `route-17` |
-| Utilization over the core less the keep-out | 53% | 52.8% synthesized, 53.25% placed | run `route-17` |
+| Throughput, four-beat four-option headers | at most 4.0 cycles a header | 4.000 | bench run `workload`, `35cbe30` |
+| Throughput, longer headers | slot ratio at most 1.0 | 0.8766 | bench run `long`, `35cbe30` |
+| Latency, first beat in to first beat out | at most 24 cycles | 20 | bench run `workload`, `35cbe30` |
+| BIST, clean and with one stuck-at bit a macro | at most 50,000 cycles | 5,483 and 5,737 on the RTL of `35cbe30`; 3,004 and 3,004 on the final netlist of `route-17`, polled every 327 cycles | bench runs `bist`, `bist_fault`; `make bist-sim` |
+| Cells | about 50,000 | 100,118 synthesized (91,657 without buffers and ties), 105,688 placed; 114,728 in the final design of `route-17` | runs `route-18`, `route-17` |
+| Utilization over the core less the keep-out | 53% | 53.23% placed | `make check-floorplan`, `route-18` |
 | Aspect | 1.5:1 | 1.500 (272.16 x 181.44 um core) | run `route-17` |
 | SLVT share | at most 35% | 10.0% in the final design | `make check-route`, `route-17` |
 | Setup at SS | 0.943 ns | met in `shift`; -4.5 ps on 1 endpoint in `func`, `capture`, `bist` and `jtag`, the input `hout_ready` into `u_output.hout_data[251]`; met at TT and FF | `signoff run --only slack`, `route-17` |
@@ -73,19 +75,19 @@ runs.
 | Slew | at most 0.32 ns | met at SS, TT and FF in every mode | `signoff run --only electrical`, `route-17` |
 | Power, `workload` | about 85 mW | 134.3 mW, of which 91.3 mW are the macros (estimate: the macros' power is the specification's) | `signoff run --only power`, `route-17` |
 | IR drop | at most 2.4% | 1.62% on VDD, 2.11% on VSS (estimate, on that power) | `signoff run --only ir`, `route-17` |
-| Scan chains | 16, lengths within 2% | 16 of 1,209 to 1,210, shifting on the final netlist | `make scan-sim-final`, `route-17` |
+| Scan chains | 16, lengths within 2% | 16 of 1,209 to 1,210 placed (`route-18`); shifting on the final netlist of `route-17` | `make check-floorplan`, `make scan-sim-final` |
 | Scan-only wiring | under 5% of signal wire | 3.53% of 1,130,003 um | `make check-route`, `route-17` |
-| Coverage, lines and branches | at least 90% | 99.6% and 98.4% | `signoff run --only coverage`, `9004926` |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 29 of 30 and 19 of 20 (two survivors, listed under Open) | `signoff run --only mutants`, `9004926` |
+| Coverage, lines and branches | at least 90% | 99.7% and 98.4% | `make signoff-function`, `35cbe30` |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 29 of 30 and 19 of 20 (two survivors, listed under Open) | `make signoff-function`, `35cbe30` |
 
-The sign-off ran on the final database and GDS of `route-17` in two group runs side by side (`signoff run --only ...`),
-which cover every check but `clocks` and the constraint audits (`sdc`, `constrained`, `exceptions`). Those take over
-three hours on this design and had not run on `route-17` when these figures were written, so their results below are
-`route-16`'s. The function group ran on the same RTL and bench (`signoff-function`).
+The sign-off's function checks (`make signoff-function`) and its size check ran on the current RTL and bench. The
+layout and timing checks ran on the final database and GDS of `route-17` in two group runs side by side (`signoff run
+--only ...`), which cover every check but `clocks` and the constraint audits (`sdc`, `constrained`, `exceptions`).
+Those take over three hours on this design and had not run on `route-17`, so their results below are `route-16`'s.
 
 | Check | Result | Check | Result |
 |---|---|---|---|
-| lock, design, bench, coverage, mutants | pass (`9004926`) | placement, macros, grid | pass |
+| lock, design, bench, coverage, mutants | pass (`35cbe30`) | placement, macros, grid | pass |
 | size | open, 91,657 cells against 75,000 (synthesis of `35cbe30`) | routing | pass, 0 router markers, 1,130,189 um |
 | corners, parasitics | pass | lvs | pass |
 | power | pass, 134.3 mW | ir | pass, 1.62% and 2.11% |
@@ -109,6 +111,17 @@ three hours on this design and had not run on `route-17` when these figures were
 - Static IR drop: 1.62% on VDD and 2.11% on VSS against 2.4% on `route-17`, where `route-11` read 2.55% and 3.84%.
 - The supply-stack DRC rules of `route-16` (M7.W.2, M8.L.1, M8.S.1): the M7 pads are split into groups of at most six
   cuts and the M8 pads are bridged to their straps (`3df193d`).
+- BIST started and then stopped by a TAP reset while the pipeline drains: the controller lets every packet taken before
+  the start leave before it clears the tables and reopens the input (`253e939`). Bench run `bist_stop` stalls
+  `hout_ready` behind about ten held headers, starts BIST through the TAP and resets the TAP by `trst_n` and by five
+  `tms` cycles at 20, 150 and 400 cycles into the drain, and checks every header against the reference model, on the
+  tables and headers of the `backpressure` vectors. It failed
+  with 1,682 errors on the controller before the change.
+- Macro accesses in reset: the bench counts every read and write of each macro from power-up, allows one access up to
+  the first `clk` edge with `rst_n` low and none from then until the release. The table clear and the header buffer
+  banks' write ports are gated by the core reset (`7ce28ce`, `35cbe30`), and the workload run passes from 40 random
+  power-up states. `make bench-reset-fault` and `make bench-reset-clear-fault` show the check failing on tunnel way
+  requests held enabled in reset and on the table clear left active in reset.
 - Hold cells after the tree: the chains are reordered by clock leaf after the tree, and hold repair took 145 cells on
   `route-16` against 5,420 on `route-11`.
 - The interface specification says when each macro is enabled, including the one access that a request register's
@@ -137,17 +150,20 @@ three hours on this design and had not run on `route-17` when these figures were
   content changes. CI passed on the landing of `1b97ca9` in 30 minutes.
 
 ### Open
-- Setup at SS: -4.5 ps on one endpoint in `func`, `capture`, `bist` and `jtag`, the input `hout_ready` through its
-  input buffer, five gates and a hold delay cell into `u_output.hout_data[251]`. The routed repair read the design as
-  met by 0.7 ps and stopped, while the sign-off counts the port budget from a mean clock arrival of its own. The routed
-  repair now swaps until setup is met by 10 ps in its own reading; that change has not yet run to GDS.
-- DRC: 12 markers of M8.S.4, a rule that stock blocks do not break. An M8 polygon with an edge of 60 to 80 nm must stand
-  60 nm from its neighbours, and each marker spans a whole M8 strap in the macro band against the strap 40 nm beside it.
-  The short edges come where an M8 bridge of the supply stacks joins a strap or where a strap is cut around the other
-  net's bridge, though the shapes have not yet been traced one by one. No signal routes on M8, so the fix changes
-  supply shapes only. The deck ran on 107 of the die's 532 windows. `route-16`'s three supply-stack rules are gone.
+- The current RTL has not yet reached GDS. Run `route-18` is under way, and the whole sign-off of its result, with
+  the release bars, is still to run. Until then every layout and timing figure is `route-17`'s.
+- Setup at SS on `route-17`: -4.5 ps on one endpoint in `func`, `capture`, `bist` and `jtag`, the input `hout_ready`
+  through its input buffer, five gates and a hold delay cell into `u_output.hout_data[251]`. The routed repair read the
+  design as met by 0.7 ps and stopped, while the sign-off counts the port budget from a mean clock arrival of its own.
+  The routed repair now swaps until setup is met by 10 ps in its own reading (`df809d1`), which `route-18` is the
+  first run to use.
+- DRC on `route-17`: 12 markers of M8.S.4, a rule that stock blocks do not break. The sides of the M8 bridges, 67 and
+  73 nm long, stood 54 nm from the ends of the other net's strap where the strap was cut around them, against the 60 nm
+  that the rule asks. The cut now keeps 0.12 um at its ends (`1c45da3`), and the floorplan's supply-shape check, which
+  now tests M8.S.4 and M8.S.5, finds no such gap on `route-18`'s floorplan and 710 with `route-17`'s cut. The deck has
+  not yet run on a GDS with the new cut.
 - Clock slew at the typical corner: 16 of 19,624 clock pins over 60 ps on `route-16`. `route-17` caps the leaves of
-  gated trees at 7 sinks, and its `clocks` group has not yet run.
+  gated trees at 7 sinks, and its `clocks` group did not run.
 - The `record` check compares with `runs/signoff.csv`, which still holds the figures of `route-11`, since the groups
   of `route-16` and `route-17` ran without `--record`. The release run records its own.
 - The keep-out gives its process monitor no way in: the block brings no supply or signal into the square, owns M1 to
@@ -166,9 +182,12 @@ three hours on this design and had not run on `route-17` when these figures were
   smallest accepted depth of 96 bytes (`runs/depth.rst`). `make unit-cells` maps the RTL with its hierarchy kept and
   puts 34,856 cells in the option engine, 19,000 in the output stage, 9,210 in the parser, 8,958 in the tunnel lookup
   and 8,000 in the configuration store, of 90,215. Only a smaller design of these units would meet the estimate.
-- CI took 30 minutes on its last landing, against the 20 aimed at. Synthesis, the floorplan and the placement take
-  most of it (41 minutes on this machine in `route-17`), and the specification asks for the floorplan check and the
-  early sign-off on the placed design, so the placement stays in CI.
+- The bench's idle-cycle monitor counts macro reads only, so a macro write in an idle cycle would pass it. Core resets
+  after power-up, as in the runs `reset` and `bist_stop`, are not checked for macro accesses during the reset; only
+  the power-up reset is.
+- CI took 39 minutes on its last landing, against the 20 aimed at. Synthesis, the floorplan and the placement take
+  most of it, and the specification asks for the floorplan check and the early sign-off on the placed design, so the
+  placement stays in CI.
 - Release 1.0 has not been made. `make signoff` ran from a clean checkout through the views in `route-17`, but its
   sign-off with `--release` did not finish within the session, since the constraint audits alone take over three hours.
 - The block is one level, so flat timing across a hierarchy does not apply.
