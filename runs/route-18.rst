@@ -103,3 +103,28 @@ The clock tree
 
 The tree stage took 21 minutes. Setup after the tree is 16 ps worse than ``route-17``'s -4.9 ps, within what the
 routed repair took back on ``route-17`` (-14.3 ps to +0.7 ps).
+
+Global route
+============
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 271 slew violations.
+   [INFO RSZ-0038] Inserted 448 buffers in 240 nets.
+   global route: hold repair with scan mode at 1
+   [INFO RSZ-0032] Inserted 13 hold buffers.
+   M2         477540     267403   56.00%        0        0         0
+   M4         943929     491303   52.05%        0        0         0
+   M7         947433      50797    5.36%        0        0         0
+   Total overflow 0
+   global route: slow corner, setup WNS -12.0 ps TNS -12.0 ps, hold WNS 26.4 ps TNS 0.0 ps
+   global route: fast corner, setup WNS 187.2 ps TNS 0.0 ps, hold WNS 15.0 ps TNS 0.0 ps
+   global route: slow corner with scan mode at 1, setup WNS -29.3 ps, hold WNS 26.4 ps
+   global route: fast corner with scan mode at 1, setup WNS 187.2 ps, hold WNS 15.0 ps
+   global route: 0 pins over their slew limit with scan mode at 0
+
+The global route took 28 minutes and ended with no overflow, hold met at both corners in both scan mode values and no
+pin over its slew limit. Setup misses by 12.0 ps in the functional mode and by 29.3 ps with scan mode at 1, against
+-21.6 and -28.6 ps on ``route-17`` at the same point, so the detailed route was let run. It started at 05:26 on 14
+threads. The congestion map of this stage is ``runs/tenon_ogw_congestion.png``, and ``runs/tenon_ogw_place.png`` is
+this run's placement.

@@ -8,12 +8,12 @@ forwarding. Headers that it cannot process leave on a credit-based punt port. It
 
 ![Placed layout](runs/tenon_ogw_place.png)
 
-The picture is the placed design of run `route-17` (RTL `faf78d0`, flow `1313b40`): the twelve macros in blue, the
+The picture is the placed design of run `route-18` (RTL `35cbe30`, flow `1c45da3`): the twelve macros in blue, the
 process-monitor keep-out in red, flip-flops in orange and other cells in grey-blue, the M9 supply straps outlined (VDD
 red, VSS blue), and the pins in green on the west, east and south edges. The north band holds the eight lookup and
 template macros, with the 2.16 um gap between the two class ways east of the keep-out, and the four header buffer banks
-sit in the south half. The global route's congestion map of `route-17` is `runs/tenon_ogw_congestion.png`, and its
-routed picture, drawn from the final GDS, is `runs/tenon_ogw_route.png`.
+sit in the south half. The global route's congestion map of `route-18` is `runs/tenon_ogw_congestion.png`. The
+routed picture, `runs/tenon_ogw_route.png`, is still drawn from the final GDS of `route-17`.
 
 ## Status
 
@@ -53,8 +53,8 @@ The flow has changed since the freeze, each time for a reason that a run gave:
 | `fd32005`, `1c45da3` | the cut in an M8 strap around the other net's shapes keeps 0.12 um at its ends, and the floorplan's supply-shape check tests M8.S.4 and M8.S.5 | `route-17`'s 12 markers of M8.S.4, where bridge sides stood 54 nm from strap ends (`runs/route-17.rst`, `runs/route-18.rst`) |
 
 Run `route-18` (`runs/route-18.rst`) takes the current RTL, `35cbe30`, through the current flow, `1c45da3`.
-It had passed synthesis, the floorplan, the placement and the clock tree when this README was written, and
-its global and detailed routes were still to come. The layout figures below are therefore still those of `route-17` (`runs/route-17.rst`), which took the RTL
+It had passed synthesis, the floorplan, the placement, the clock tree and the global route (no overflow,
+setup -12.0 ps, hold met) when this README was written, and its detailed route was running. The layout figures below are therefore still those of `route-17` (`runs/route-17.rst`), which took the RTL
 of `faf78d0` through the flow of `1313b40` from a clean checkout to GDS and the hand-off views. The RTL changes since
 `faf78d0` add one state to the BIST controller and two reset gates in front of macro enables, so `route-17` shows the
 layout of nearly the same design, not of this one. The function checks, the size check and the placement figures come
