@@ -100,7 +100,7 @@ ci:
 # uses SIGNOFF_CORES threads; the own checks run one at a time on the remaining cores, and its log is printed at the end.
 FINAL_RESULTS := build/flow/results/asap7/tenon_ogw/base
 SIGNOFF_OWN_STEPS := check-route check-route-fault scan-mode-fault xcheck-final xcheck-fault scan-sim-final \
-	scan-sim-fault-final bist-sim bist-sim-fault views-check views-check-fault
+	scan-sim-fault-final bist-sim bist-sim-fault views-check views-check-fault bench-reset-fault bench-reset-clear-fault
 
 signoff: final views
 	@mkdir -p build/signoff; passed=0; failed=0; \

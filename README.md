@@ -218,12 +218,14 @@ steps passed and failed, and the minutes taken.
 with the release bars (`--release`, under which an open item fails) and records its figures, and beside it the
 project's own checks on the routed design and the final netlist: the routed target check, the four-state
 reset check, the scan shift simulation through all sixteen chains, the BIST simulation and the view checks, each with
-its fault case, and the fault case of the flow's scan mode check. It
+its fault case, the fault case of the flow's scan mode check and the two fault cases of the bench's power-up reset
+check. It
 takes hours. Other targets:
 
 | Target | What it does |
 |---|---|
 | `make bench` | builds the testbench and runs every run on the RTL |
+| `make bench-reset-fault`, `make bench-reset-clear-fault` | show the bench's power-up reset check rejecting tunnel way requests held enabled in reset and the table clear left active in reset |
 | `make vectors` | regenerates `tests/cases/` from the reference model |
 | `make unit-option` | the option engine's unit bench |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow up to that stage; a stage is redone only when its inputs' content changes |
