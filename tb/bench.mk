@@ -30,7 +30,7 @@ endif
 
 BENCH_BINARY := $(BENCH_DIR)/obj/V$(BENCH_TOP)
 
-.PHONY: bench bench-build bench-reset-fault bench-reset-clear-fault
+.PHONY: bench bench-build bench-reset-fault bench-reset-clear-fault bench-write-fault bench-core-reset-fault
 
 bench-build: $(BENCH_BINARY)
 
@@ -124,3 +124,53 @@ bench-reset-clear-fault: $(BENCH_VECTORS)
 	$(call bench_fault_build,$(BENCH_RESET_CLEAR_FAULT),rtl/ogw_table_init.sv,$(BENCH_RESET_CLEAR_FAULT_RTL))
 	$(call bench_fault_runs,$(BENCH_RESET_CLEAR_FAULT),$(BENCH_RESET_CLEAR_FAULT_ERROR))
 	@echo "$@: PASS, the bench rejected class and template writes on every clk edge of the reset from every start"
+
+# Write and core reset faults
+# Each target builds the bench on RTL with one fault and runs one run from the bench's own start of zeros. It passes
+# when the run fails, its first error matches the check's line, and the number of such lines meets the expectation.
+
+# Run $(2) in folder $(1), expecting the first error and a count of lines, tested by $(4), that match $(3)
+define bench_fault_run
+	@log=$(1)/$(2).log; \
+	$(1)/obj/V$(BENCH_TOP) +test=$(2) +period_ns=$(BENCH_PERIOD_NS) +cases=$(BENCH_CASES) +verilator+quiet > $$log 2>&1; \
+	count=$$(grep -c '$(3)' $$log); \
+	if [ $$count $(4) ] && grep -q '^BENCH FAIL' $$log && grep -m 1 '^ERROR' $$log | grep -q '$(3)'; then \
+	  echo "$@: rejected in run $(2) with $$count error lines, the first $$(grep -m 1 '$(3)' $$log | cut -d ' ' -f 4-)"; \
+	else \
+	  echo "$@: FAIL, run $(2) not rejected as expected ($$count error lines of the check)"; \
+	  grep -m 3 '^ERROR' $$log; grep -v '^- ' $$log | tail -n 3; exit 1; \
+	fi
+endef
+
+# Show the write monitor rejecting a class way write enable that also fires on the option lookups of odd keys, which
+# writes both ways where they should be read
+BENCH_WRITE_FAULT := $(BENCH_DIR)-write-fault
+BENCH_WRITE_FAULT_RTL := $(BENCH_WRITE_FAULT)/ogw_class_lookup.sv
+BENCH_WRITE_FAULT_ERROR := ^ERROR .* macro [45] written in a cycle with no table clear, configuration write, BIST run or header beat$$
+
+bench-write-fault: $(BENCH_VECTORS)
+	@mkdir -p $(BENCH_WRITE_FAULT)
+	@sed "s/assign write = table_clear.active | command_fire & class_command.write/& | accept \& item_option \& item_key[0]/" \
+	  rtl/ogw_class_lookup.sv > $(BENCH_WRITE_FAULT_RTL)
+	@echo "$@: building with the class way write enable also raised on option lookups of odd keys"
+	$(call bench_fault_build,$(BENCH_WRITE_FAULT),rtl/ogw_class_lookup.sv,$(BENCH_WRITE_FAULT_RTL))
+	$(call bench_fault_run,$(BENCH_WRITE_FAULT),workload,$(BENCH_WRITE_FAULT_ERROR),-ge 1)
+	@echo "$@: PASS, the bench rejected class way writes on option lookups"
+
+# Show the reset check rejecting the BIST broadcast register held for three clk edges into a core reset, which keeps
+# March C- accessing the selected macros. From a start of zeros the register is idle through the power-up reset. The
+# bist run resets the core 600 cycles into a run of all twelve macros, where the March address lies above the 64
+# entries of the header buffer banks, so at least the eight table macros are accessed.
+BENCH_CORE_RESET_FAULT := $(BENCH_DIR)-core-reset-fault
+BENCH_CORE_RESET_FAULT_RTL := $(BENCH_CORE_RESET_FAULT)/ogw_bist_controller.sv
+BENCH_CORE_RESET_FAULT_ERROR := ^ERROR .* macro [0-9]* accessed 3 times ([0-9]* reads, [0-9]* writes) in core reset 1 after the first clk edge$$
+
+bench-core-reset-fault: $(BENCH_VECTORS)
+	@mkdir -p $(BENCH_CORE_RESET_FAULT)
+	@sed -e "s/^  bist_command_t operation;$$/&\n  logic [2:0] reset_edges;\n  always_ff @(posedge clk) reset_edges <= reset ? {reset_edges[1:0], 1'b1} : 3'd0;/" \
+	  -e "/Register the broadcast/,/bist_command <= '0;/s/if (reset) begin/if (reset \&\& !reset_edges[2]) begin\n    end else if (reset) begin/" \
+	  rtl/ogw_bist_controller.sv > $(BENCH_CORE_RESET_FAULT_RTL)
+	@echo "$@: building with the BIST broadcast register held for three clk edges into each core reset"
+	$(call bench_fault_build,$(BENCH_CORE_RESET_FAULT),rtl/ogw_bist_controller.sv,$(BENCH_CORE_RESET_FAULT_RTL))
+	$(call bench_fault_run,$(BENCH_CORE_RESET_FAULT),bist,$(BENCH_CORE_RESET_FAULT_ERROR),-ge 8)
+	@echo "$@: PASS, the bench rejected March C- accesses after the first clk edge of a core reset"

@@ -210,6 +210,7 @@ module tenon_ogw_tb;
 
   // End the run with its verdict
   task automatic finish_run();
+    check_write_allowances();
     if (tap.edge_errors > 0) fail($sformatf("tdo changed on a rising tck edge %0d times", tap.edge_errors));
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -484,6 +485,145 @@ module tenon_ogw_tb;
     enable_quiet = rst_n && hin_ready && input_position == input_beats.size() && beat_in_packet == 0
                    && output_position == expected_beats.size() && punt_position == expected_flits.size();
   end
+
+  // Macro write monitor
+  // A macro is written only by the table clear after a reset or a BIST run, by a configuration write that names it, by
+  // March C- on a selected macro, or, for the header buffer banks, with a beat that the block takes. Each beat among the
+  // first eight of a packet allows one write of every bank, and each write command among them one write of the way
+  // that it names, or of both template copies. A write spends an allowance of its macro. Any other write must fall in
+  // the clear window after a reset, for the table macros, or in a BIST window. Edges with rst_n low are left to the
+  // reset monitor. The allowances are counted on the rising edge that takes the beat and spent on the falling edge after
+  // the write, so a write in the cycle after its beat finds its allowance.
+  localparam logic [MACROS-1:0] TABLE_MACROS = MACROS'((1 << ogw_pkg::MACRO_BUFFER_0) - 1);
+
+  longint           write_allowance [MACROS];
+  longint           monitor_writes [MACROS];
+  longint           clear_writes [MACROS];
+  logic             edge_in_reset = 1'b0;
+  int               allowance_beat = 0;
+  logic             allowance_configuration = 1'b0;
+  logic             clear_window = 1'b0;
+  logic             bist_window = 1'b0;
+  logic             bist_window_stopped = 1'b0;
+  logic [MACROS-1:0] bist_window_mask = '0;
+  realtime          bist_window_time = 0.0;
+  logic             bist_start_pending = 1'b0;
+  logic [MACROS-1:0] bist_start_mask = '0;
+  realtime          bist_start_armed_time = 0.0;
+  longint           writes_spent = 0;
+  longint           writes_cleared = 0;
+  longint           writes_in_bist = 0;
+
+  // Open a BIST window on the Update-DR of the next start that the bench shifts
+  function automatic void expect_bist_start(input logic [MACROS-1:0] mask);
+    bist_start_pending = 1'b1;
+    bist_start_mask = mask;
+    bist_start_armed_time = $realtime;
+  endfunction
+
+  // Count the writes that the beats taken at hin allow
+  always @(posedge clk) begin : write_allowances
+    edge_in_reset = !rst_n;
+    if (!rst_n) begin
+      allowance_beat = 0;
+    end else if (hin_valid && hin_ready) begin
+      if (allowance_beat == 0) allowance_configuration = hin_meta[63];
+      if (allowance_beat < 8) begin
+        for (int m = ogw_pkg::MACRO_BUFFER_0; m < MACROS; m++) write_allowance[m]++;
+        if (allowance_configuration && hin_data[255:248] == 8'h01) begin
+          if (hin_data[247:240] == 8'd0 && hin_data[239:232] < 8'd4) begin
+            write_allowance[ogw_pkg::MACRO_TUNNEL_0 + int'(hin_data[233:232])]++;
+          end
+          if (hin_data[247:240] == 8'd1 && hin_data[239:232] < 8'd2) begin
+            write_allowance[ogw_pkg::MACRO_CLASS_0 + int'(hin_data[232])]++;
+          end
+          if (hin_data[247:240] == 8'd2) begin
+            write_allowance[ogw_pkg::MACRO_TEMPLATE_0]++;
+            write_allowance[ogw_pkg::MACRO_TEMPLATE_0 + 1]++;
+          end
+        end
+      end
+      allowance_beat = hin_last ? 0 : allowance_beat + 1;
+    end
+  end
+
+  // Open the clear window when rst_n rises
+  always @(posedge rst_n) begin
+    clear_window = 1'b1;
+    foreach (clear_writes[m]) clear_writes[m] = 0;
+  end
+
+  always @(negedge clk) begin : write_monitor
+    logic [MACROS-1:0] free;
+    longint writes;
+
+    // Open a BIST window on the start's update, and note a TAP reset that stops the run
+    if (bist_start_pending && tap.update_time > bist_start_armed_time) begin
+      bist_start_pending = 1'b0;
+      bist_window = 1'b1;
+      bist_window_stopped = 1'b0;
+      bist_window_mask = bist_start_mask;
+      bist_window_time = tap.update_time;
+    end
+    if (bist_window && tap.reset_time > bist_window_time) bist_window_stopped = 1'b1;
+
+    // Check the writes of the last rising edge
+    // A start with no macro selected leaves the tables unchanged, and any other run clears every table after March C-.
+    free = '0;
+    if (clear_window) free |= TABLE_MACROS;
+    if (bist_window && bist_window_mask != '0) free |= bist_window_mask | TABLE_MACROS;
+    for (int m = 0; m < MACROS; m++) begin
+      writes = ogw_fault_pkg::write_count[m] - monitor_writes[m];
+      monitor_writes[m] = ogw_fault_pkg::write_count[m];
+      if (edge_in_reset || writes == 0) continue;
+      if (clear_window) clear_writes[m] += writes;
+      while (writes > 0 && write_allowance[m] > 0) begin
+        writes--;
+        write_allowance[m]--;
+        writes_spent++;
+      end
+      if (writes > 0 && !free[m]) begin
+        fail($sformatf("macro %0d written in a cycle with no table clear, configuration write, BIST run or header beat",
+                       m));
+      end else if (clear_window && TABLE_MACROS[m]) begin
+        writes_cleared += writes;
+      end else begin
+        writes_in_bist += writes;
+      end
+    end
+
+    // Drop the allowances and the BIST window in reset, since the reset ends every transfer and run
+    if (edge_in_reset) begin
+      foreach (write_allowance[m]) write_allowance[m] = 0;
+      bist_window = 1'b0;
+    end
+
+    // Close the clear window once a beat can be taken, after one write of every table entry
+    if (clear_window && !edge_in_reset && hin_ready) begin
+      clear_window = 1'b0;
+      for (int m = 0; m < MACROS; m++) begin
+        if (clear_writes[m] != (TABLE_MACROS[m] ? 256 : 0)) begin
+          fail($sformatf("macro %0d written %0d times by the table clear after a reset, expected %0d", m,
+                         clear_writes[m], TABLE_MACROS[m] ? 256 : 0));
+        end
+      end
+    end
+
+    // Close the window of a stopped run once the input takes a first beat again, after the run's table clear
+    if (bist_window && bist_window_stopped && hin_ready && allowance_beat == 0) bist_window = 1'b0;
+  end
+
+  // Check that every allowed write was made
+  function automatic void check_write_allowances();
+    $display("[%s] macro writes: %0d for beats and write commands, %0d by table clears after a reset, %0d in BIST runs",
+             test_name, writes_spent, writes_cleared, writes_in_bist);
+    for (int m = 0; m < MACROS; m++) begin
+      if (write_allowance[m] != 0) begin
+        fail($sformatf("macro %0d: %0d writes for configuration writes or header beats taken were never made", m,
+                       write_allowance[m]));
+      end
+    end
+  endfunction
 
   // Forwarded data in scan mode
   // In scan mode each SRAM wrapper returns the write data of the request cycle in place of the macro output, and the
@@ -808,35 +948,18 @@ module tenon_ogw_tb;
   endfunction
 
   // Power-up resets of both domains
-  // Hold trst_n with rst_n and release it first, so that no TAP state from before reset can start a BIST. At the first
-  // clk edge with rst_n low each macro sees its request register's power-up value and may be read or written once, as
-  // the interface specification allows. Each macro's reads and writes are counted from time zero to that edge, must
-  // then hold until the release, and the lookup read check counts from the reads taken after that edge.
+  // Hold trst_n with rst_n and release it first, so that no TAP state from before reset can start a BIST. The reset
+  // monitor checks the macro accesses of this reset as of every other, and the lookup read check counts from the
+  // reads taken after its first clk edge.
   task automatic power_up();
-    longint power_up_writes [MACROS];
-    longint reads;
-    longint writes;
-    for (int m = 0; m < MACROS; m++) begin
-      power_up_reads[m] = ogw_fault_pkg::read_count[m];
-      power_up_writes[m] = ogw_fault_pkg::write_count[m];
-    end
     #(0.25 * period_ns);
     rst_n = 1'b0;
     tap.trst_n = 1'b0;
 
-    // Take the counts after the first edge in reset, once the models have counted on it
+    // Take the read counts after the first edge in reset, once the models have counted on it
     @(posedge clk);
     @(negedge clk);
-    for (int m = 0; m < MACROS; m++) begin
-      reads = ogw_fault_pkg::read_count[m] - power_up_reads[m];
-      writes = ogw_fault_pkg::write_count[m] - power_up_writes[m];
-      if (reads + writes > 1) begin
-        fail($sformatf("macro %0d accessed %0d times (%0d reads, %0d writes) by the first clk edge in reset", m,
-                       reads + writes, reads, writes));
-      end
-      power_up_reads[m] = ogw_fault_pkg::read_count[m];
-      power_up_writes[m] = ogw_fault_pkg::write_count[m];
-    end
+    for (int m = 0; m < MACROS; m++) power_up_reads[m] = ogw_fault_pkg::read_count[m];
     @(posedge clk);
     reset_check_armed = 1'b1;
     repeat (8) @(posedge clk);
@@ -846,19 +969,63 @@ module tenon_ogw_tb;
     tap.edge_check = 1'b1;
     repeat (2) @(posedge clk);
     #(0.5 * period_ns);
-
-    // Check that no macro was read or written after the first edge in reset
-    for (int m = 0; m < MACROS; m++) begin
-      reads = ogw_fault_pkg::read_count[m] - power_up_reads[m];
-      writes = ogw_fault_pkg::write_count[m] - power_up_writes[m];
-      if (reads + writes != 0) begin
-        fail($sformatf("macro %0d accessed %0d times (%0d reads, %0d writes) in reset after the first clk edge", m,
-                       reads + writes, reads, writes));
-      end
-    end
     rst_n = 1'b1;
     tap.reset_by_tms();
   endtask
+
+  // Macro accesses in each core reset
+  // At the first clk edge with rst_n low each macro sees its request register's value and may be read or written once,
+  // as the interface specification allows, and from then until rst_n rises it stays idle. This holds for the power-up
+  // reset, named "reset" in the messages, and for every core reset that a run applies after it. The models count on
+  // the rising edge, so the counts after the first edge are taken on the falling edge.
+  int           core_resets = 0;
+
+  always @(negedge rst_n) begin : reset_access_monitor
+    longint reads_before [MACROS];
+    longint writes_before [MACROS];
+    longint reads;
+    longint writes;
+    longint accesses;
+    string name;
+
+    name = (core_resets == 0) ? "reset" : $sformatf("core reset %0d", core_resets);
+    core_resets++;
+    for (int m = 0; m < MACROS; m++) begin
+      reads_before[m] = ogw_fault_pkg::read_count[m];
+      writes_before[m] = ogw_fault_pkg::write_count[m];
+    end
+
+    // Allow one access up to the first edge in reset
+    @(posedge clk or posedge rst_n);
+    if (!rst_n) begin
+      @(negedge clk);
+      for (int m = 0; m < MACROS; m++) begin
+        reads = ogw_fault_pkg::read_count[m] - reads_before[m];
+        writes = ogw_fault_pkg::write_count[m] - writes_before[m];
+        if (reads + writes > 1) begin
+          fail($sformatf("macro %0d accessed %0d times (%0d reads, %0d writes) by the first clk edge in %s", m,
+                         reads + writes, reads, writes, name));
+        end
+        reads_before[m] = ogw_fault_pkg::read_count[m];
+        writes_before[m] = ogw_fault_pkg::write_count[m];
+      end
+      if (!rst_n) @(posedge rst_n);
+    end
+
+    // Allow none from then until rst_n rises
+    accesses = 0;
+    for (int m = 0; m < MACROS; m++) begin
+      reads = ogw_fault_pkg::read_count[m] - reads_before[m];
+      writes = ogw_fault_pkg::write_count[m] - writes_before[m];
+      accesses += reads + writes;
+      if (reads + writes != 0) begin
+        fail($sformatf("macro %0d accessed %0d times (%0d reads, %0d writes) in %s after the first clk edge", m,
+                       reads + writes, reads, writes, name));
+      end
+    end
+    $display("[%s] %s: %0d macro accesses from the first clk edge in reset to the rise of rst_n", test_name, name,
+             accesses);
+  end
 
   // Assert rst_n between clk edges, check the port gating, and release it between edges
   task automatic core_reset(input int low_cycles, input int credit_pulses, input string label);
@@ -954,6 +1121,7 @@ module tenon_ogw_tb;
 
   task automatic bist_start(input logic [11:0] mask, output realtime update_time);
     logic [127:0] captured;
+    expect_bist_start(mask);
     tap.shift_dr(128, bist_word(1'b1, mask), captured);
     update_time = tap.update_time;
   endtask
@@ -970,6 +1138,7 @@ module tenon_ogw_tb;
       if (status[0]) break;
     end
     done_time = tap.first_bit_time;
+    if (status[0]) bist_window = 1'b0;
     if (!status[0]) fail($sformatf("%s: BIST not done after %0d polls", label, polls));
     if (status[1]) fail($sformatf("%s: BIST running and done together", label));
   endtask
@@ -1587,6 +1756,7 @@ module tenon_ogw_tb;
 
     // Start while the last headers are held inside by forwarding
     hout_mode = HOUT_STALLED;
+    expect_bist_start(12'hFFF);
     tap.update_from_pause();
     update_time = tap.update_time;
     repeat (32) @(posedge clk);
@@ -1673,6 +1843,7 @@ module tenon_ogw_tb;
     end
     select_instruction(IR_BIST, "BIST select");
     tap.shift_dr_to_pause(128, bist_word(1'b1, 12'hFF0), captured);
+    expect_bist_start(12'hFF0);
     @(negedge tck);
     fork
       begin
