@@ -23,6 +23,8 @@ help:
 	@echo "                      show the power-up reset check rejecting macro requests held enabled in reset"
 	@echo "make bench-reset-clear-fault"
 	@echo "                      show it rejecting the table clear left active in reset"
+	@echo "make bench-write-fault | bench-core-reset-fault"
+	@echo "                      show the bench rejecting a stray class way write and a macro request held into a core reset"
 	@echo "make unit-option      the option engine's unit bench"
 	@echo "make unit-header-buffer"
 	@echo "                      the header buffer's unit bench; unit-header-buffer-fault shows it failing"
@@ -100,7 +102,8 @@ ci:
 # uses SIGNOFF_CORES threads; the own checks run one at a time on the remaining cores, and its log is printed at the end.
 FINAL_RESULTS := build/flow/results/asap7/tenon_ogw/base
 SIGNOFF_OWN_STEPS := check-route check-route-fault scan-mode-fault xcheck-final xcheck-fault scan-sim-final \
-	scan-sim-fault-final bist-sim bist-sim-fault views-check views-check-fault bench-reset-fault bench-reset-clear-fault
+	scan-sim-fault-final bist-sim bist-sim-fault views-check views-check-fault bench-reset-fault bench-reset-clear-fault \
+	bench-write-fault bench-core-reset-fault
 
 signoff: final views
 	@mkdir -p build/signoff; passed=0; failed=0; \

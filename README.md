@@ -62,9 +62,9 @@ from the current RTL, as the tables say.
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| Throughput, four-beat four-option headers | at most 4.0 cycles a header | 4.000 | bench run `workload`, `35cbe30` |
-| Throughput, longer headers | slot ratio at most 1.0 | 0.8766 | bench run `long`, `35cbe30` |
-| Latency, first beat in to first beat out | at most 24 cycles | 20 | bench run `workload`, `35cbe30` |
+| Throughput, four-beat four-option headers | at most 4.0 cycles a header | 4.000 | bench run `workload`, `1d99443` |
+| Throughput, longer headers | slot ratio at most 1.0 | 0.8766 | bench run `long`, `1d99443` |
+| Latency, first beat in to first beat out | at most 24 cycles | 20 | bench run `workload`, `1d99443` |
 | BIST, clean and with one stuck-at bit a macro | at most 50,000 cycles | 5,483 and 5,737 on the RTL of `35cbe30`; 3,004 and 3,004 on the final netlist of `route-17`, polled every 327 cycles | bench runs `bist`, `bist_fault`; `make bist-sim` |
 | Cells | about 50,000 | 100,118 synthesized (91,657 without buffers and ties), 105,688 placed; 114,728 in the final design of `route-17` | runs `route-18`, `route-17` |
 | Utilization over the core less the keep-out | 53% | 53.23% placed | `make check-floorplan`, `route-18` |
@@ -77,8 +77,8 @@ from the current RTL, as the tables say.
 | IR drop | at most 2.4% | 1.62% on VDD, 2.11% on VSS (estimate, on that power) | `signoff run --only ir`, `route-17` |
 | Scan chains | 16, lengths within 2% | 16 of 1,209 to 1,210 placed (`route-18`); shifting on the final netlist of `route-17` | `make check-floorplan`, `make scan-sim-final` |
 | Scan-only wiring | under 5% of signal wire | 3.53% of 1,130,003 um | `make check-route`, `route-17` |
-| Coverage, lines and branches | at least 90% | 99.7% and 98.4% | `make signoff-function`, `35cbe30` |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 29 of 30 and 19 of 20 (two survivors, listed under Open) | `make signoff-function`, `35cbe30` |
+| Coverage, lines and branches | at least 90% | 99.7% and 98.4% | `make signoff-function`, `1d99443` |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 29 of 30 and 19 of 20 (two survivors, listed under Open) | `make signoff-function`, `1d99443` |
 
 The sign-off's function checks (`make signoff-function`) and its size check ran on the current RTL and bench. The
 layout and timing checks ran on the final database and GDS of `route-17` in two group runs side by side (`signoff run
@@ -87,7 +87,7 @@ Those take over three hours on this design and had not run on `route-17`, so the
 
 | Check | Result | Check | Result |
 |---|---|---|---|
-| lock, design, bench, coverage, mutants | pass (`35cbe30`) | placement, macros, grid | pass |
+| lock, design, bench, coverage, mutants | pass (`1d99443`) | placement, macros, grid | pass |
 | size | open, 91,657 cells against 75,000 (synthesis of `35cbe30`) | routing | pass, 0 router markers, 1,130,189 um |
 | corners, parasitics | pass | lvs | pass |
 | power | pass, 134.3 mW | ir | pass, 1.62% and 2.11% |
@@ -117,11 +117,13 @@ Those take over three hours on this design and had not run on `route-17`, so the
   `tms` cycles at 20, 150 and 400 cycles into the drain, and checks every header against the reference model, on the
   tables and headers of the `backpressure` vectors. It failed
   with 1,682 errors on the controller before the change.
-- Macro accesses in reset: the bench counts every read and write of each macro from power-up, allows one access up to
-  the first `clk` edge with `rst_n` low and none from then until the release. The table clear and the header buffer
+- Macro accesses in reset and idle writes: the bench counts every read and write of each macro, allows one access up
+  to the first `clk` edge with `rst_n` low and none from then until the release, at power-up and at every later core
+  reset, and fails any write that no table clear, configuration write, BIST run or header beat accounts for. The table clear and the header buffer
   banks' write ports are gated by the core reset (`7ce28ce`, `35cbe30`), and the workload run passes from 40 random
   power-up states. `make bench-reset-fault` and `make bench-reset-clear-fault` show the check failing on tunnel way
-  requests held enabled in reset and on the table clear left active in reset.
+  requests held enabled in reset and on the table clear left active in reset, `make bench-core-reset-fault` on the BIST
+  command held for three edges into a later core reset, and `make bench-write-fault` on a class way written on lookups.
 - Hold cells after the tree: the chains are reordered by clock leaf after the tree, and hold repair took 145 cells on
   `route-16` against 5,420 on `route-11`.
 - The interface specification says when each macro is enabled, including the one access that a request register's
@@ -182,9 +184,8 @@ Those take over three hours on this design and had not run on `route-17`, so the
   smallest accepted depth of 96 bytes (`runs/depth.rst`). `make unit-cells` maps the RTL with its hierarchy kept and
   puts 34,856 cells in the option engine, 19,000 in the output stage, 9,210 in the parser, 8,958 in the tunnel lookup
   and 8,000 in the configuration store, of 90,215. Only a smaller design of these units would meet the estimate.
-- The bench's idle-cycle monitor counts macro reads only, so a macro write in an idle cycle would pass it. Core resets
-  after power-up, as in the runs `reset` and `bist_stop`, are not checked for macro accesses during the reset; only
-  the power-up reset is.
+- The bench does not check macro reads on the two `clk` edges between `rst_n` rising and the block's internal release,
+  nor during the table clear that follows; writes there are counted (256 for each table macro).
 - CI took 39 minutes on its last landing, against the 20 aimed at. Synthesis, the floorplan and the placement take
   most of it, and the specification asks for the floorplan check and the early sign-off on the placed design, so the
   placement stays in CI.
@@ -218,14 +219,14 @@ steps passed and failed, and the minutes taken.
 with the release bars (`--release`, under which an open item fails) and records its figures, and beside it the
 project's own checks on the routed design and the final netlist: the routed target check, the four-state
 reset check, the scan shift simulation through all sixteen chains, the BIST simulation and the view checks, each with
-its fault case, the fault case of the flow's scan mode check and the two fault cases of the bench's power-up reset
-check. It
+its fault case, the fault case of the flow's scan mode check and the four fault cases of the bench's reset and write
+checks. It
 takes hours. Other targets:
 
 | Target | What it does |
 |---|---|
 | `make bench` | builds the testbench and runs every run on the RTL |
-| `make bench-reset-fault`, `make bench-reset-clear-fault` | show the bench's power-up reset check rejecting tunnel way requests held enabled in reset and the table clear left active in reset |
+| `make bench-reset-fault`, `make bench-reset-clear-fault`, `make bench-core-reset-fault`, `make bench-write-fault` | show the bench's reset and write checks rejecting tunnel way requests held enabled in reset, the table clear left active in reset, the BIST command held into a later core reset and a stray class way write |
 | `make vectors` | regenerates `tests/cases/` from the reference model |
 | `make unit-option` | the option engine's unit bench |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow up to that stage; a stage is redone only when its inputs' content changes |
