@@ -9,8 +9,12 @@ set db [ord::get_db]
 set swap_list $::env(RESULTS_DIR)/5_4_eco_swaps.txt
 set file [open $swap_list r]
 set swaps 0
+# Split each line at its last space rather than as a Tcl list, since a list read would drop the backslashes that the
+# database keeps in bus-like names such as bist_command\[12\]$_SDFF_PN0_
 while { [gets $file line] >= 0 } {
-  lassign $line name master_name
+  set cut [string last " " $line]
+  set name [string range $line 0 [expr { $cut - 1 }]]
+  set master_name [string range $line [expr { $cut + 1 }] end]
   set inst [$block findInst $name]
   set master [$db findMaster $master_name]
   if { $inst eq "NULL" || $master eq "NULL" } {

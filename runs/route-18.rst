@@ -128,3 +128,60 @@ pin over its slew limit. Setup misses by 12.0 ps in the functional mode and by 2
 -21.6 and -28.6 ps on ``route-17`` at the same point, so the detailed route was let run. It started at 05:26 on 14
 threads. The congestion map of this stage is ``runs/tenon_ogw_congestion.png``, and ``runs/tenon_ogw_place.png`` is
 this run's placement.
+
+The detailed route
+==================
+
+.. code-block:: text
+
+   iteration                violations   elapsed
+   0  full reroute          45,090       0:37:34   (peak 33.1 GB)
+   1  full reroute           8,171       0:59:12   (peak 37.1 GB)
+   2  full reroute           6,454       0:38:48
+   3  repair                   328       0:26:18
+   4  repair                    18
+   5  guides tiles               0       0:00:06
+   total                         0       2:49:43   peak 37.1 GB
+
+   [INFO DRT-0198] Complete detail routing.
+
+The route ended clean on 14 threads in 2 h 50 min, 55 minutes faster than ``route-17``'s, with a first pass of 45,090
+violations against 45,814 and the same 37.1 GB peak.
+
+The routed repair
+=================
+
+.. code-block:: text
+
+   eco: routed, scan mode at 0, slow corner, setup WNS -32.8 ps TNS -176.4 ps, hold WNS 29.3 ps TNS 0.0 ps
+   eco: routed, scan mode at 0, fast corner, setup WNS 192.1 ps TNS 0.0 ps, hold WNS -4.8 ps TNS -9.3 ps
+   eco: routed, scan mode at 1, slow corner, setup WNS -50.3 ps TNS -271.2 ps, hold WNS 29.3 ps TNS 0.0 ps
+   eco: 0 pins over their slew limit at the slow corner
+   eco: setup, scan mode at 0, round 1, 60 endpoints under 10.0 ps, 197 swaps, WNS now -11.1 ps
+   eco: setup, scan mode at 0, round 5, 1 endpoints under 10.0 ps, 4 swaps, WNS now 10.2 ps
+   eco: setup, scan mode at 1, round 4, 1 endpoints under 10.0 ps, 4 swaps, WNS now 10.1 ps
+   eco: hold, scan mode at 0, round 1, 2 endpoints under 0.0 ps, 3 swaps, WNS now 3.2 ps
+   eco: 207 threshold voltage swaps kept
+   eco: after repair, scan mode at 0, slow corner, setup WNS 10.2 ps TNS 0.0 ps, hold WNS 29.3 ps TNS 0.0 ps
+   eco: after repair, scan mode at 0, fast corner, setup WNS 192.1 ps TNS 0.0 ps, hold WNS 3.2 ps TNS 0.0 ps
+   eco: after repair, scan mode at 1, slow corner, setup WNS 10.1 ps TNS 0.0 ps, hold WNS 29.3 ps TNS 0.0 ps
+   eco: after repair, scan mode at 1, fast corner, setup WNS 192.1 ps TNS 0.0 ps, hold WNS 3.2 ps TNS 0.0 ps
+
+The extracted route read 21 ps worse in setup than the global route in the functional mode and 21 ps worse with scan
+mode at 1, and missed hold by 4.8 ps at the fast corner. The repair's swaps, 207 in all, brought setup to the 10 ps
+margin in both scan mode values and hold to +3.2 ps, with no pin over its slew limit. These are the flow's figures;
+the sign-off's follow once it has run.
+
+The swaps were chosen as above, but their first application stopped at once:
+
+.. code-block:: text
+
+   [ERROR FLW-0923] eco apply: u_bist_controller.bist_command\[12\]$_SDFF_PN0_ SDFHx1_ASAP7_75t_SL names no instance or master of the database
+
+``flow/eco_apply.tcl`` read each line of the swap list as a Tcl list, which drops the backslashes that the database
+keeps in bus-like instance names. None of ``route-17``'s 41 swaps had such a name. The script now splits each line at
+its last space, and the second application took all 207 swaps:
+
+.. code-block:: text
+
+   eco apply: 207 threshold voltage swaps applied to the routed database
