@@ -217,12 +217,12 @@ steps on the way. ``72fef72`` was the revision of a CI run that did not land.
      - 114,728 cells final, 53.25% placed
    * - ``route-18``
      - ``35cbe30``; flow ``1c45da3``, BIST drain on stop, macros idle in reset, M8 cut ends 0.12 um, routed repair to 10 ps
-     - in progress: global route done, detailed route running
-     - -12.0 at global route (SS); -29.3 with scan mode at 1
-     - -12.0
-     - +15.0 (FF) at global route
+     - GDS; views and sign-off to come
+     - flow: +10.2 after the routed repair (SS); +10.1 with scan mode at 1
      - 0
-     - floorplan check: 0 M8.S.4 gaps
+     - flow: +3.2 (FF)
+     - 0
+     - 0 router markers; floorplan check: 0 M8.S.4 gaps; deck not yet run
      - 105,688 cells placed, 53.23%
 
 Records

@@ -86,7 +86,7 @@ Synthesis and placement
 
 The sign-off's size check reads 91,657 cells without buffers and ties against its bar of 75,000 (open). The early
 sign-off on the placed database passes lock, placement, sdc (48 items), constrained (40) and exceptions (3). The
-function checks pass on the same RTL and bench: coverage 99.7% of lines and 98.4% of branches, mutants 29 of 30 and 19
+function checks pass on the same RTL with the bench of ``1d99443``: coverage 99.7% of lines and 98.4% of branches, mutants 29 of 30 and 19
 of 20, with the two survivors of earlier runs.
 
 The clock tree
@@ -185,3 +185,9 @@ its last space, and the second application took all 207 swaps:
 .. code-block:: text
 
    eco apply: 207 threshold voltage swaps applied to the routed database
+
+The final stage
+===============
+
+``make final`` ran the fill, the final report with extraction and the GDS merge in 4 minutes, with no path joined by
+KLayout. The views, the project's own checks on the final design and the sign-off have not yet run on it.

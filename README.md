@@ -53,8 +53,9 @@ The flow has changed since the freeze, each time for a reason that a run gave:
 | `fd32005`, `1c45da3` | the cut in an M8 strap around the other net's shapes keeps 0.12 um at its ends, and the floorplan's supply-shape check tests M8.S.4 and M8.S.5 | `route-17`'s 12 markers of M8.S.4, where bridge sides stood 54 nm from strap ends (`runs/route-17.rst`, `runs/route-18.rst`) |
 
 Run `route-18` (`runs/route-18.rst`) takes the current RTL, `35cbe30`, through the current flow, `1c45da3`.
-It had passed synthesis, the floorplan, the placement, the clock tree and the global route (no overflow,
-setup -12.0 ps, hold met) when this README was written, and its detailed route was running. The layout figures below are therefore still those of `route-17` (`runs/route-17.rst`), which took the RTL
+Its detailed route ended clean in 2 h 50 min, and its routed repair swapped 207 cells,
+after which the flow reads setup met by 10.1 ps and hold by 3.2 ps in both scan mode values. Its final stage wrote the GDS,
+and its views, its own checks and the sign-off on its result were still to run when this README was written. The layout figures below are therefore still those of `route-17` (`runs/route-17.rst`), which took the RTL
 of `faf78d0` through the flow of `1313b40` from a clean checkout to GDS and the hand-off views. The RTL changes since
 `faf78d0` add one state to the BIST controller and two reset gates in front of macro enables, so `route-17` shows the
 layout of nearly the same design, not of this one. The function checks, the size check and the placement figures come
@@ -152,8 +153,10 @@ Those take over three hours on this design and had not run on `route-17`, so the
   content changes. CI passed on the landing of `1b97ca9` in 30 minutes.
 
 ### Open
-- The current RTL has not yet reached GDS. Run `route-18` is under way, and the whole sign-off of its result, with
-  the release bars, is still to run. Until then every layout and timing figure is `route-17`'s.
+- The sign-off has not yet run on the current RTL's layout. Run `route-18` has routed it clean and repaired it to the
+  flow's margins and written its GDS, and its views, its own checks and the whole sign-off, with the release bars, are
+  still to run. Until
+  then every layout and timing figure of the sign-off is `route-17`'s.
 - Setup at SS on `route-17`: -4.5 ps on one endpoint in `func`, `capture`, `bist` and `jtag`, the input `hout_ready`
   through its input buffer, five gates and a hold delay cell into `u_output.hout_data[251]`. The routed repair read the
   design as met by 0.7 ps and stopped, while the sign-off counts the port budget from a mean clock arrival of its own.
