@@ -217,12 +217,12 @@ steps on the way. ``72fef72`` was the revision of a CI run that did not land.
      - 114,728 cells final, 53.25% placed
    * - ``route-18``
      - ``35cbe30``; flow ``1c45da3``, BIST drain on stop, macros idle in reset, M8 cut ends 0.12 um, routed repair to 10 ps
-     - GDS; views and sign-off to come
-     - flow: +10.2 after the routed repair (SS); +10.1 with scan mode at 1
+     - GDS; sign-off groups run on it except clocks, the audits and the logic checks; all pass
+     - sign-off: +10.2 (SS, func, capture, bist, jtag)
      - 0
-     - flow: +3.2 (FF)
+     - +3.2 func (FF); met everywhere
      - 0
-     - 0 router markers; floorplan check: 0 M8.S.4 gaps; deck not yet run
+     - 0 router markers; 0 deck markers beyond stock rules
      - 105,688 cells placed, 53.23%
 
 Records

@@ -191,3 +191,55 @@ The final stage
 
 ``make final`` ran the fill, the final report with extraction and the GDS merge in 4 minutes, with no path joined by
 KLayout. The views, the project's own checks on the final design and the sign-off have not yet run on it.
+
+The sign-off on the final database
+==================================
+
+Two group runs of the sign-off ran side by side on the final database and GDS (``signoff run --only drc,lvs,routing``
+on 4 threads and ``--only slack,electrical,corners,parasitics`` on 6), about 18 minutes each:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 212 s
+   PASS  routing      6 of 6 items passed, 558 s
+   FAIL  drc          3 of 4 items passed, 1055 s
+           fail pending/*: nothing fails under the pending row tenon_ogw:drc: remove the row
+           note: the deck ran on 107 of the die's 532 windows; --seed draws others
+           note: 54173 markers lie in 25 rules that stock blocks break too, and are not judged
+   figures: wire_length_um=1.1231e+06
+
+   PASS  parasitics   3 of 3 items passed, 1081 s
+   PASS  electrical   31 of 31 items passed, 1082 s
+   FAIL  slack        120 of 121 items passed, 1086 s
+           fail pending/*: nothing fails under the pending row tenon_ogw:slack: remove the row
+   PASS  corners      20 of 20 items passed, 1086 s
+   figures: period_ns=0.943 setup_slack_ns=0.010199 hold_slack_ns=0.003205
+
+The deck finds no marker in a rule that stock blocks do not break, so the M8.S.4 markers of ``route-17`` are gone, and
+every mode meets setup and hold at every corner. The only failures are the pending rows of ``drc`` and ``slack``, under
+which nothing fails now; both rows are removed. The deck ran on a fifth of the die's windows, while the floorplan's
+supply-shape check covers M8.S.4 and M8.S.5 over the whole die.
+
+Setup is worst at SS in ``func``, ``capture``, ``bist`` and ``jtag``, +10.2 ps from ``u_reset_synchronizer.reset_n``
+to ``u_option_engine.u_rewriter.u_copy_bypass.bypass_data[9]``: the core reset now gates the table clear, which selects
+the template write data that the bypass register loads. ``shift`` meets setup by 632.1 ps. Hold is worst at FF in
+``func``, +3.2 ps into the write data of tunnel way 0. The port path of ``route-17``, from ``hout_ready`` into
+``u_output.hout_data[251]``, no longer limits. ``runs/tenon_ogw_route.png`` is drawn from this run's final GDS.
+
+A third group run (``--only placement,macros,grid,power,ir`` on 6 threads) passed every item:
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 36 s
+   PASS  grid         7 of 7 items passed, 44 s
+   PASS  macros       15 of 15 items passed, 52 s
+   PASS  power        4 of 4 items passed, 278 s
+   PASS  ir           2 of 2 items passed, 355 s
+   ir drop/VDD 1.6794 % (at most 2.4), 11.8 mV at clkbuf_7_118_0_clk_regs (156.222, 142.83)
+   ir drop/VSS 2.1229 % (at most 2.4), 14.9 mV at clkbuf_7_92_0_clk_regs (205.038, 110.16)
+   figures: die_area_um2=51359 core_area_um2=49381 cell_area_um2=17167 power_mw=134.03
+
+Power is 134.0 mW on the workload, 91.3 mW of it in the macros, and the drop is 1.68% on VDD and 2.12% on VSS. Both
+rest on the typical-only SRAM views and the specification's macro power, so they are estimates. The ``clocks`` group,
+the constraint audits on the final database, the logic checks, the views and the project's own checks on the final
+design had not finished or not run when this record was written.
