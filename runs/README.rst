@@ -217,7 +217,7 @@ steps on the way. ``72fef72`` was the revision of a CI run that did not land.
      - 114,728 cells final, 53.25% placed
    * - ``route-18``
      - ``35cbe30``; flow ``1c45da3``, BIST drain on stop, macros idle in reset, M8 cut ends 0.12 um, routed repair to 10 ps
-     - GDS; sign-off groups run on it except clocks, the audits and the logic checks; all pass
+     - GDS and views; sign-off groups run on it except clocks and the audits; all pass, own checks pass
      - sign-off: +10.2 (SS, func, capture, bist, jtag)
      - 0
      - +3.2 func (FF); met everywhere

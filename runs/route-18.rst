@@ -240,6 +240,35 @@ A third group run (``--only placement,macros,grid,power,ir`` on 6 threads) passe
    figures: die_area_um2=51359 core_area_um2=49381 cell_area_um2=17167 power_mw=134.03
 
 Power is 134.0 mW on the workload, 91.3 mW of it in the macros, and the drop is 1.68% on VDD and 2.12% on VSS. Both
-rest on the typical-only SRAM views and the specification's macro power, so they are estimates. The ``clocks`` group,
-the constraint audits on the final database, the logic checks, the views and the project's own checks on the final
-design had not finished or not run when this record was written.
+rest on the typical-only SRAM views and the specification's macro power, so they are estimates.
+
+Logic checks, views and the project's own checks
+=================================================
+
+A fourth group run (``--only gatesim,equiv,rtl,structure,crossings`` on 5 threads) passed: structure 7 items, equiv 6,
+crossings 15, gatesim 24 and rtl 7. ``make views`` built every view from the final database. Each timing model's
+session read its mode at its corner alone, without ``set_driving_cell``:
+
+.. code-block:: text
+
+   views liberty func slow: setup WNS 11.8 ps, hold WNS 31.0 ps
+   views liberty func fast: setup WNS 216.3 ps, hold WNS 3.2 ps
+   views liberty shift slow: setup WNS 632.1 ps, hold WNS 28.7 ps
+   views liberty shift fast: setup WNS 782.7 ps, hold WNS 3.2 ps
+
+The project's own checks on the final design all passed:
+
+.. code-block:: text
+
+   check_route: PASS slvt_share SLVT 11468 (10.1%), LVT 33098, RVT 69529 of 114095 standard cells (limit 35%)
+   check_route: PASS scan_wiring 3.54% of 1122906 um routed signal wire (limit 5%)
+   check_route: PASS port_register_clocks 1016 port registers, insertion 458.7 to 532.0 ps slow late (skew 73.3 ps)
+   check_route: PASSED, 40 items
+   XCHECK PASS 6 outputs known after reset (34.5 s)
+   BIST FINAL PASS faults 1, 12 macros, done within 3004 cycles (86.4 s)
+   SCAN SHIFT PASS 16 chains of 1209 to 1210 flops (298.6 s)
+   views-check: every check passed on /work/main/build/views
+
+Their fault cases (``check-route-fault``, ``xcheck-fault``, ``scan-sim-fault-final``, ``bist-sim-fault``,
+``views-check-fault``, ``scan-mode-fault``) were not run on ``route-18``. The ``clocks`` group had not finished when
+this record was written.

@@ -56,9 +56,9 @@ Run `route-18` (`runs/route-18.rst`) takes the current RTL, `35cbe30`, through t
 Its detailed route ended clean in 2 h 50 min, and its routed repair swapped 207 cells,
 after which the flow reads setup met by 10.1 ps and hold by 3.2 ps in both scan mode values. The sign-off then ran on
 its final database and GDS in groups (`signoff run --only ...`): every layout, power and timing group passes, and the
-deck finds no marker beyond the rules that stock blocks break. The block is still not signed off, because the cell
-count misses the size check, the `clocks` group and the constraint audits had not finished, and the logic checks, the
-hand-off views and the project's own checks on the final design had not run on `route-18` when this README was
+deck finds no marker beyond the rules that stock blocks break. The logic checks, the hand-off views and the project's
+own checks on the final design pass too. The block is still not signed off, because the cell count misses the size
+check, and the `clocks` group and the constraint audits on the final database had not finished when this README was
 written. Figures below come from `route-18` unless the table names another run; those of `route-17`, which took the
 RTL of `faf78d0` through the flow of `1313b40`, stand only where `route-18` has none.
 
@@ -67,18 +67,18 @@ RTL of `faf78d0` through the flow of `1313b40`, stand only where `route-18` has 
 | Throughput, four-beat four-option headers | at most 4.0 cycles a header | 4.000 | bench run `workload`, `1d99443` |
 | Throughput, longer headers | slot ratio at most 1.0 | 0.8766 | bench run `long`, `1d99443` |
 | Latency, first beat in to first beat out | at most 24 cycles | 20 | bench run `workload`, `1d99443` |
-| BIST, clean and with one stuck-at bit a macro | at most 50,000 cycles | 5,483 and 5,737 on the RTL of `35cbe30`; 3,004 and 3,004 on the final netlist of `route-17`, polled every 327 cycles | bench runs `bist`, `bist_fault`; `make bist-sim` |
+| BIST, clean and with one stuck-at bit a macro | at most 50,000 cycles | 5,483 and 5,737 on the RTL of `35cbe30`; 3,004 and 3,004 on the final netlist of `route-18`, polled every 327 cycles | bench runs `bist`, `bist_fault`; `make bist-sim` |
 | Cells | about 50,000 | 100,118 synthesized (91,657 without buffers and ties), 105,688 placed | run `route-18` |
 | Utilization over the core less the keep-out | 53% | 53.23% placed | `make check-floorplan`, `route-18` |
 | Aspect | 1.5:1 | 1.500 (272.16 x 181.44 um core) | run `route-17` |
-| SLVT share | at most 35% | 10.2% placed (`route-18`); 10.0% in the final design of `route-17` | flow checks, `make check-route` |
+| SLVT share | at most 35% | 10.1% in the final design | `make check-route`, `route-18` |
 | Setup at SS | 0.943 ns | met in every mode, worst +10.2 ps in `func`, `capture`, `bist` and `jtag`; met at TT and FF | `signoff run --only slack`, `route-18` |
 | Hold | met | met in every mode at SS, TT and FF, worst +3.2 ps at FF in `func` | `signoff run --only slack`, `route-18` |
 | Slew | at most 0.32 ns | met at SS, TT and FF in every mode | `signoff run --only electrical`, `route-18` |
 | Power, `workload` | about 85 mW | 134.0 mW, of which 91.3 mW are the macros (estimate: the macros' power is the specification's) | `signoff run --only power`, `route-18` |
 | IR drop | at most 2.4% | 1.68% on VDD, 2.12% on VSS (estimate, on that power) | `signoff run --only ir`, `route-18` |
-| Scan chains | 16, lengths within 2% | 16 of 1,209 to 1,210 placed (`route-18`); shifting on the final netlist of `route-17` | `make check-floorplan`, `make scan-sim-final` |
-| Scan-only wiring | under 5% of signal wire | 3.53% of 1,130,003 um | `make check-route`, `route-17` |
+| Scan chains | 16, lengths within 2% | 16 of 1,209 to 1,210, shifting on the final netlist | `make scan-sim-final`, `route-18` |
+| Scan-only wiring | under 5% of signal wire | 3.54% of 1,122,906 um | `make check-route`, `route-18` |
 | Coverage, lines and branches | at least 90% | 99.7% and 98.4% | `make signoff-function`, `1d99443` |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 29 of 30 and 19 of 20 (two survivors, listed under Open) | `make signoff-function`, `1d99443` |
 
@@ -96,7 +96,7 @@ result it shows.
 | slack | pass, 120 items (its pending row is removed) | drc | pass, no marker beyond stock rules on 107 of 532 windows (its pending row is removed) |
 | electrical | pass, 31 items | clocks | running on `route-18` when this README was written; open on `route-16`, 16 pins of clock slew at TT |
 | sdc, constrained, exceptions | pass on `route-18`'s placed database (early run); not run on its final database | frozen, antenna, rebuilt, levels, faults | not applicable |
-| structure, equiv, crossings, rtl, gatesim | not run on `route-18`; pass on `route-16` | | |
+| structure, equiv, crossings, rtl, gatesim | pass | | |
 | goals | pass on `route-16` | record | not run (see Open) |
 
 ### Closed
@@ -104,7 +104,7 @@ result it shows.
   sign-off's `routing` and `lvs` pass on it, with the router's patches kept through the routed repair and the GDS drawn to the database's wire ends.
 - Slew: no pin over its limit at any corner in any mode on `route-17` and `route-18`, where `route-16` had 221 at SS. Slew is
   repaired at global route with scan mode free and 25% under the limit (`e3762a6`).
-- Hold in every mode at every corner on `route-17`, including the `shift` and `capture` paths from the template
+- Hold in every mode at every corner on `route-17` and `route-18`, including the `shift` and `capture` paths from the template
   bypass register that missed by 36.0 ps on `route-16`. The flow now times the bypass registers with scan mode at 1
   and repairs hold there after the tree and at global route (`e3762a6`, `1313b40`).
 - Setup and hold in every mode at every corner, and DRC, on `route-18`: the sign-off reads setup met by 10.2 ps at SS
@@ -138,17 +138,19 @@ result it shows.
   the class way 1 enable mutant. The test logic bench checks the bypass's one-cycle latency and its loading on writes.
 - The reset check's fault case plants its fault in the final netlist too, past the hold buffers in front of the flop
   (`d44c66e`), and `make xcheck-fault` rejects `route-17`'s final netlist with it.
-- BIST on the final netlist of `route-17` (`make bist-sim`): March C- through the TAP passes on all twelve clean
+- BIST on the final netlist of `route-18` (`make bist-sim`): March C- through the TAP passes on all twelve clean
   macros, and with one stuck-at bit in each macro flags each at its own address, both within 3,004 cycles.
-  `make bist-sim-fault` shows the check failing on an unexpected fault in macro 5.
-- On the final netlist and database of `route-17`: the routed target check passes all 40 items, the four-state reset
+  `make bist-sim-fault` showed the check failing on an unexpected fault in macro 5 on `route-17`.
+- On the final netlist and database of `route-18`: the routed target check passes all 40 items, the four-state reset
   check passes, and the scan shift simulation passes through all sixteen chains of 1,209 to 1,210 flops. The routed
-  check, the reset check, the scan simulation and the flow's scan mode check each fail on their fault cases.
-- The hand-off views, built from the final database of `route-17` by `make views`: GDS, LEF abstract with the
+  check, the reset check, the scan simulation and the flow's scan mode check each failed on their fault cases on
+  `route-17`.
+- The hand-off views, built from the final database of `route-18` by `make views`: GDS, LEF abstract with the
   keep-out's blockage, netlists with and without supplies, SPEF and Liberty at both corners, the SDC of each mode and
   corner with every delay a number, the scan and BIST definitions and a manifest. `make views-check` reads each in a
-  session of its own and passes on `route-17`'s views, and `make views-check-fault` shows each check failing on a
-  broken view.
+  session of its own and passes on `route-18`'s views, and `make views-check-fault` showed each check failing on a
+  broken view of `route-17`. The timing models read hold met by 3.2 ps at the fast corner, where `route-17`'s read
+  -7.8 ps.
 - The integration notes for the top level (`doc/integration.rst`), the interface specification (`doc/interface.rst`),
   the plan (`doc/plan.rst`) and the review record (`doc/design_review.rst`).
 - Reference model and vectors (`model/`, `tests/cases/`); the self-checking testbench with twelve runs, all passing,
@@ -159,10 +161,9 @@ result it shows.
   content changes. CI passed on the landing of `1b97ca9` in 30 minutes.
 
 ### Open
-- The sign-off has run on `route-18` only in groups, not as one run with the release bars. The hand-off views and the
-  project's own checks on the final design (routed targets, reset check, scan and BIST simulation of the final netlist,
-  views check) have not yet run on `route-18`, and the logic checks (`gatesim`, `equiv`, `rtl`, `structure`,
-  `crossings`) and the constraint audits have not run on its final netlist.
+- The sign-off has run on `route-18` only in groups, not as one run with the release bars, and its `clocks` group and
+  the constraint audits on the final database had not finished. The fault cases of the project's own checks on the
+  final design were not rerun on `route-18`; their checks passed on it.
 - Clock slew at the typical corner: 16 of 19,624 clock pins over 60 ps on `route-16`. `route-17` and `route-18` cap
   the leaves of gated trees at 7 sinks. The `clocks` group did not run on `route-17`, and on `route-18` it had not
   finished when this README was written.
