@@ -269,6 +269,16 @@ The project's own checks on the final design all passed:
    SCAN SHIFT PASS 16 chains of 1209 to 1210 flops (298.6 s)
    views-check: every check passed on /work/main/build/views
 
-Their fault cases (``check-route-fault``, ``xcheck-fault``, ``scan-sim-fault-final``, ``bist-sim-fault``,
-``views-check-fault``, ``scan-mode-fault``) were not run on ``route-18``. The ``clocks`` group had not finished when
-this record was written.
+Each fault case then failed its check as it should:
+
+.. code-block:: text
+
+   check-route-fault: PASS, the check rejected the wire of _000000_ in the keep-out
+   xcheck-fault: PASS, the check rejected the unknown hout_valid
+   scan-mode-fault: PASS, the check rejected scan mode held on its buffer
+   bist-sim-fault: PASS, the check rejected the unexpected fault in macro 5 alone
+   views-check-gds-fault: PASS, the check rejected the broken view and named label hin_valid
+   scan-sim-fault: PASS, scan_input_cut rejected on chain 9 alone
+
+The ``clocks`` group, started at 09:10 on 6 threads, had not finished when this record was written, and the constraint
+audits did not run on the final database.
