@@ -280,5 +280,17 @@ Each fault case then failed its check as it should:
    views-check-gds-fault: PASS, the check rejected the broken view and named label hin_valid
    scan-sim-fault: PASS, scan_input_cut rejected on chain 9 alone
 
-The ``clocks`` group, started at 09:10 on 6 threads, had not finished when this record was written, and the constraint
-audits did not run on the final database.
+The ``clocks`` group ran on 6 threads from 09:10 to 10:06 and left 17 of its 40 items open:
+
+.. code-block:: text
+
+   fail slew/func/TT: 68.365 ps (at most 60), u_option_engine.u_rewriter.u_copy_bypass.bypass_data[35]$_DFF_P_/CLK; 8 of 19625 pins over
+   fail port_skew/func/SS/clk: 0.054403 ns (at most 0.04715), u_output.hout_data[213]$_DFFE_PP_/CLK at 0.499, mean 0.4446; 112 of 1023 port registers over
+   fail port_skew/func/TT/clk: 0.051507 ns (at most 0.04715), u_output.hout_data[192]$_DFFE_PP_/CLK at 0.3765, mean 0.325; 59 of 1023 port registers over
+   fail port_skew/func/FF/clk: 0.049429 ns (at most 0.04715), u_output.hout_data[192]$_DFFE_PP_/CLK at 0.3077, mean 0.2583; 50 of 1023 port registers over
+
+The same items fail in ``capture``, ``bist`` and ``jtag``, and the slew item in ``shift``. The 7-sink cap took clock
+slew from 16 pins at 77.3 ps on ``route-16`` to 8 pins at 68.4 ps, on a leaf of the template bypass register's gated
+tree. The port skew items hold each port register's clock arrival to the mean of all of them, and the tree builder
+does not balance the port registers as a group, so those of ``u_output`` arrive up to 54.4 ps late at SS. The
+``clocks`` pending row now gives both. The constraint audits did not run on the final database.

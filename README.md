@@ -58,8 +58,8 @@ after which the flow reads setup met by 10.1 ps and hold by 3.2 ps in both scan 
 its final database and GDS in groups (`signoff run --only ...`): every layout, power and timing group passes, and the
 deck finds no marker beyond the rules that stock blocks break. The logic checks, the hand-off views and the project's
 own checks on the final design pass too. The block is still not signed off, because the cell count misses the size
-check, and the `clocks` group and the constraint audits on the final database had not finished when this README was
-written. Figures below come from `route-18` unless the table names another run; those of `route-17`, which took the
+check, the `clocks` group finds clock slew and port register skew over their bars, and the constraint audits had not
+run on the final database when this README was written. Figures below come from `route-18` unless the table names another run; those of `route-17`, which took the
 RTL of `faf78d0` through the flow of `1313b40`, stand only where `route-18` has none.
 
 | Target | Specification | Measured | From |
@@ -94,7 +94,7 @@ result it shows.
 | corners, parasitics | pass | lvs | pass |
 | power | pass, 134.0 mW | ir | pass, 1.68% and 2.12% |
 | slack | pass, 120 items (its pending row is removed) | drc | pass, no marker beyond stock rules on 107 of 532 windows (its pending row is removed) |
-| electrical | pass, 31 items | clocks | running on `route-18` when this README was written; open on `route-16`, 16 pins of clock slew at TT |
+| electrical | pass, 31 items | clocks | open, 23 of 40 items: clock slew at TT on 8 pins, port register skew over 47.15 ps |
 | sdc, constrained, exceptions | pass on `route-18`'s placed database (early run); not run on its final database | frozen, antenna, rebuilt, levels, faults | not applicable |
 | structure, equiv, crossings, rtl, gatesim | pass | | |
 | goals | pass on `route-16` | record | not run (see Open) |
@@ -160,11 +160,13 @@ result it shows.
   content changes. CI passed on the landing of `1b97ca9` in 30 minutes.
 
 ### Open
-- The sign-off has run on `route-18` only in groups, not as one run with the release bars, and its `clocks` group and
-  the constraint audits on the final database had not finished.
-- Clock slew at the typical corner: 16 of 19,624 clock pins over 60 ps on `route-16`. `route-17` and `route-18` cap
-  the leaves of gated trees at 7 sinks. The `clocks` group did not run on `route-17`, and on `route-18` it had not
-  finished when this README was written.
+- The sign-off has run on `route-18` only in groups, not as one run with the release bars, and the constraint audits
+  (`sdc`, `constrained`, `exceptions`) ran only on its placed database.
+- Clocks on `route-18`: 23 of the group's 40 items pass. Clock slew at the typical corner exceeds 60 ps on 8 of
+  19,625 clock pins in every mode, worst 68.4 ps at a register of the template bypass's gated tree (`route-16` had 16
+  pins at 77.3 ps before the 7-sink cap). The port registers' clock arrival strays from the mean of all 1,023 by more
+  than the 47.15 ps bar at every corner, worst 54.4 ps at SS on `u_output.hout_data[213]` with 112 registers over,
+  because the tree builder does not balance the port registers apart from the rest.
 - The `record` check compares with `runs/signoff.csv`, which still holds the figures of `route-11`, since the groups
   of `route-16` and `route-17` ran without `--record`. The release run records its own.
 - The keep-out gives its process monitor no way in: the block brings no supply or signal into the square, owns M1 to
