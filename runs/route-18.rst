@@ -291,6 +291,6 @@ The ``clocks`` group ran on 6 threads from 09:10 to 10:06 and left 17 of its 40 
 
 The same items fail in ``capture``, ``bist`` and ``jtag``, and the slew item in ``shift``. The 7-sink cap took clock
 slew from 16 pins at 77.3 ps on ``route-16`` to 8 pins at 68.4 ps, on a leaf of the template bypass register's gated
-tree. The port skew items hold each port register's clock arrival to the mean of all of them, and the tree builder
-does not balance the port registers as a group, so those of ``u_output`` arrive up to 54.4 ps late at SS. The
+tree. The port skew items hold each port register's clock arrival to the mean of all of them, and those of
+``u_output`` arrive up to 54.4 ps late at SS; the cause in the tree has not yet been traced. The
 ``clocks`` pending row now gives both. The constraint audits did not run on the final database.

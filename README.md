@@ -165,8 +165,8 @@ result it shows.
 - Clocks on `route-18`: 23 of the group's 40 items pass. Clock slew at the typical corner exceeds 60 ps on 8 of
   19,625 clock pins in every mode, worst 68.4 ps at a register of the template bypass's gated tree (`route-16` had 16
   pins at 77.3 ps before the 7-sink cap). The port registers' clock arrival strays from the mean of all 1,023 by more
-  than the 47.15 ps bar at every corner, worst 54.4 ps at SS on `u_output.hout_data[213]` with 112 registers over,
-  because the tree builder does not balance the port registers apart from the rest.
+  than the 47.15 ps bar at every corner, worst 54.4 ps at SS on `u_output.hout_data[213]` with 112 registers over. The cause in the
+  tree has not yet been traced.
 - The `record` check compares with `runs/signoff.csv`, which still holds the figures of `route-11`, since the groups
   of `route-16` and `route-17` ran without `--record`. The release run records its own.
 - The keep-out gives its process monitor no way in: the block brings no supply or signal into the square, owns M1 to
