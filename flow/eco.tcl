@@ -200,11 +200,16 @@ proc repair_slew { } {
   puts "eco: slew, [llength [slew_violators]] pins over their limit at the slow corner"
 }
 
+# Balance the port registers' clock arrivals and mend the clock slew first, so that the data repair below sees the
+# clocks that the layout will have
+source $::env(FLOW_DIR)/clock_balance.tcl
+report_modes "clocks balanced"
+
 lassign [worst_slacks] setup_slack hold_slack
 set swap_list $::env(RESULTS_DIR)/5_4_eco_swaps.txt
 set slew_pins [llength [slew_violators]]
 puts "eco: $slew_pins pins over their slew limit at the slow corner"
-if { $setup_slack >= $setup_margin && $hold_slack >= 0 && $slew_pins == 0 } {
+if { $setup_slack >= $setup_margin && $hold_slack >= 0 && $slew_pins == 0 && [dict size $clock_originals] == 0 } {
   puts "eco: timing and slew met at both corners with scan mode at 0 and 1, setup by $setup_margin ps, no swap"
   close [open $swap_list w]
   exit
@@ -267,10 +272,10 @@ report_modes "after repair"
 report_checks -path_delay max -scenes slow -group_path_count 10 -format end
 report_checks -path_delay min -scenes fast -group_path_count 10 -format end
 
-# Write the swaps, one instance and its new master a line
+# Write the clock and data swaps, one instance and its new master a line
 set file [open $swap_list w]
-foreach name [lsort [dict keys $originals]] {
+foreach name [lsort [concat [dict keys $clock_originals] [dict keys $originals]]] {
   puts $file "$name [[[$block findInst $name] getMaster] getName]"
 }
 close $file
-puts "eco: [dict size $originals] swaps written to $swap_list"
+puts "eco: [expr { [dict size $clock_originals] + [dict size $originals] }] swaps written to $swap_list"

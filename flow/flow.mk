@@ -181,7 +181,7 @@ FLOW_CTS_INPUTS   := $(FLOW_SDC) $(FLOW_DIR)/config.mk $(FLOW_DIR)/stage_setting
 FLOW_GRT_INPUTS   := $(FLOW_DIR)/config.mk $(FLOW_DIR)/stage_settings.tcl $(FLOW_DIR)/route.tcl $(FLOW_DIR)/scan_mode.tcl
 FLOW_ROUTE_INPUTS := $(FLOW_DIR)/config.mk $(FLOW_DIR)/stage_settings.tcl $(FLOW_DIR)/route_snapshot.tcl
 FLOW_ECO_INPUTS   := $(FLOW_DIR)/config.mk $(FLOW_DIR)/stage_settings.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_apply.tcl \
-	$(FLOW_DIR)/scan_mode.tcl
+	$(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/scan_mode.tcl
 FLOW_FINAL_INPUTS := $(FLOW_DIR)/config.mk $(FLOW_DIR)/stage_settings.tcl $(FLOW_DIR)/def_wire_ends.py
 
 FLOW_CTS_KEY   := $(call flow_digest,$(FLOW_CTS_INPUTS),$(FLOW_PLACE_KEY) $(ROUTE_CORES))
