@@ -357,14 +357,16 @@ constraints use 30 ps of setup and 8 ps of hold uncertainty on both clocks, 5% e
 on the SRAM macros, whose views are typical only.
 
 The Liberty models carry the block's clock insertion delay in their arcs, so you balance the neighbours' clocks against
-it. In run ``route-17`` the clock reached the 1,016 port registers in 457.5 to 541.6 ps at the slow corner (late, 84.1
-ps of skew) and in 226.9 to 286.3 ps at the fast corner (early, 59.3 ps of skew), on the extracted parasitics of its
-final route (*Runs*, route-17).
+it. In run ``route-19`` the clock reached the 1,016 port registers in 458.7 to 507.8 ps at the slow corner (late, 49.1
+ps of skew) and in 226.4 to 271.0 ps at the fast corner (early, 44.5 ps of skew), on the extracted parasitics of its
+final route (*Runs*, route-19).
 
 The ``clk`` tree is built of ``BUFx12`` buffers in LVT at every level. Each leaf of a tree below a clock gate is
 capped at 7 sinks, and each macro's clock pin joins the register tree through a buffer of its own beside the macro
 (see *Tenon-OGW plan*, section Clock tree). The cap of 7 takes the trees below some clock gates one level deeper than
-the cap of 10 of run ``route-16`` did, and leaves the register tree as it is.
+the cap of 10 of run ``route-16`` did, and leaves the register tree as it is. The routed repair then moves the clock
+cells above late port registers, and the drivers of clock pins with the most slew, to SLVT, 44 cells in run
+``route-19``.
 
 Each mode has its own constraints, and you time the block in each mode that the chip uses.
 

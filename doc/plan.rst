@@ -517,7 +517,12 @@ over the global route's estimate (*Runs*, route-17). Hold is then repaired with 
 followed by an incremental global route that starts after it, as the stage's own script does.
 
 The routed repair chooses its changes on the extracted route and only swaps a cell to another threshold voltage flavour
-(R, L or SL) of the same outline and pins, so that no wire moves. It swaps the cells of failing paths one flavour faster
+(R, L or SL) of the same outline and pins, so that no wire moves. It first balances the clock. The driver of each
+register, clock gate or macro clock pin over 58 ps of slew at the slow corner moves one flavour faster. Then, round by
+round, the nearest of the three clock cells above each port register that is clocked more than 35 ps after or before
+the mean clock arrival moves one flavour faster or slower. It measures arrivals as the port budgets do, midway between
+early and late. The sign-off holds port registers to 47.15 ps of the mean, and the tree builder left the output
+registers of run ``route-18`` 54.4 ps late (*Runs*, route-19). The repair then swaps the cells of failing paths one flavour faster
 for setup, the driver of each pin over its slew limit one flavour faster, and the cells of failing paths one flavour
 slower for hold, with setup and hold repaired in both scan mode values. A swap is put back when it leaves a path
 failing the other way, or when it slows the driver of a pin over its slew limit. The swaps are applied in a session of

@@ -224,6 +224,15 @@ steps on the way. ``72fef72`` was the revision of a CI run that did not land.
      - 0
      - 0 router markers; 0 deck markers beyond stock rules
      - 105,688 cells placed, 53.23%
+   * - ``route-19``
+     - ``35cbe30``; flow ``549aaf2``, ``route-18``'s route with the clock balance in the routed repair
+     - GDS and views; every sign-off group run on it passes but clocks (clock slew at TT on 8 pins); own checks pass
+     - sign-off: +11.8 (SS, func, capture, bist, jtag)
+     - 0
+     - +1.5 shift (FF); met everywhere
+     - 0
+     - 0 router markers; 0 deck markers beyond stock rules
+     - 105,688 cells placed, 53.23%
 
 Records
 =======
@@ -255,3 +264,4 @@ Records
 - `Class way gap, swap-only repair and the first full sign-off of a clean route <route-16.rst>`_
 - `Scan mode timing, slew margin, tree and grid fixes <route-17.rst>`_
 - `BIST drain, macros idle in reset, M8 cut ends <route-18.rst>`_
+- `Clock balance in the routed repair <route-19.rst>`_

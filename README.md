@@ -13,7 +13,8 @@ process-monitor keep-out in red, flip-flops in orange and other cells in grey-bl
 red, VSS blue), and the pins in green on the west, east and south edges. The north band holds the eight lookup and
 template macros, with the 2.16 um gap between the two class ways east of the keep-out, and the four header buffer banks
 sit in the south half. The global route's congestion map of `route-18` is `runs/tenon_ogw_congestion.png`. The
-routed picture, drawn from `route-18`'s final GDS, is `runs/tenon_ogw_route.png`.
+routed picture, drawn from `route-18`'s final GDS, is `runs/tenon_ogw_route.png`. Run `route-19` kept that placement
+and route and changed only cell flavours, which the pictures do not show.
 
 ## Status
 
@@ -50,53 +51,53 @@ The flow has changed since the freeze, each time for a reason that a run gave:
 | `4f8737a`, `06d8a56` | the routed repair also swaps flavours for slew and hold | on `route-16`'s routed database the swaps take slew from 221 pins to 70 and the scan mode hold from -36.0 to -21.6 ps (`runs/route-17.rst`) |
 | `1e851e2`, `fbab368`, `1313b40` | global route's incremental passes start after each repair, as the stage's own script does, and allow congestion; hold repaired there in both scan mode values after the slew repair | started ahead of the repair, the incremental route counted 65,532 overflow on one tile, and the slew repair's buffers took hold with scan mode at 1 to -39.4 ps (`runs/route-17.rst`) |
 | `df809d1` | the routed repair swaps until setup is met by 10 ps in its own reading | the sign-off read one port path of `route-17` 4.5 ps short where the repair read it met (`runs/route-17.rst`) |
+| `549aaf2` | the routed repair first swaps clock cells by flavour, to bring each port register within 35 ps of the mean clock arrival and each clock pin under 58 ps of slew at SS | `route-18`'s output registers were clocked up to 54.4 ps after the mean, over the 47.15 ps bar, through level 7 buffers up to 90 um from their leaves (`runs/route-19.rst`) |
 | `fd32005`, `1c45da3` | the cut in an M8 strap around the other net's shapes keeps 0.12 um at its ends, and the floorplan's supply-shape check tests M8.S.4 and M8.S.5 | `route-17`'s 12 markers of M8.S.4, where bridge sides stood 54 nm from strap ends (`runs/route-17.rst`, `runs/route-18.rst`) |
 
-Run `route-18` (`runs/route-18.rst`) takes the current RTL, `35cbe30`, through the current flow, `1c45da3`.
-Its detailed route ended clean in 2 h 50 min, and its routed repair swapped 207 cells,
-after which the flow reads setup met by 10.1 ps and hold by 3.2 ps in both scan mode values. The sign-off then ran on
-its final database and GDS in groups (`signoff run --only ...`): every layout, power and timing group passes, and the
-deck finds no marker beyond the rules that stock blocks break. The logic checks, the hand-off views and the project's
-own checks on the final design pass too. The block is still not signed off, because the cell count misses the size
-check, the `clocks` group finds clock slew and port register skew over their bars, and the constraint audits had not
-run on the final database when this README was written. Figures below come from `route-18` unless the table names another run; those of `route-17`, which took the
-RTL of `faf78d0` through the flow of `1313b40`, stand only where `route-18` has none.
+Run `route-19` (`runs/route-19.rst`) takes the current RTL, `35cbe30`, through the current flow, `549aaf2`. It is the
+detailed route of `route-18` (flow `1c45da3`, which routed clean in 2 h 50 min) with the routed repair of `549aaf2`:
+44 clock cells and 294 data cells swapped flavour, after which the flow reads setup met by 10.1 ps and hold by 1.5 ps
+in both scan mode values. The sign-off then ran on its final database and GDS in groups (`signoff run --only ...`):
+every layout, power, logic and timing group passes, the constraint audits included, except `clocks`, whose port
+register skew now passes and whose clock slew at the typical corner still fails on 8 pins. The hand-off views and the
+project's own checks on the final design pass too. The block is still not signed off, because of that slew, the cell
+count against the size check, and the missing single run with the release bars. Figures below come from `route-19`
+unless the table names another run.
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
 | Throughput, four-beat four-option headers | at most 4.0 cycles a header | 4.000 | bench run `workload`, `1d99443` |
 | Throughput, longer headers | slot ratio at most 1.0 | 0.8766 | bench run `long`, `1d99443` |
 | Latency, first beat in to first beat out | at most 24 cycles | 20 | bench run `workload`, `1d99443` |
-| BIST, clean and with one stuck-at bit a macro | at most 50,000 cycles | 5,483 and 5,737 on the RTL of `35cbe30`; 3,004 and 3,004 on the final netlist of `route-18`, polled every 327 cycles | bench runs `bist`, `bist_fault`; `make bist-sim` |
+| BIST, clean and with one stuck-at bit a macro | at most 50,000 cycles | 5,483 and 5,737 on the RTL of `35cbe30`; 3,004 and 3,004 on the final netlist of `route-19`, polled every 327 cycles | bench runs `bist`, `bist_fault`; `make bist-sim` |
 | Cells | about 50,000 | 100,118 synthesized (91,657 without buffers and ties), 105,688 placed | run `route-18` |
 | Utilization over the core less the keep-out | 53% | 53.23% placed | `make check-floorplan`, `route-18` |
 | Aspect | 1.5:1 | 1.500 (272.16 x 181.44 um core) | run `route-17` |
-| SLVT share | at most 35% | 10.1% in the final design | `make check-route`, `route-18` |
-| Setup at SS | 0.943 ns | met in every mode, worst +10.2 ps in `func`, `capture`, `bist` and `jtag`; met at TT and FF | `signoff run --only slack`, `route-18` |
-| Hold | met | met in every mode at SS, TT and FF, worst +3.2 ps at FF in `func` | `signoff run --only slack`, `route-18` |
-| Slew | at most 0.32 ns | met at SS, TT and FF in every mode | `signoff run --only electrical`, `route-18` |
-| Power, `workload` | about 85 mW | 134.0 mW, of which 91.3 mW are the macros (estimate: the macros' power is the specification's) | `signoff run --only power`, `route-18` |
-| IR drop | at most 2.4% | 1.68% on VDD, 2.12% on VSS (estimate, on that power) | `signoff run --only ir`, `route-18` |
-| Scan chains | 16, lengths within 2% | 16 of 1,209 to 1,210, shifting on the final netlist | `make scan-sim-final`, `route-18` |
-| Scan-only wiring | under 5% of signal wire | 3.54% of 1,122,906 um | `make check-route`, `route-18` |
+| SLVT share | at most 35% | 10.1% in the final design | `make check-route`, `route-19` |
+| Setup at SS | 0.943 ns | met in every mode, worst +11.8 ps in `func`, `capture`, `bist` and `jtag`; met at TT and FF | `signoff run --only slack`, `route-19` |
+| Hold | met | met in every mode at SS, TT and FF, worst +1.5 ps at FF in `shift` | `signoff run --only slack`, `route-19` |
+| Slew | at most 0.32 ns | met at SS, TT and FF in every mode | `signoff run --only electrical`, `route-19` |
+| Power, `workload` | about 85 mW | 134.2 mW, of which 91.3 mW are the macros (estimate: the macros' power is the specification's) | `signoff run --only power`, `route-19` |
+| IR drop | at most 2.4% | 1.68% on VDD, 2.12% on VSS (estimate, on that power) | `signoff run --only ir`, `route-19` |
+| Scan chains | 16, lengths within 2% | 16 of 1,209 to 1,210, shifting on the final netlist | `make scan-sim-final`, `route-19` |
+| Scan-only wiring | under 5% of signal wire | 3.54% of 1,122,906 um | `make check-route`, `route-19` |
 | Coverage, lines and branches | at least 90% | 99.7% and 98.4% | `make signoff-function`, `1d99443` |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 29 of 30 and 19 of 20 (two survivors, listed under Open) | `make signoff-function`, `1d99443` |
 
 The sign-off's function checks (`make signoff-function`) and its size check ran on the current RTL and bench, its early
-run on `route-18`'s placed database, and its layout, power and timing checks on `route-18`'s final database and GDS in
-three group runs (`signoff run --only ...`). Where a check has not run on `route-18`, the table gives the run whose
-result it shows.
+run on `route-18`'s placed database, which `route-19` shares, and every other check on `route-19`'s final database and
+GDS in six group runs (`signoff run --only ...`).
 
 | Check | Result | Check | Result |
 |---|---|---|---|
 | lock, design, bench, coverage, mutants | pass (`1d99443`) | placement, macros, grid | pass |
-| size | open, 91,657 cells against 75,000 (synthesis of `35cbe30`) | routing | pass, 0 router markers, 1,123,094 um |
+| size | open, 91,657 cells against 75,000 (synthesis of `35cbe30`) | routing | pass, no open, short or rule violation |
 | corners, parasitics | pass | lvs | pass |
-| power | pass, 134.0 mW | ir | pass, 1.68% and 2.12% |
-| slack | pass, 120 items (its pending row is removed) | drc | pass, no marker beyond stock rules on 107 of 532 windows (its pending row is removed) |
-| electrical | pass, 31 items | clocks | open, 23 of 40 items: clock slew at TT on 8 pins, port register skew over 47.15 ps |
-| sdc, constrained, exceptions | pass on `route-18`'s placed database (early run); not run on its final database | frozen, antenna, rebuilt, levels, faults | not applicable |
-| structure, equiv, crossings, rtl, gatesim | pass | | |
+| power | pass, 134.2 mW | ir | pass, 1.68% and 2.12% |
+| slack | pass, 120 items | drc | pass, no marker beyond stock rules on 107 of 532 windows |
+| electrical | pass, 31 items | clocks | open, 35 of 40 items: port register skew passes (worst 41.1 ps at FF), clock slew at TT fails on 8 pins |
+| sdc, constrained, exceptions | pass | frozen, antenna, rebuilt, levels, faults | not applicable |
+| structure, equiv, crossings, gatesim, rtl | pass | | |
 | goals | pass on `route-16` | record | not run (see Open) |
 
 ### Closed
@@ -107,8 +108,13 @@ result it shows.
 - Hold in every mode at every corner on `route-17` and `route-18`, including the `shift` and `capture` paths from the template
   bypass register that missed by 36.0 ps on `route-16`. The flow now times the bypass registers with scan mode at 1
   and repairs hold there after the tree and at global route (`e3762a6`, `1313b40`).
-- Setup and hold in every mode at every corner, and DRC, on `route-18`: the sign-off reads setup met by 10.2 ps at SS
-  and hold by 3.2 ps at FF, and the deck finds no marker beyond the rules that stock blocks break. `route-17`'s port
+- Port register skew: on `route-19` every port register is clocked within 32.7 ps of the mean at SS, 37.5 ps at TT
+  and 41.1 ps at FF, against the bar of 47.15 ps, where `route-18` reached 54.4 ps. The routed repair swaps the clock
+  cells above the late output registers to SLVT (`549aaf2`).
+- The constraint audits (`sdc`, `constrained`, `exceptions`) pass on the final database of `route-19`.
+- Setup and hold in every mode at every corner, and DRC, on `route-18` and `route-19`: the sign-off reads setup met
+  by 11.8 ps at SS and hold by 1.5 ps at FF on `route-19`, and the deck finds no marker beyond the rules that stock
+  blocks break. `route-17`'s port
   path (-4.5 ps) is gone with the routed repair's 10 ps margin (`df809d1`), and its 12 M8.S.4 markers with the cut's
   0.12 um ends (`1c45da3`), which the floorplan's supply-shape check now tests over the whole die.
 - Setup in `capture` through the SRAM wrappers' scan bypass, in the design and in the flow: the wrappers' read data in
@@ -138,18 +144,18 @@ result it shows.
   the class way 1 enable mutant. The test logic bench checks the bypass's one-cycle latency and its loading on writes.
 - The reset check's fault case plants its fault in the final netlist too, past the hold buffers in front of the flop
   (`d44c66e`), and `make xcheck-fault` rejects `route-17`'s final netlist with it.
-- BIST on the final netlist of `route-18` (`make bist-sim`): March C- through the TAP passes on all twelve clean
+- BIST on the final netlist of `route-19` (`make bist-sim`): March C- through the TAP passes on all twelve clean
   macros, and with one stuck-at bit in each macro flags each at its own address, both within 3,004 cycles.
   `make bist-sim-fault` shows the check failing on an unexpected fault in macro 5.
-- On the final netlist and database of `route-18`: the routed target check passes all 40 items, the four-state reset
+- On the final netlist and database of `route-19`: the routed target check passes all 40 items, the four-state reset
   check passes, and the scan shift simulation passes through all sixteen chains of 1,209 to 1,210 flops. The routed
   check, the reset check, the scan simulation and the flow's scan mode check each fail on their fault cases.
-- The hand-off views, built from the final database of `route-18` by `make views`: GDS, LEF abstract with the
+- The hand-off views, built from the final database of `route-19` by `make views`: GDS, LEF abstract with the
   keep-out's blockage, netlists with and without supplies, SPEF and Liberty at both corners, the SDC of each mode and
   corner with every delay a number, the scan and BIST definitions and a manifest. `make views-check` reads each in a
-  session of its own and passes on `route-18`'s views, and `make views-check-fault` shows each check failing on a
-  broken view. The timing models read hold met by 3.2 ps at the fast corner, where `route-17`'s read
-  -7.8 ps.
+  session of its own and passes on `route-19`'s views, and `make views-check-fault` shows each check failing on a
+  broken view. The timing model sessions read hold met by 3.2 ps at the fast corner in `func`, and missed by 6.2 ps in
+  `shift` (see Open).
 - The integration notes for the top level (`doc/integration.rst`), the interface specification (`doc/interface.rst`),
   the plan (`doc/plan.rst`) and the review record (`doc/design_review.rst`).
 - Reference model and vectors (`model/`, `tests/cases/`); the self-checking testbench with twelve runs, all passing,
@@ -160,13 +166,16 @@ result it shows.
   content changes. CI passed on the landing of `1b97ca9` in 30 minutes.
 
 ### Open
-- The sign-off has run on `route-18` only in groups, not as one run with the release bars, and the constraint audits
-  (`sdc`, `constrained`, `exceptions`) ran only on its placed database.
-- Clocks on `route-18`: 23 of the group's 40 items pass. Clock slew at the typical corner exceeds 60 ps on 8 of
-  19,625 clock pins in every mode, worst 68.4 ps at a register of the template bypass's gated tree (`route-16` had 16
-  pins at 77.3 ps before the 7-sink cap). The port registers' clock arrival strays from the mean of all 1,023 by more
-  than the 47.15 ps bar at every corner, worst 54.4 ps at SS on `u_output.hout_data[213]` with 112 registers over. The cause in the
-  tree has not yet been traced.
+- The sign-off has run on `route-19` only in groups, not as one run with the release bars.
+- Clock slew on `route-19`: 35 of the `clocks` group's 40 items pass. Clock slew at the typical corner exceeds 60 ps on
+  8 of 19,625 clock pins in every mode, worst 67.0 ps at `u_option_engine.u_rewriter.u_copy_bypass.bypass_data[35]`
+  (68.4 ps on `route-18`, 77.3 ps on `route-16` before the 7-sink cap). The 8 pins sit on two leaves of the template
+  bypass register's gated tree, four registers each spread over 42 to 44 um, whose drivers are already SLVT. Only a
+  tree that splits those leaves by location, and a new route, can meet the limit.
+- The timing model session of `shift` at the fast corner (`make views`) reads output hold at `scan_out[7]` missed by
+  6.2 ps, where the sign-off's `slack` reads the same port met by 25.9 ps at FF. The model sessions drop
+  `set_driving_cell`; why they read this path 32 ps apart has not been traced. On `route-18` the same session read
+  hold met by 3.2 ps.
 - The `record` check compares with `runs/signoff.csv`, which still holds the figures of `route-11`, since the groups
   of `route-16` and `route-17` ran without `--record`. The release run records its own.
 - The keep-out gives its process monitor no way in: the block brings no supply or signal into the square, owns M1 to
