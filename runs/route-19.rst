@@ -134,3 +134,15 @@ The project's own checks on the final design:
    BIST FINAL PASS faults 0, 12 macros, done within 3004 cycles (105.2 s)
    BIST FINAL PASS faults 1, 12 macros, done within 3004 cycles (106.8 s)
    views-check: every check passed on /work/main/build/views
+
+Each fault case then failed its check as it should:
+
+.. code-block:: text
+
+   check-route-fault: PASS, the check rejected the wire of _000000_ in the keep-out
+   xcheck-fault: PASS, the check rejected the unknown hout_valid
+   scan-mode-fault: PASS, the check rejected scan mode held on its buffer
+   bist-sim-fault: PASS, the check rejected the unexpected fault in macro 5 alone
+   scan-sim-fault: PASS, chain_elements_swapped rejected on chain 5 alone
+   scan-sim-fault: PASS, scan_input_cut rejected on chain 9 alone
+   views-check-fault: the LEF, Liberty, corner, SPEF and GDS checks each rejected their broken view
