@@ -21,6 +21,16 @@ foreach path $::env(VIEWS_LIBRARIES) {
 }
 views_read_database $::env(VIEWS_DB)
 
+# Read the corner's SPEF of a routed database ahead of the constraints too, since at_mean_arrival picks its reference
+# register when the constraints are read. Without wires it picked a register of route-19 off the extracted mean, and
+# the session read output hold at scan_out[7] 32 ps worse than the sign-off did.
+if { [database_routed] } {
+  if { ![file isfile $spef] } {
+    utl::error FLW 812 "The database is routed but $spef does not exist"
+  }
+  read_spef $spef
+}
+
 # Read the mode's constraints, which propagate the clocks once the tree exists
 set clock_tree [database_has_clock_tree clk]
 if { $clock_tree } {
@@ -37,11 +47,9 @@ if { $clock_tree } {
   set_propagated_clock [all_clocks]
 }
 
-# Read the corner's SPEF of a routed database; a placed one gets placement parasitics
+# Read the corner's SPEF again, since the constraints' port loads came after the first read; a placed database gets
+# placement parasitics
 if { [database_routed] } {
-  if { ![file isfile $spef] } {
-    utl::error FLW 812 "The database is routed but $spef does not exist"
-  }
   puts "$label: reading [file tail $spef]"
   read_spef $spef
 } else {

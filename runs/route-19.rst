@@ -117,10 +117,17 @@ alone, without ``set_driving_cell``:
    views liberty shift slow: setup WNS 632.1 ps, hold WNS 15.2 ps
    views liberty shift fast: setup WNS 782.7 ps, hold WNS -6.2 ps
 
-The ``shift`` session at the fast corner reads output hold at ``scan_out[7]`` missed by 6.2 ps (from
-``u_punt.g_beat[3].beat_data[110]``), and ``scan_out[8]`` by 2.9 ps. The sign-off's ``slack`` reads the same port met
-by 25.9 ps at FF in ``shift``. On ``route-18`` this session read hold met by 3.2 ps. Why the two readings differ by
-32 ps has not been traced; the models themselves carry arcs, not this slack.
+The ``shift`` session at the fast corner read output hold at ``scan_out[7]`` missed by 6.2 ps (from
+``u_punt.g_beat[3].beat_data[110]``), where the sign-off's ``slack`` reads the same port met by 25.9 ps at FF in
+``shift``. The path's required time came from ``u_output.hout_empty[2]``, the reference register that
+``at_mean_arrival`` had picked when the session read the constraints, before the SPEF. Picked without wires, it was
+not the register nearest the extracted mean. The session now reads the SPEF ahead of the constraints as well as after
+them, and ``make views`` then read hold met by 3.2 ps at the fast corner in every mode:
+
+.. code-block:: text
+
+   views liberty func fast: setup WNS 217.1 ps, hold WNS 3.2 ps
+   views liberty shift fast: setup WNS 782.7 ps, hold WNS 3.2 ps
 
 The project's own checks on the final design:
 

@@ -154,8 +154,10 @@ GDS in six group runs (`signoff run --only ...`).
   keep-out's blockage, netlists with and without supplies, SPEF and Liberty at both corners, the SDC of each mode and
   corner with every delay a number, the scan and BIST definitions and a manifest. `make views-check` reads each in a
   session of its own and passes on `route-19`'s views, and `make views-check-fault` shows each check failing on a
-  broken view. The timing model sessions read hold met by 3.2 ps at the fast corner in `func`, and missed by 6.2 ps in
-  `shift` (see Open).
+  broken view. The timing model sessions read hold met by 3.2 ps at the fast corner in every mode. They read the SPEF
+  before the constraints now (`views_liberty.tcl`), since the port budgets' reference register is picked when the
+  constraints are read, and picked without wires it made the `shift` session read output hold 32 ps worse than the
+  sign-off.
 - The integration notes for the top level (`doc/integration.rst`), the interface specification (`doc/interface.rst`),
   the plan (`doc/plan.rst`) and the review record (`doc/design_review.rst`).
 - Reference model and vectors (`model/`, `tests/cases/`); the self-checking testbench with twelve runs, all passing,
@@ -172,10 +174,6 @@ GDS in six group runs (`signoff run --only ...`).
   (68.4 ps on `route-18`, 77.3 ps on `route-16` before the 7-sink cap). The 8 pins sit on two leaves of the template
   bypass register's gated tree, four registers each spread over 42 to 44 um, whose drivers are already SLVT. Only a
   tree that splits those leaves by location, and a new route, can meet the limit.
-- The timing model session of `shift` at the fast corner (`make views`) reads output hold at `scan_out[7]` missed by
-  6.2 ps, where the sign-off's `slack` reads the same port met by 25.9 ps at FF. The model sessions drop
-  `set_driving_cell`; why they read this path 32 ps apart has not been traced. On `route-18` the same session read
-  hold met by 3.2 ps.
 - The `record` check compares with `runs/signoff.csv`, which still holds the figures of `route-11`, since the groups
   of `route-16` and `route-17` ran without `--record`. The release run records its own.
 - The keep-out gives its process monitor no way in: the block brings no supply or signal into the square, owns M1 to
