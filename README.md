@@ -165,7 +165,7 @@ GDS in six group runs (`signoff run --only ...`).
 - Constraints for `func`, `shift`, `capture`, `bist` and `jtag`; the crossings between `clk` and `tck` and the resets
   are listed in the sign-off configuration.
 - The flow from synthesis to GDS, with the routed repair and the final stage, each stage redone when its inputs'
-  content changes. CI passed on the landing of `1b97ca9` in 30 minutes.
+  content changes. CI passed on the landing of `e7b4e94` in 19 minutes.
 
 ### Open
 - The sign-off has run on `route-19` only in groups, not as one run with the release bars.
@@ -194,11 +194,12 @@ GDS in six group runs (`signoff run --only ...`).
   and 8,000 in the configuration store, of 90,215. Only a smaller design of these units would meet the estimate.
 - The bench does not check macro reads on the two `clk` edges between `rst_n` rising and the block's internal release,
   nor during the table clear that follows; writes there are counted (256 for each table macro).
-- CI took 39 minutes on its last landing, against the 20 aimed at. Synthesis, the floorplan and the placement take
-  most of it, and the specification asks for the floorplan check and the early sign-off on the placed design, so the
-  placement stays in CI.
+- CI took 19 minutes on the landing of `e7b4e94` and 39 minutes on the one before, against the 20 aimed at.
+  Synthesis, the floorplan and the placement take most of it, and the specification asks for the floorplan check and
+  the early sign-off on the placed design, so the placement stays in CI.
 - Release 1.0 has not been made. `make signoff` ran from a clean checkout through the views in `route-17`, but its
-  sign-off with `--release` did not finish within the session, since the constraint audits alone take over three hours.
+  sign-off with `--release` did not finish within the session. The constraint audits alone took 80 minutes on
+  `route-19`'s final database, and the flow to GDS about five hours.
 - The block is one level, so flat timing across a hierarchy does not apply.
 
 ## Tools
