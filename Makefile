@@ -3,17 +3,19 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 CONFIG := signoff/tenon_ogw.toml
+ECO_CONFIG := signoff/tenon_ogw_eco.toml
 SIGNOFF_CORES ?= 8
 
 include model/model.mk
 include tb/bench.mk
 include tests/unit/unit.mk
 include flow/flow.mk
+include eco/eco.mk
 include scripts/checks.mk
 include scripts/route_checks.mk
 include scripts/views_checks.mk
 
-.PHONY: help ci signoff-function signoff-early signoff-early-placed signoff signoff-full xcheck-final scan-sim-final
+.PHONY: help ci signoff-function signoff-eco-function signoff-early signoff-early-placed signoff signoff-full xcheck-final scan-sim-final
 
 help:
 	@echo "make vectors          regenerate tests/cases from the reference model"
@@ -35,7 +37,9 @@ help:
 	@echo "make cts | grt | route | eco | final"
 	@echo "                      the flow on to GDS, with the routed repair as its own stage"
 	@echo "make route-resume     go on with a stopped detailed route from the last iteration that the router saved"
-	@echo "make views            the hand-off views in build/views"
+	@echo "make functional-eco   the functional ECO on the base run's detailed route, to its own GDS (flow variant eco)"
+	@echo "make eco-bench        the bench with the ECO's patches; eco-bench-before shows its BIST trials failing on the frozen RTL"
+	@echo "make views            the hand-off views of the ECO's final design in build/views"
 	@echo "make views-check      read each view in a session of its own; views-check-fault shows each check failing"
 	@echo "make check-route      hold the routed design to the floorplan, scan, cell mix, wiring and clock targets"
 	@echo "make scan-mode-fault  show the flow's scan mode check rejecting scan mode held on its buffer"
@@ -44,11 +48,15 @@ help:
 	@echo "                      bist-sim-fault shows the check failing"
 	@echo "make unit-cells       the cell count of each unit, hierarchy kept"
 	@echo "make ci               what CI runs"
-	@echo "make signoff          the whole flow and the full sign-off"
+	@echo "make signoff          the whole flow, the functional ECO and the full sign-off of its final design"
 
 # Run the function checks of the sign-off command
 signoff-function:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# Run the lock, design and bench checks on the ECO's patched copy of the RTL and bench
+signoff-eco-function: eco-source
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/eco-function
 
 # Run the early sign-off on the placed database
 SIGNOFF_EARLY = signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(PLACED_ODB) --out build/signoff/early
@@ -61,11 +69,12 @@ signoff-early-placed:
 	$(SIGNOFF_EARLY)
 
 # Run every CI step, report each as it ends, and fail if any failed
-# After the model's checks, the sign-off function checks (6 threads) run beside the flow through placement
+# After the model's checks and the lock, design and bench checks of the ECO's patched copy, the sign-off function
+# checks of the frozen design (6 threads) run beside the flow through placement
 # (8 threads), and then the checks on the placed database run side by side, the early sign-off on 12 threads. Each
 # step of a group writes a log of its own, which is printed when the group has ended. The early sign-off runs without
 # the placement prerequisite, whose grid and timing checks the placement step has already run.
-CI_FIRST  := model-test vectors-check
+CI_FIRST  := model-test vectors-check signoff-eco-function
 CI_SECOND := signoff-function place
 CI_THIRD  := check-bumps-fault check-floorplan check-floorplan-fault signoff-early-placed
 CI_SECOND_CORES := 6
@@ -97,14 +106,15 @@ ci:
 	echo "ci: $$passed passed, $$failed failed in $$(( ($$(date +%s) - start) / 60 )) min"; \
 	test $$failed -eq 0
 
-# Build to GDS and the hand-off views, then run the full sign-off and, beside it, the own checks on the final design
+# Build the base run to GDS, the functional ECO on its detailed route and the ECO's hand-off views, then run the full
+# sign-off of the ECO's final design and, beside it, the own checks on that design
 # Each own check runs even when one before it failed, so that one run shows every miss. The sign-off takes hours and
 # uses SIGNOFF_CORES threads; the own checks run one at a time on the remaining cores, and its log is printed at the end.
-SIGNOFF_OWN_STEPS := check-route check-route-fault scan-mode-fault xcheck-final xcheck-fault scan-sim-final \
-	scan-sim-fault-final bist-sim bist-sim-fault views-check views-check-fault bench-reset-fault bench-reset-clear-fault \
-	bench-write-fault bench-core-reset-fault
+SIGNOFF_OWN_STEPS := functional-eco-check-fault eco-bench-before check-route check-route-fault scan-mode-fault \
+	xcheck-final xcheck-fault scan-sim-final scan-sim-fault-final bist-sim bist-sim-fault views-check views-check-fault \
+	bench-reset-fault bench-reset-clear-fault bench-write-fault bench-core-reset-fault
 
-signoff: $(if $(filter base,$(FINAL_VARIANT)),final) views
+signoff: final functional-eco views
 	@mkdir -p build/signoff; passed=0; failed=0; \
 	echo "=== signoff: signoff-full started, log build/signoff/full.log"; \
 	$(MAKE) --no-print-directory signoff-full > build/signoff/full.log 2>&1 & full=$$!; \
@@ -120,10 +130,10 @@ signoff: $(if $(filter base,$(FINAL_VARIANT)),final) views
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Run every check of the sign-off command on the final design with the release bars, under which an open item
+# Run every check of the sign-off command on the ECO's final design with the release bars, under which an open item
 # fails, and record its figures
 signoff-full:
-	signoff run $(CONFIG) -D variant=$(FINAL_VARIANT) -j $(SIGNOFF_CORES) --release --record --out build/signoff/full
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --release --record --out build/signoff/full
 
 xcheck-final:
 	@$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(abspath $(FINAL_RESULTS))/6_final.v

@@ -27,9 +27,9 @@ FLOW_PLACED_CHAINS := $(FLOW_BUILD)/scan_chains_placed.json
 FLOW_LAYOUT    := $(FLOW_BUILD)/tenon_ogw_place.png
 PLACED_ODB     := $(FLOW_RESULTS)/3_place.odb
 
-# Final design that the views and the checks on the final design read: the base flow's, or FINAL_VARIANT=eco for the
-# functional ECO's
-FINAL_VARIANT ?= base
+# Final design that the views and the checks on the final design read: the functional ECO's, or FINAL_VARIANT=base
+# for the frozen design's
+FINAL_VARIANT ?= eco
 FINAL_RESULTS := $(FLOW_BUILD)/results/asap7/tenon_ogw/$(FINAL_VARIANT)
 
 FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -243,57 +243,3 @@ final: eco
 
 # Hand-off views
 include $(FLOW_DIR)/views.mk
-
-# Functional ECO on the routed design of the base run, kept apart from the stages above and from CI
-# It starts from the detailed route of the base variant, which must come from the RTL and flow that
-# flow/functional_eco.tcl names, resynthesizes the current RTL for the sign-off's equivalence check, edits and routes,
-# runs the routed repair of flow/eco.tcl anew, and writes the final database and GDS of the variant eco. The script
-# stops if a net that it edits no longer comes from the cell that it expects.
-ECO_VARIANT := eco
-ECO_RESULTS := $(FLOW_BUILD)/results/asap7/tenon_ogw/$(ECO_VARIANT)
-ECO_LOGS    := $(FLOW_BUILD)/logs/asap7/tenon_ogw/$(ECO_VARIANT)
-
-.PHONY: functional-eco
-functional-eco:
-	@test -f $(FLOW_RESULTS)/5_route_unrepaired.odb || { echo "functional-eco: no routed database in $(FLOW_RESULTS)"; exit 1; }
-	@mkdir -p $(ECO_RESULTS)
-	@echo "functional-eco: resynthesizing the RTL into the $(ECO_VARIANT) variant"
-	@$(FLOW_ORFS) FLOW_VARIANT=$(ECO_VARIANT) clean_synth synth
-	@cp $(FLOW_RESULTS)/5_route_unrepaired.odb $(ECO_RESULTS)/5_route_base.odb
-	@cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route_base.sdc
-	@echo "functional-eco: editing and routing the base run's routed database"
-	@$(FLOW_ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(DRT_CORES) \
-	  run RUN_SCRIPT=$(FLOW_DIR)/functional_eco.tcl RUN_LOG_NAME_STEM=5_6_functional_eco
-	@echo "functional-eco: routed repair"
-	@$(FLOW_ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ROUTE_CORES) \
-	  run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
-	  $(FLOW_ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ROUTE_CORES) \
-	  run RUN_SCRIPT=$(FLOW_DIR)/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply
-	@echo "functional-eco: final report and GDS"
-	@$(FLOW_ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ROUTE_CORES) do-final && \
-	  $(PYTHON_EXE) $(FLOW_DIR)/def_wire_ends.py $(ECO_RESULTS)/6_final.def && \
-	  $(FLOW_ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ROUTE_CORES) do-gds && \
-	  { ! grep 'Joining path' $(ECO_LOGS)/6_1_merge.log || { echo "functional-eco: KLayout joined the paths above"; false; }; }
-
-# Check the ECO's new logic before routing: edit a copy of the base run's route without routing it, and compare the
-# hold register's next state with the resynthesized RTL's for every value of the registers that it reads. The fault
-# case compares the base run's final netlist, which has the logic before the change.
-ECO_EDIT_RESULTS := $(FLOW_BUILD)/results/asap7/tenon_ogw/eco-edit
-ECO_CONE_CHECK = $(PYTHON_EXE) $(FLOW_ROOT)/scripts/register_cone.py $(ECO_RESULTS)/1_2_yosys.v
-
-.PHONY: functional-eco-check functional-eco-check-fault
-functional-eco-check:
-	@test -f $(ECO_RESULTS)/1_2_yosys.v || { echo "functional-eco-check: no resynthesized netlist, run make functional-eco"; exit 1; }
-	@mkdir -p $(ECO_EDIT_RESULTS)
-	@cp $(FLOW_RESULTS)/5_route_unrepaired.odb $(ECO_EDIT_RESULTS)/5_route_base.odb
-	@cp $(FLOW_RESULTS)/5_route.sdc $(ECO_EDIT_RESULTS)/5_route_base.sdc
-	@set -o pipefail; ECO_EDIT_ONLY=1 $(FLOW_ORFS) FLOW_VARIANT=eco-edit NUM_CORES=4 \
-	  run RUN_SCRIPT=$(FLOW_DIR)/functional_eco.tcl RUN_LOG_NAME_STEM=5_6_functional_eco_edit | grep 'functional eco'
-	@$(ECO_CONE_CHECK) $(ECO_EDIT_RESULTS)/5_6_eco_edit.v 'u_bist_controller.bist_hold_input$$'
-
-functional-eco-check-fault:
-	@if $(ECO_CONE_CHECK) $(FLOW_RESULTS)/6_final.v 'u_bist_controller.bist_hold_input$$'; then \
-	  echo "functional-eco-check-fault: FAIL, the check passed the logic before the change"; exit 1; \
-	else \
-	  echo "functional-eco-check-fault: PASS, the check rejected the logic before the change"; \
-	fi

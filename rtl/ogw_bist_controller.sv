@@ -176,13 +176,9 @@ module ogw_bist_controller
           end
         end
 
-        // Clear the tables after a stopped run
-        // A start written while the stopped run drained keeps the input closed for its own run.
         STATE_CLEAR_STOP: begin
           if (!table_init_busy) begin
-            if (!request) begin
-              bist_hold_input <= 1'b0;
-            end
+            bist_hold_input <= 1'b0;
             state <= STATE_IDLE;
           end
         end

@@ -3,8 +3,7 @@ include = ["signoff/tenon_ogw.limits.toml", "signoff/tenon_ogw.bumps.toml"]
 design = "design.json"
 patience = 3
 
-# Database: the final one, or an earlier stage's with -D database=3_place while the flow runs, of the base flow or of
-# the functional ECO with -D variant=eco
+# Database: the frozen design's final one, or an earlier stage's with -D database=3_place while the flow runs
 [vars]
 database = "6_final"
 variant = "base"
