@@ -432,7 +432,8 @@ Each reset acts alone as follows (see *Tenon-OGW interface*, section Resets).
      - ``hin_ready``, ``hout_valid`` and ``punt_valid`` fall at once. Every packet in flight is dropped and the punt
        credits return to 16. The first beat is taken on the 260th ``clk`` edge after ``rst_n`` rises.
      - Not affected. A stopped BIST run reopens the header input after its table clear, or, if you wrote a new start
-       before that clear ended, after the new run's own clear.
+       before that clear ended, after the new run's own clear. If you stop that new start too, the input reopens at
+       once or after one more table clear.
    * - Tables
      - Cleared in 256 cycles after the release, with ``hin_ready`` low. Write them again afterwards.
      - Cleared only when a BIST run was in progress, once every packet taken before its start has left.

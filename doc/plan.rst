@@ -529,12 +529,17 @@ failing the other way, or when it slows the driver of a pin over its slew limit.
 their own to the routed database, which is never extracted, so that the detailed router's patches stay (*Runs*,
 route-16). The final stage then runs the final report with extraction and writes the GDS.
 
-A change to the RTL after layout can be brought in by a functional ECO, kept apart from the stages and from CI
-(``make functional-eco``). It resynthesizes the RTL for the sign-off's equivalence check, edits the base run's
-detailed route by script, reroutes only the nets that it touched, and runs the routed repair and the final stage into
-the flow variant ``eco``. The new logic must equal the resynthesized netlist's for every value of the registers that
-it reads, not only for the states that the design reaches, since the equivalence check compares it so. ``make
-functional-eco-check`` compares it before any routing (*Runs*, route-20).
+A change to the RTL after layout is brought in by a functional ECO, so that the frozen design's RTL, bench and flow
+scripts stay as they are and the base flow still rebuilds its routed database. The ECO's RTL and bench changes are
+patches in ``eco/``, which ``make eco-source`` applies to a copy of ``rtl/`` and ``tb/`` in ``build/eco/source``.
+``make functional-eco`` resynthesizes the copy's RTL for the sign-off's equivalence check, edits the base run's
+detailed route by ``eco/functional_eco.tcl``, reroutes the nets that it touched, and runs the routed repair and the
+final stage into the flow variant ``eco``. The new logic must equal the resynthesized netlist's for every value of the
+registers that it reads, not only for the states that the design reaches, since the equivalence check compares it so,
+and the stage compares it before the route. The router runs on the edited database with the tree's non-default
+spacing rules cleared, so that its passes after the first work only where a rule is broken (*Runs*, route-21). The ECO
+has a sign-off configuration of its own, ``signoff/tenon_ogw_eco.toml``, with the same limits, the patched sources,
+the cells that the ECO may change against the base route, and the ECO's size as goals.
 
 Crossings
 ---------
@@ -601,8 +606,9 @@ follows.
        through its synchronizer, and the BIST request and status clear. A BIST controller that was running then starts a
        table clear, opens the input when it ends and returns to idle. One that was still draining first waits until
        every packet taken before the start has left, then clears the tables in the same way. If a new start has reached
-       the controller by the end of that clear, the input stays closed and the new run follows. The ``clk`` pipeline is
-       not otherwise affected.
+       the controller by the end of that clear, the input stays closed and the new run follows. If that start is
+       stopped in turn, the input opens on the next edge when the stop reaches the controller before the new run's
+       drain begins, and after one more table clear otherwise. The ``clk`` pipeline is not otherwise affected.
 
 In the ``bist`` run of the testbench, after a core reset during BIST, ``hin_ready`` rises on the 260th ``clk`` edge
 after the release.

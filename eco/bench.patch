@@ -115,7 +115,7 @@ BIST stop and restart trials of the functional ECO, for patch -p1 in a copy of t
  
      fork
        // Note the cycle on which the last output of the headers taken before the start leaves
-@@ -2272,6 +2287,236 @@
+@@ -2272,6 +2287,567 @@
      foreach (delays[t]) bist_stop_trial(t, delays[t], by_trst[t], moving[t]);
    endtask
  
@@ -349,10 +349,341 @@ BIST stop and restart trials of the functional ECO, for patch -p1 in a copy of t
 +    foreach (delays[t]) bist_restart_trial(first_trial + t, delays[t], by_trst[t], masks[t], releases[t]);
 +  endtask
 +
++  // New BIST start stopped across the end of a stopped run's table clear
++  // Each trial stops a start during its drain, writes a new start while the headers taken before it still wait, raises
++  // forwarding and stops the new start by trst_n or TMS near the edge on which the first start's table clear ends. That
++  // window is one clk cycle wide and lies a fixed number of cycles after the raise of forwarding, so a calibration
++  // trial without the new start measures the delay to edge T, on which the header waiting at hin is then taken, and
++  // the other trials place the stop at offsets from T. The header must be taken within one more table clear of the
++  // stop, after the first start's clear, and every header must leave as the model says.
++  localparam int WINDOW_SELECTION = 13;
++  localparam int WINDOW_HEADERS = 30;
++  localparam int WINDOW_STOP_DELAY = 200;
++  localparam int WINDOW_RELEASE_DELAY = 50;
++  localparam logic [11:0] WINDOW_MASK = 12'hFFF;
++
++  // Bound from the stop to the header: the synchronizer, a drain of the pipeline, one table clear and the reopening
++  localparam int WINDOW_CROSSING_EDGES = 3;
++  localparam int WINDOW_DRAIN_CYCLES = 24;
++  localparam int WINDOW_CLEAR_CYCLES = 256;
++  localparam int WINDOW_REOPEN_CYCLES = 4;
++  localparam int WINDOW_BOUND = WINDOW_CROSSING_EDGES + WINDOW_DRAIN_CYCLES + WINDOW_CLEAR_CYCLES
++                                + WINDOW_REOPEN_CYCLES;
++
++  int           window_delay = -1;
++  int           window_taken = -1;
++  logic         window_tap_busy = 1'b0;
++
++  // Name an edge by its offset from edge T
++  function automatic string edge_name(input longint offset);
++    return (offset < 0) ? $sformatf("T%0d", offset) : $sformatf("T+%0d", offset);
++  endfunction
++
++  // Pull trst_n low at once with tms high, release it after the next falling tck edge, and enter Run-Test/Idle
++  task automatic stop_by_trst();
++    window_tap_busy = 1'b1;
++    tap.tms = 1'b1;
++    tap.trst_n = 1'b0;
++    tap.reset_time = $realtime;
++    @(negedge tck);
++    #3.7;
++    tap.trst_n = 1'b1;
++    tap.idle(1);
++    window_tap_busy = 1'b0;
++  endtask
++
++  // Idle in Run-Test/Idle, then reset the TAP by TMS
++  task automatic stop_by_tms(input int idle_cycles);
++    window_tap_busy = 1'b1;
++    tap.idle(idle_cycles);
++    tap.reset_by_tms();
++    window_tap_busy = 1'b0;
++  endtask
++
++  // One trial: a new start stopped between edges T+offset and T+offset+1, or the calibration without a new start
++  // Edges carry the bench's cycle count: the driver records a beat taken on edge c as cycle c, and at the falling edge
++  // after edge c the count reads c + 1. outcome returns the number of table clears before the header, 0 if none.
++  task automatic window_trial(input int number, input int offset, input logic by_trst, input logic restart,
++                              output int outcome);
++    logic [127:0] captured;
++    int chosen[$];
++    int output_end[$];
++    int flit_end[$];
++    int first;
++    int taken;
++    logic started;
++    realtime first_update;
++    realtime update_time;
++    realtime tck_edge;
++    realtime tck_period;
++    realtime reset_edge;
++    realtime edge_time;
++    longint edge_count;
++    longint release_edge;
++    longint target_edge;
++    longint stop_edge;
++    longint limit_edge;
++    longint header_edge;
++    longint last_cycle;
++    longint watch_limit;
++    longint table_writes[ogw_pkg::MACRO_BUFFER_0];
++    longint burst_writes[ogw_pkg::MACRO_BUFFER_0];
++    longint writes[ogw_pkg::MACRO_BUFFER_0];
++    longint burst_end;
++    longint clear_end;
++    int bursts;
++    int idle_cycles;
++    int reset_cycles;
++    int release_cycles;
++    logic stopped;
++    logic written;
++    string label;
++    string method;
++    string place;
++    string clear_word;
++    string written_word;
++    int errors_before;
++
++    label = $sformatf("trial %0d", number);
++    errors_before = errors;
++    method = by_trst ? "trst_n" : "TMS";
++    outcome = 0;
++    if (restart) begin
++      $display("[%s] %s: new start stopped by %s between edges %s and %s", test_name, label, method,
++               edge_name(offset), edge_name(offset + 1));
++    end else begin
++      $display("[%s] %s: calibration of edge T without a new start, bound on the header after a TAP reset %0d %s",
++               test_name, label, WINDOW_BOUND, "cycles (crossing, drain, table clear and reopening)");
++    end
++
++    start_behind_stall(WINDOW_SELECTION, label, WINDOW_HEADERS, chosen, output_end, flit_end, first, taken,
++                       first_update, started);
++    if (!started) return;
++    if (restart && window_delay < 0) begin
++      fail($sformatf("%s: no calibration of edge T", label));
++      return;
++    end
++    if (restart && taken != window_taken) begin
++      fail($sformatf("%s: %0d headers taken before the start, the calibration took %0d", label, taken, window_taken));
++      return;
++    end
++
++    // Stop the first start during its drain
++    while (cycles_between(first_update, $realtime) < WINDOW_STOP_DELAY) @(posedge clk);
++    tap.reset_by_trst();
++    tap.idle(1);
++    reset_cycles = cycles_between(first_update, tap.reset_time);
++
++    // Write the new start, or only the mask for the calibration
++    select_instruction(IR_BIST, "BIST select");
++    if (restart) expect_bist_start(WINDOW_MASK);
++    tap.shift_dr(128, bist_word(restart, WINDOW_MASK), captured);
++    update_time = tap.update_time;
++    if (captured !== 128'h0) fail($sformatf("%s: BIST register %h after the TAP reset, not zero", label, captured));
++
++    // Place the TMS reset far enough ahead, and set the raise of forwarding so that its stop edge falls between edges
++    // T+offset and T+offset+1
++    // The stop edge is the fourth TMS-high tck edge, the first in Test-Logic-Reset. A stop by TMS takes effect on it,
++    // one tck after the edge that enters the state, and the sweep's crossing check confirms that.
++    release_edge = -1;
++    stop_edge = -1;
++    if (restart && !by_trst) begin
++      tck_edge = $realtime;
++      @(posedge tck);
++      tck_period = $realtime - tck_edge;
++      tck_edge = $realtime;
++      idle_cycles = 0;
++      while (tck_edge + (idle_cycles + 4) * tck_period - update_time
++             < (WINDOW_RELEASE_DELAY + window_delay + 8) * period_ns) begin
++        idle_cycles++;
++      end
++      reset_edge = tck_edge + (idle_cycles + 4) * tck_period;
++      fork
++        stop_by_tms(idle_cycles);
++      join_none
++      @(negedge clk);
++      edge_count = cycle;
++      @(posedge clk);
++      edge_time = $realtime;
++      stop_edge = edge_count + longint'($floor((reset_edge - edge_time) / period_ns));
++      release_edge = stop_edge - offset - window_delay;
++    end
++
++    // Raise forwarding, stop the new start by trst_n, and watch the held headers leave, the table writes and the header
++    // waiting at hin
++    // A write counted at a falling edge was made on the rising edge before it.
++    if (release_edge >= 0 && release_edge <= cycle + 1) begin
++      fail($sformatf("%s: the raise of forwarding for the TMS reset falls on edge %0d, already past", label,
++                     release_edge));
++      wait (!window_tap_busy);
++      return;
++    end
++    target_edge = -1;
++    limit_edge = -1;
++    header_edge = -1;
++    release_cycles = -1;
++    stopped = !restart || !by_trst;
++    watch_limit = cycle + 10000;
++    last_cycle = -1;
++    bursts = 0;
++    burst_end = -10;
++    clear_end = -1;
++    foreach (table_writes[m]) table_writes[m] = ogw_fault_pkg::write_count[m];
++    foreach (burst_writes[m]) burst_writes[m] = 0;
++    while ((header_edge < 0 || !stopped) && (limit_edge < 0 || cycle <= limit_edge) && cycle <= watch_limit) begin
++      @(negedge clk);
++      if (release_edge < 0 && by_trst && cycles_between(update_time, $realtime) >= WINDOW_RELEASE_DELAY) begin
++        release_edge = cycle;
++      end
++      if (cycle == release_edge) begin
++        hout_mode = HOUT_READY;
++        release_cycles = cycles_between(update_time, $realtime);
++        target_edge = release_edge + window_delay;
++        if (restart && by_trst) stop_edge = target_edge + offset;
++        limit_edge = restart ? stop_edge + WINDOW_BOUND + 1 : release_edge + 4000;
++      end
++      if (restart && by_trst && cycle == stop_edge + 1) begin
++        stopped = 1'b1;
++        fork
++          stop_by_trst();
++        join_none
++      end
++      if (last_cycle < 0 && output_position >= output_end[taken - 1] && punt_position >= flit_end[taken - 1]) begin
++        last_cycle = cycle - 1;
++      end
++      written = 1'b0;
++      foreach (table_writes[m]) begin
++        writes[m] = ogw_fault_pkg::write_count[m] - table_writes[m];
++        if (writes[m] != 0) written = 1'b1;
++        table_writes[m] = ogw_fault_pkg::write_count[m];
++      end
++      if (written) begin
++        if (cycle - 1 > burst_end + 1) bursts++;
++        burst_end = cycle - 1;
++        if (bursts == 1) begin
++          clear_end = burst_end;
++          foreach (burst_writes[m]) burst_writes[m] += writes[m];
++        end
++      end
++      if (header_edge < 0 && input_first_cycle.size() > first + taken) header_edge = input_first_cycle[first + taken];
++    end
++    wait (!window_tap_busy);
++
++    // Check the calibration, or the header after the stop against the bound
++    if (!restart) begin
++      if (header_edge < 0) begin
++        fail($sformatf("%s: header at hin not taken within 4000 cycles of the raise of forwarding", label));
++        return;
++      end
++      window_delay = int'(header_edge - release_edge);
++      window_taken = taken;
++      target_edge = header_edge;
++    end
++    written_word = "new start";
++    if (!restart) written_word = "mask written";
++    $display("[%s] %s: first start stopped %0d cycles after its update, %s %0d cycles after it", test_name, label,
++             reset_cycles, written_word, cycles_between(first_update, update_time));
++    $display("[%s] %s: forwarding raised %0d cycles after the update, edge T %0d cycles later", test_name, label,
++             release_cycles, window_delay);
++    if (clear_end < 0) begin
++      fail($sformatf("%s: no table clear after the raise of forwarding", label));
++    end else begin
++      $display("[%s] %s: first table clear after the raise wrote its last entry on edge %s", test_name, label,
++               edge_name(clear_end - target_edge));
++      foreach (burst_writes[m]) begin
++        if (burst_writes[m] != 256) begin
++          fail($sformatf("%s: macro %0d written %0d times in the first table clear after the raise, expected 256",
++                         label, m, burst_writes[m]));
++        end
++      end
++    end
++    if (header_edge < 0) begin
++      fail($sformatf("%s: header at hin not taken within %0d cycles of the TAP reset after edge %s, hin_ready %b",
++                     label, WINDOW_BOUND, edge_name(offset), hin_ready));
++
++      // Reset the core and withdraw the header with the reset, so that the next trial starts clean
++      driver_enable = 1'b0;
++      clear_streams();
++      fork
++        core_reset(20, 0, label);
++        begin
++          @(negedge rst_n);
++          hin_valid = 1'b0;
++        end
++      join
++      check_ready_rise(label);
++      $display("[%s] %s: %0d errors", test_name, label, errors - errors_before);
++      return;
++    end
++    outcome = bursts;
++    place = "";
++    if (restart) begin
++      place = $sformatf(", %0d cycles after the TAP reset (bound %0d)", header_edge - stop_edge, WINDOW_BOUND);
++    end
++    clear_word = "clears";
++    if (bursts == 1) clear_word = "clear";
++    $display("[%s] %s: header taken on edge %s%s, after %0d table %s", test_name, label,
++             edge_name(header_edge - target_edge), place, bursts, clear_word);
++    if (restart && header_edge - stop_edge > WINDOW_BOUND) begin
++      fail($sformatf("%s: header at hin taken %0d cycles after the TAP reset, beyond the bound of %0d", label,
++                     header_edge - stop_edge, WINDOW_BOUND));
++    end
++    if (clear_end >= 0 && header_edge <= clear_end) begin
++      fail($sformatf("%s: header at hin taken on edge %0d, before the table clear ended on edge %0d", label,
++                     header_edge, clear_end));
++    end
++    if (last_cycle < 0 || header_edge - last_cycle < WINDOW_CLEAR_CYCLES) begin
++      fail($sformatf("%s: header at hin taken %0d cycles after the last header taken before the start had left, %s",
++                     label, header_edge - last_cycle, "too soon for a table clear of 256 cycles"));
++    end
++
++    // Drain the rest as tunnel misses
++    drain(label, 1000, 50);
++    $display("[%s] %s: %0d errors", test_name, label, errors - errors_before);
++  endtask
++
++  // Run the calibration and the trials, numbered from first_trial
++  // Offsets of the stop from edge T step one cycle at a time across the end of the first start's table clear, and the
++  // sweep must see the header both after that clear alone and after one more.
++  task automatic run_bist_stop_window(input int first_trial);
++    int trst_offsets[11] = '{-8, -7, -6, -5, -4, -3, -2, -1, 0, 1, 2};
++    int tms_offsets[5] = '{-6, -5, -4, -3, -2};
++    int outcome;
++    int seen_trst;
++    int seen_tms;
++    int number;
++
++    if (first_trial == 0) begin
++      load_library("backpressure");
++      check_miss_rule();
++    end
++    if (library_config.size() == 0 || library_headers.size() < WINDOW_HEADERS) begin
++      fail("bist_stop_window: the backpressure vectors lack the tables or 30 Geneve headers that hit them");
++      return;
++    end
++    number = first_trial;
++    window_trial(number++, 0, 1'b1, 1'b0, outcome);
++    if (window_delay < 0) return;
++    seen_trst = 0;
++    foreach (trst_offsets[t]) begin
++      window_trial(number++, trst_offsets[t], 1'b1, 1'b1, outcome);
++      if (outcome > 0) seen_trst |= 1 << (outcome > 1);
++    end
++    seen_tms = 0;
++    foreach (tms_offsets[t]) begin
++      window_trial(number++, tms_offsets[t], 1'b0, 1'b1, outcome);
++      if (outcome > 0) seen_tms |= 1 << (outcome > 1);
++    end
++
++    // Check that each sweep crossed the end of the clear
++    if (seen_trst != 3) fail("bist_stop_window: the trst_n offsets did not cross the end of the first start's clear");
++    if (seen_tms != 3) fail("bist_stop_window: the TMS offsets did not cross the end of the first start's clear");
++  endtask
++
    // Select and run
    initial begin
      $timeformat(-9, 3, "", 0);
-@@ -2298,7 +2543,11 @@
+@@ -2298,7 +2874,13 @@
        "reset": run_reset();
        "bist": run_bist();
        "bist_fault": run_bist_fault();
@@ -360,17 +691,19 @@ BIST stop and restart trials of the functional ECO, for patch -p1 in a copy of t
 +      "bist_stop": begin
 +        run_bist_stop();
 +        run_bist_restart(7);
++        run_bist_stop_window(13);
 +      end
 +      "bist_restart": run_bist_restart(0);
++      "bist_stop_window": run_bist_stop_window(0);
        "tap": run_tap();
        "scan_capture": run_scan_capture();
        default: fail($sformatf("unknown test %s", test_name));
-@@ -2306,7 +2555,7 @@
+@@ -2306,7 +2888,7 @@
  
      // Account for every lookup read in the runs without BIST or a core reset
      case (test_name)
 -      "reset", "bist", "bist_fault", "bist_stop", "tap": begin
-+      "reset", "bist", "bist_fault", "bist_stop", "bist_restart", "tap": begin
++      "reset", "bist", "bist_fault", "bist_stop", "bist_restart", "bist_stop_window", "tap": begin
          $display("[%s] lookup macro reads not counted: BIST or a core reset", test_name);
        end
        default: check_lookup_reads();

@@ -51,19 +51,19 @@ foreach {layer adjustment} {M2 0.6 M3 0.45 M4 0.3 M5 0.15 M6 0.15 M7 0.15} {
 }
 global_route -start_incremental -allow_congestion
 
-# Keep the input closed when a stopped start's table clear ends with a new start pending
+# Open the input in idle, and keep it closed when a stopped start's clear ends with a new start pending
 # Synthesis made the controller's state register one-hot: state[2] is STATE_CLEAR_RUN, state[5] STATE_IDLE and
 # state[6] STATE_CLEAR_STOP. The equivalence check compares next states for every value of the registers, reachable or
-# not, so the hold register's new next state is built exactly as the resynthesized RTL has it:
-#   next = (hold & !reset | idle & request & !clear_run & !clear_stop & !reset)
-#          & (idle & !request | clear_stop & request | busy | !clear_run & !clear_stop)
-# The first ECO of this term (cd9f84e) added clear_stop & request & hold & !reset to the old next state, which agrees
-# in every state with one bit set but differs where idle and a clear state are both set, and the check failed on it.
+# not, so the hold register's new next state equals the resynthesized RTL's in every such value:
+#   next = keep & hold & !reset | !clear_stop & !clear_run & idle & request & !reset
+#   keep = busy & (clear_stop | clear_run) | clear_stop & request | !clear_stop & !clear_run & !idle
 set hold_register [find_object instance {u_bist_controller.bist_hold_input$_SDFFE_PN0P_}]
 set hold_next_old [[$hold_register findITerm D] getNet]
 set clear_stop_n [find_object net _018976_]
 set clear_run_n [find_object net _018980_]
+set idle_n [find_object net _018977_]
 set request_n [find_object net _019129_]
+set in_clear [find_object net _085870_]
 set idle [find_object net _085799_]
 set idle_request [find_object net _085802_]
 set hold_not_reset [find_object net _030347_]
@@ -98,8 +98,10 @@ proc check_gate { net master_pattern input_nets } {
 }
 check_driver $clear_stop_n {u_bist_controller.state\\\[6\\\]$_DFF_P_/QN}
 check_driver $clear_run_n {u_bist_controller.state\\\[2\\\]$_DFF_P_/QN}
+check_driver $idle_n {u_bist_controller.state\\\[5\\\]$_DFF_P_/QN}
 check_driver $request_n {u_bist_controller.u_request_synchronizer.data_out$_DFF_P_/QN}
-check_gate $idle INV* [list [[[find_object instance {u_bist_controller.state\[5\]$_DFF_P_}] findITerm QN] getNet]]
+check_gate $in_clear NAND2* [list $clear_stop_n $clear_run_n]
+check_gate $idle INV* [list $idle_n]
 check_gate $idle_request AND2* [list $idle]
 check_gate $hold_not_reset NOR2* [list [[$hold_register findITerm QN] getNet]]
 check_gate $not_busy AND2* [list [[[find_object instance {u_bist_controller.table_init_start$_SDFF_PN0_}] findITerm QN] getNet]]
@@ -128,29 +130,29 @@ proc remove_unread { net } {
 
 # Build the new next state beside the hold register
 lassign [$hold_register getLocation] hold_x hold_y
-set clear_stop_request [odb::dbNet_create $block eco_clear_stop_request]
-set hold_set [odb::dbNet_create $block eco_hold_set]
-set hold_stays [odb::dbNet_create $block eco_hold_stays]
+set stop_request [odb::dbNet_create $block eco_stop_request]
+set open_state [odb::dbNet_create $block eco_open_state]
 set busy [odb::dbNet_create $block eco_busy]
+set keep [odb::dbNet_create $block eco_hold_keep]
 set hold_next [odb::dbNet_create $block eco_bist_hold_next]
-add_cell eco_clear_stop_request_nor NOR2x1_ASAP7_75t_R $hold_x $hold_y \
-  [list A $clear_stop_n B $request_n Y $clear_stop_request]
-add_cell eco_hold_set_ao AO31x2_ASAP7_75t_R $hold_x $hold_y \
-  [list A1 $idle_request A2 $clear_stop_n A3 $clear_run_n B $hold_not_reset Y $hold_set]
-add_cell eco_hold_stays_ao AO22x1_ASAP7_75t_R $hold_x $hold_y \
-  [list A1 $idle A2 $request_n B1 $clear_stop_n B2 $clear_run_n Y $hold_stays]
+add_cell eco_stop_request_nor NOR2x1_ASAP7_75t_R $hold_x $hold_y \
+  [list A $clear_stop_n B $request_n Y $stop_request]
+add_cell eco_open_state_and AND3x1_ASAP7_75t_R $hold_x $hold_y \
+  [list A $clear_stop_n B $clear_run_n C $idle_n Y $open_state]
 add_cell eco_busy_inv INVx1_ASAP7_75t_R $hold_x $hold_y [list A $not_busy Y $busy]
-add_cell eco_bist_hold_next_oa OA31x2_ASAP7_75t_R $hold_x $hold_y \
-  [list A1 $hold_stays A2 $clear_stop_request A3 $busy B1 $hold_set Y $hold_next]
+add_cell eco_hold_keep_ao AO211x2_ASAP7_75t_R $hold_x $hold_y \
+  [list A1 $busy A2 $in_clear B $stop_request C $open_state Y $keep]
+add_cell eco_bist_hold_next_ao AO32x1_ASAP7_75t_R $hold_x $hold_y \
+  [list A1 $clear_stop_n A2 $clear_run_n A3 $idle_request B1 $keep B2 $hold_not_reset Y $hold_next]
 [$hold_register findITerm D] disconnect
 [$hold_register findITerm D] connect $hold_next
-foreach net [list $clear_stop_n $clear_run_n $request_n $idle $idle_request $hold_not_reset $not_busy \
-  $clear_stop_request $hold_set $hold_stays $busy $hold_next] {
+foreach net [list $clear_stop_n $clear_run_n $idle_n $request_n $in_clear $idle_request $hold_not_reset $not_busy \
+  $stop_request $open_state $busy $keep $hold_next] {
   touch $net
 }
 remove_unread $hold_next_old
-set new_cells [lmap name {eco_clear_stop_request_nor eco_hold_set_ao eco_hold_stays_ao eco_busy_inv
-  eco_bist_hold_next_oa} { find_object instance $name }]
+set new_cells [lmap name {eco_stop_request_nor eco_open_state_and eco_busy_inv eco_hold_keep_ao
+  eco_bist_hold_next_ao} { find_object instance $name }]
 
 # Move the two template bypass leaf buffers to their registers
 # The tree builder placed each of them about 44 um west of its four registers, and the leaf wire then gave those
@@ -225,15 +227,24 @@ foreach name [lsort -unique $touched_nets] {
 puts "functional eco: $rerouted nets to route again"
 global_route -end_incremental -allow_congestion -verbose
 
-# Stop the router after two passes; the first routes the touched nets
-# On this database the first pass ends with 1,649 violations on the repaired and the unrepaired route alike, 1,612 of
-# them metal spacing on M1 and M2 between the supply rails and clock nets that the ECO does not touch, and each pass
-# takes about 40 minutes over the whole die. The second pass left 1,618. The
-# sign-off's routing and drc checks judge the result.
+# Clear the clock nets' spacing rules before the detailed route
+# The tree gave each clock net a non-default rule of double spacing, which the base route meets only in part: on the
+# loaded database the router finds about 1,600 spacing markers on clock nets in M1 and M2, and each of its passes then
+# sweeps the whole die for 35 to 40 minutes. Without the rules, the router holds these nets to the LEF spacing, as the
+# sign-off's routing check does, and its later passes work only where a rule is broken.
+set cleared 0
+foreach net [$block getNets] {
+  if { [$net getNonDefaultRule] ne "NULL" } {
+    $net setNonDefaultRule NULL
+    incr cleared
+  }
+}
+puts "functional eco: cleared the non-default rule of $cleared nets"
+
 set route_args [list \
   -output_drc $::env(REPORTS_DIR)/5_eco_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze.log \
-  -droute_end_iter 1 \
+  -droute_end_iter 20 \
   -verbose 1]
 detailed_route {*}$route_args
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
