@@ -47,12 +47,12 @@ eco-bench-before: eco-source
 	@echo "eco-bench-before: running bist_stop on the frozen RTL"
 	@build/eco/bench-before/obj/V$(BENCH_TOP) +test=bist_stop +period_ns=$(BENCH_PERIOD_NS) +cases=tests/cases \
 	  +verilator+quiet > build/eco/bench-before/bist_stop.log 2>&1; \
-	errors=$$(grep -c '^ERROR' build/eco/bench-before/bist_stop.log); \
-	grep '^ERROR' build/eco/bench-before/bist_stop.log | head -5 | cut -c 1-160; \
-	if [ "$$(tail -n 1 build/eco/bench-before/bist_stop.log)" = "BENCH PASS" ]; then \
-	  echo "eco-bench-before: FAIL, bist_stop passed on the frozen RTL"; exit 1; \
+	grep -E '^\[bist_(stop|restart)\] trial [0-9]+: [1-9][0-9]* errors' build/eco/bench-before/bist_stop.log; \
+	verdict=$$(grep -o 'BENCH FAIL.*' build/eco/bench-before/bist_stop.log | tail -n 1); \
+	if [ -z "$$verdict" ]; then \
+	  echo "eco-bench-before: FAIL, bist_stop did not fail on the frozen RTL"; exit 1; \
 	fi; \
-	echo "eco-bench-before: PASS, bist_stop failed on the frozen RTL with $$errors errors"
+	echo "eco-bench-before: PASS, bist_stop on the frozen RTL ends with $$verdict"
 
 # Resynthesize, edit, check, route, repair and finish
 # The new logic is compared with the resynthesized RTL's before the route, since the route takes over an hour.
