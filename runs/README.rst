@@ -243,6 +243,16 @@ steps on the way. ``72fef72`` was the revision of a CI run that did not land.
      - 0
      - 1,618 router markers, 7 of them rule breaks; 0 deck markers beyond stock rules
      - 114,097 cells, 58.03% routed
+   * - ``route-21``
+     - ``35cbe30`` with ``eco/rtl.patch`` of ``2ffbf3c``; functional ECO on ``route-19``'s route, router run with the
+       tree's non-default rules cleared
+     - GDS and views; SIGNOFF OPEN, every check passing but size; own checks and their fault cases pass
+     - sign-off: +11.9 (SS, func, capture, bist, jtag)
+     - 0
+     - +1.5 shift and capture (FF); met everywhere
+     - 0
+     - 0 router markers; 0 deck markers beyond stock rules
+     - 114,097 cells, 58.03% routed
 
 Records
 =======
@@ -276,3 +286,4 @@ Records
 - `BIST drain, macros idle in reset, M8 cut ends <route-18.rst>`_
 - `Clock balance in the routed repair <route-19.rst>`_
 - `Functional ECO: BIST restart hold and two clock leaf drivers <route-20.rst>`_
+- `Functional ECO: BIST input hold in idle and a converged route <route-21.rst>`_

@@ -14,8 +14,8 @@ red, VSS blue), and the pins in green on the west, east and south edges. The nor
 template macros, with the 2.16 um gap between the two class ways east of the keep-out, and the four header buffer banks
 sit in the south half. The global route's congestion map of `route-18` is `runs/tenon_ogw_congestion.png`. The
 routed picture, drawn from `route-18`'s final GDS, is `runs/tenon_ogw_route.png`. Run `route-19` kept that placement
-and route and changed only cell flavours, and run `route-20` added five cells and moved two, which the pictures do not
-show.
+and route and changed only cell flavours, and the functional ECO of run `route-21` added five cells, removed three and
+moved two, which the pictures do not show.
 
 ## Status
 
@@ -29,7 +29,17 @@ outline with it (commit `77ea316`): a 272.16 x 181.44 um core in a 276.48 x 185.
 | `faf78d0` | the SRAM wrappers' scan bypass registered, its gate open in scan mode and on writes, one register for each shared write data bus | `capture` missed setup by 211.3 ps through the combinational bypass on `route-11` (`runs/route-11.rst`); one register for each macro filled 54.56% of the core less the keep-out against 53 +-1% (`runs/route-13.rst`) |
 | `253e939` | a BIST start stopped by a TAP reset while it drains waits for the pipeline to empty before its table clear | headers held behind a stalled `hout_ready` were processed against cleared tables (bench run `bist_stop`) |
 | `7ce28ce`, `35cbe30` | the table clear and the header buffer banks' write ports gated by the core reset | the class ways and template copies were written on every edge of a core reset, and a header buffer bank could be read and written at its first edge (the power-up check of the bench) |
-| `797bc7b` | the table clear of a stopped BIST run reopens the input only when no new start is pending | a start written while the stopped one drained let one header in before its own run (the restart trials of bench run `bist_stop`) |
+
+The RTL and bench in `rtl/` and `tb/` are those of the frozen design that the base flow builds, the RTL of `35cbe30`.
+Changes after its layout come as a functional ECO. Their RTL and bench parts are patches in `eco/`, which make applies
+to a copy of the tree in `build/eco/source`, and `eco/functional_eco.tcl` brings them into the base run's detailed
+route:
+
+| Patch | Change | Reason |
+|---|---|---|
+| `eco/rtl.patch` | the table clear of a stopped BIST run reopens the input only when no new start is pending | a start written while the stopped one drained let one header in before its own run (the restart trials of bench run `bist_stop`) |
+| `eco/rtl.patch` | the controller opens the input in idle whenever no start is pending | a new start stopped just as the earlier stop's clear ended left the input closed until a core reset (the stop window trials of bench run `bist_stop`) |
+| `eco/bench.patch` | six restart trials and seventeen stop window trials in bench run `bist_stop` | the two cases above |
 
 The flow has changed since the freeze, each time for a reason that a run gave:
 
@@ -55,64 +65,70 @@ The flow has changed since the freeze, each time for a reason that a run gave:
 | `df809d1` | the routed repair swaps until setup is met by 10 ps in its own reading | the sign-off read one port path of `route-17` 4.5 ps short where the repair read it met (`runs/route-17.rst`) |
 | `549aaf2` | the routed repair first swaps clock cells by flavour, to bring each port register within 35 ps of the mean clock arrival and each clock pin under 58 ps of slew at SS | `route-18`'s output registers were clocked up to 54.4 ps after the mean, over the 47.15 ps bar, through level 7 buffers up to 90 um from their leaves (`runs/route-19.rst`) |
 | `fd32005`, `1c45da3` | the cut in an M8 strap around the other net's shapes keeps 0.12 um at its ends, and the floorplan's supply-shape check tests M8.S.4 and M8.S.5 | `route-17`'s 12 markers of M8.S.4, where bridge sides stood 54 nm from strap ends (`runs/route-17.rst`, `runs/route-18.rst`) |
+| `fb93a27`, `2ffbf3c` | the functional ECO in `eco/`, with its patches, its own sign-off configuration and its stage key; its detailed route runs with the tree's non-default spacing rules cleared | with the RTL change in `rtl/`, make could not rebuild the base route that the ECO edits; on `route-20` each router pass swept the die for 40 minutes over about 1,600 markers of that double spacing and left 7 rule breaks (`runs/route-21.rst`) |
 
 Run `route-19` (`runs/route-19.rst`) took the RTL of `35cbe30` through the flow of `549aaf2` and passed every
-sign-off group run on it but `clocks`. Run `route-20` (`runs/route-20.rst`) brings that layout to the current RTL,
-`797bc7b`, by a functional ECO (`make functional-eco`, `flow/functional_eco.tcl` at `cd9f84e`, which starts from a
-base run of `35cbe30` and `549aaf2`). It adds the new hold term beside the BIST controller, moves the two clock leaf
-drivers that sat 42 to 44 um from their registers, and reroutes the ten touched nets. One sign-off run of every check
-(`signoff run ... -D variant=eco --record`) then passed 24 checks, `clocks` among them, and failed three, each on a
-fault of the ECO: `equiv` on the hold register's next state in states that the controller never reaches, `slack` on
-one path that misses setup by 6.3 ps into a register of a moved leaf, and `routing` on 7 rule breaks of the two
-rerouted parent clock nets. `09c16be` and `2947f5b` mend the first two in the ECO script, and have not yet run. The
-block is therefore not signed off: it needs the mended ECO routed without rule breaks, or a new run of the current RTL
-to GDS, then the full sign-off again, with size still open. Figures below come from `route-20` unless the table names
-another run.
+sign-off group run on it but `clocks`. Run `route-21` (`runs/route-21.rst`) is the functional ECO of `2ffbf3c` on
+that detailed route (`make functional-eco`). It builds the new input hold of the BIST controller beside its register,
+moves the two clock leaf drivers that sat 42 to 44 um from their registers, routes the touched nets to 0 router
+violations, runs the routed repair anew and writes the final database and GDS of the flow variant `eco`. One sign-off
+run of every check of `signoff/tenon_ogw_eco.toml` on it gave SIGNOFF OPEN: every check passes but `size`, which is
+open. The block is therefore not signed off. Figures below come from `route-21` unless the table names another run.
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| Throughput, four-beat four-option headers | at most 4.0 cycles a header | 4.000 | bench run `workload`, `1d99443` |
-| Throughput, longer headers | slot ratio at most 1.0 | 0.8766 | bench run `long`, `1d99443` |
-| Latency, first beat in to first beat out | at most 24 cycles | 20 | bench run `workload`, `1d99443` |
-| BIST, clean and with one stuck-at bit a macro | at most 50,000 cycles | 5,483 and 5,737 on the RTL of `797bc7b`; 3,004 and 3,004 on the final netlist of `route-20`, polled every 327 cycles | bench runs `bist`, `bist_fault`; `make bist-sim` |
-| Cells | about 50,000 | 99,922 synthesized (91,405 without buffers and ties) from `797bc7b`; 105,688 placed in `route-18` | sign-off `size`, `route-20`; run `route-18` |
+| Throughput, four-beat four-option headers | at most 4.0 cycles a header | 4.000 | bench run `workload`, `2ffbf3c` |
+| Throughput, longer headers | slot ratio at most 1.0 | 0.8766 | bench run `long`, `2ffbf3c` |
+| Latency, first beat in to first beat out | at most 24 cycles | 20 | bench run `workload`, `2ffbf3c` |
+| BIST, clean and with one stuck-at bit a macro | at most 50,000 cycles | 5,483 and 5,737 on the patched RTL; 3,004 and 3,004 on the final netlist, polled every 327 cycles | bench runs `bist`, `bist_fault`; `make bist-sim` |
+| Cells | about 50,000 | 100,361 resynthesized (91,897 without buffers and ties) from the patched RTL; 105,688 placed in `route-18` | sign-off `size`; run `route-18` |
 | Utilization over the core less the keep-out | 53% | 53.23% placed | `make check-floorplan`, `route-18` |
 | Aspect | 1.5:1 | 1.500 (272.16 x 181.44 um core) | run `route-17` |
-| SLVT share | at most 35% | 10.1% in the final design | `make check-route`, `route-20` |
-| Setup at SS | 0.943 ns | missed by 6.3 ps on one path in `func`, `capture`, `bist` and `jtag`, into a register of a moved clock leaf; met at TT and FF (`route-19`: met by 11.8 ps) | sign-off `slack`, `route-20` |
-| Hold | met | met in every mode at SS, TT and FF, worst +1.5 ps at FF in `shift` and `capture` | sign-off `slack`, `route-20` |
-| Slew | at most 0.32 ns | met at SS, TT and FF in every mode | sign-off `electrical`, `route-20` |
-| Clock slew at TT | at most 60 ps | 54.5 ps at worst (67.0 ps on `route-19`) | sign-off `clocks`, `route-20` |
-| Power, `workload` | about 85 mW | 134.2 mW, of which 91.3 mW are the macros (estimate: the macros' power is the specification's) | sign-off `power`, `route-20` |
-| IR drop | at most 2.4% | 1.67% on VDD, 2.12% on VSS (estimate, on that power) | sign-off `ir`, `route-20` |
-| Scan chains | 16, lengths within 2% | 16 of 1,209 to 1,210, shifting on the final netlist | `make scan-sim-final`, `route-20` |
-| Scan-only wiring | under 5% of signal wire | 3.54% of 1,122,786 um | `make check-route`, `route-20` |
-| Coverage, lines and branches | at least 90% | 99.7% and 98.4% | sign-off `coverage`, `084b2c0` |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 29 of 30 and 19 of 20 (two survivors, listed under Open) | sign-off `mutants`, `084b2c0` |
+| SLVT share | at most 35% | 10.1% in the final design | `make check-route` |
+| Setup at SS | 0.943 ns | met by 11.9 ps in `func`, `capture`, `bist` and `jtag`, and at TT and FF | sign-off `slack` |
+| Hold | met | met in every mode at SS, TT and FF, worst +1.5 ps at FF in `shift` and `capture` | sign-off `slack` |
+| Slew | at most 0.32 ns | met at SS, TT and FF in every mode | sign-off `electrical` |
+| Clock slew at TT | at most 60 ps | 54.5 ps at worst | sign-off `clocks` |
+| Port register skew | at most 47.15 ps | 32.7, 37.5 and 41.2 ps at SS, TT and FF | sign-off `clocks` |
+| Power, `workload` | about 85 mW | 134.2 mW, of which 91.3 mW are the macros (estimate: the macros' power is the specification's) | sign-off `power` |
+| IR drop | at most 2.4% | 1.67% on VDD, 2.12% on VSS (estimate, on that power) | sign-off `ir` |
+| Scan chains | 16, lengths within 2% | 16 of 1,209 to 1,210, shifting on the final netlist | `make scan-sim-final` |
+| Scan-only wiring | under 5% of signal wire | 3.54% of 1,122,787 um | `make check-route` |
+| Coverage, lines and branches | at least 90% | 99.7% and 98.4% | sign-off `coverage` |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 29 of 30 and 19 of 20 (two survivors, listed under Open) | sign-off `mutants` |
 
-One sign-off run of every check on `route-20`'s final database and GDS, with the RTL and bench of `084b2c0` and the
-resynthesis of `797bc7b` (`signoff run signoff/tenon_ogw.toml -D variant=eco -j 8 --record`), gave SIGNOFF FAIL. It
-recorded its figures in `runs/signoff.csv`.
+One sign-off run of every check on `route-21`'s final database and GDS, with the patched RTL and bench of `2ffbf3c`
+and their resynthesis (`signoff run signoff/tenon_ogw_eco.toml -j 8 --record`), gave SIGNOFF OPEN. It recorded its
+figures in `runs/signoff.csv`.
 
 | Check | Result | Check | Result |
 |---|---|---|---|
-| lock, design, bench, coverage, mutants | pass | placement, macros, grid | pass |
-| size | open, 91,405 cells against 75,000 | routing | fail, 7 rule breaks on the two rerouted parent clock nets |
+| lock, design, bench, coverage, mutants, gatesim | pass | placement, macros, grid | pass |
+| size | open, 91,897 cells against 75,000 | routing | pass |
 | corners, parasitics, electrical | pass | lvs, drc | pass |
 | power | pass, 134.2 mW | ir | pass, 1.67% and 2.12% |
-| slack | fail, setup -6.3 ps at SS on one path in four modes; hold met | clocks | pass, 40 items, clock slew 54.5 ps at worst |
-| sdc, constrained, exceptions | pass | structure, crossings, gatesim, rtl | pass |
-| equiv | fail, `u_bist_controller.bist_hold_input` in unreachable states | goals | pass |
-| record | written, not compared | frozen, antenna, rebuilt, levels, faults | not applicable |
+| slack | pass, setup +11.9 ps at SS, hold +1.5 ps at FF | clocks | pass, 40 items, clock slew 54.5 ps at worst |
+| sdc, constrained, exceptions | pass | structure, crossings, rtl | pass |
+| equiv | pass, 19,625 registers | frozen | pass, 5 cells added, 3 removed, 2 moved |
+| goals | pass, 8 goals | record | written, not compared |
+| antenna, rebuilt, levels, faults | not applicable | | |
 
 ### Closed
-- A BIST start written while a stopped start still drains: the stopped run's table clear reopens the input only when
-  no new start is pending (`797bc7b`). Bench run `bist_stop` follows its stop trials with six restart trials, each
-  checking every header against the model, that no new beat is taken from the new start's crossing to the end of its
-  run's table clear, and the new run's status. It failed with 28 errors on the controller before the change.
-- Clock slew at the typical corner: 54.5 ps at worst on `route-20` against the 60 ps limit, where `route-19` read
-  67.0 ps on 8 pins of two template bypass leaves whose drivers the tree builder had placed 42 to 44 um away. The
-  `clocks` check passes all 40 items on `route-20`.
+- The BIST controller's input hold, in the layout of `route-21`: a stopped run's table clear reopens the input only
+  when no new start is pending, and the controller opens it in idle whenever no start is pending (`eco/rtl.patch`).
+  Bench run `bist_stop` follows its stop trials with six restart trials and seventeen stop window trials, which stop
+  a new start by `trst_n` or by five `tms` cycles one `clk` cycle apart across the end of the stopped run's clear.
+  They check every header against the model, that no new beat is taken during a new run, and that the offered header
+  is taken within 287 cycles of the last stop. The window trials failed on the controller of `797bc7b` in the two
+  trials whose stop fell in the one-cycle window, and `make eco-bench-before` shows the run failing on the frozen RTL.
+  The equivalence, `rtl` and `frozen` checks pass on `route-21`.
+- A routed ECO without rule breaks: with the tree's non-default spacing rules cleared, the router's passes after the
+  first work only where a rule is broken, and `route-21`'s route reached 0 violations in four passes and 21 minutes,
+  where `route-20` stopped after two passes of 40 minutes with 7 rule breaks. The sign-off's `routing`, `drc` and `lvs`
+  pass on it.
+- Clock slew at the typical corner: 54.5 ps at worst on `route-20` and `route-21` against the 60 ps limit, where
+  `route-19` read 67.0 ps on 8 pins of two template bypass leaves whose drivers the tree builder had placed 42 to
+  44 um away. The `clocks` check passes all 40 items on `route-21`.
 - A converged route: `route-18` routed clean in detail in 2 h 50 min, as `route-17` did in 3 h 45 min, and the
   sign-off's `routing` and `lvs` pass on it, with the router's patches kept through the routed repair and the GDS drawn to the database's wire ends.
 - Slew: no pin over its limit at any corner in any mode on `route-17` and `route-18`, where `route-16` had 221 at SS. Slew is
@@ -123,7 +139,8 @@ recorded its figures in `runs/signoff.csv`.
 - Port register skew: on `route-19` every port register is clocked within 32.7 ps of the mean at SS, 37.5 ps at TT
   and 41.1 ps at FF, against the bar of 47.15 ps, where `route-18` reached 54.4 ps. The routed repair swaps the clock
   cells above the late output registers to SLVT (`549aaf2`).
-- The constraint audits (`sdc`, `constrained`, `exceptions`) pass on the final databases of `route-19` and `route-20`.
+- The constraint audits (`sdc`, `constrained`, `exceptions`) pass on the final databases of `route-19`, `route-20`
+  and `route-21`.
 - Setup and hold in every mode at every corner, and DRC, on `route-18` and `route-19`: the sign-off reads setup met
   by 11.8 ps at SS and hold by 1.5 ps at FF on `route-19`, and the deck finds no marker beyond the rules that stock
   blocks break. `route-17`'s port
@@ -156,17 +173,19 @@ recorded its figures in `runs/signoff.csv`.
   the class way 1 enable mutant. The test logic bench checks the bypass's one-cycle latency and its loading on writes.
 - The reset check's fault case plants its fault in the final netlist too, past the hold buffers in front of the flop
   (`d44c66e`), and `make xcheck-fault` rejects `route-17`'s final netlist with it.
-- BIST on the final netlists of `route-19` and `route-20` (`make bist-sim`): March C- through the TAP passes on all twelve clean
+- BIST on the final netlists of `route-19`, `route-20` and `route-21` (`make bist-sim`): March C- through the TAP passes on all twelve clean
   macros, and with one stuck-at bit in each macro flags each at its own address, both within 3,004 cycles.
   `make bist-sim-fault` shows the check failing on an unexpected fault in macro 5.
-- On the final netlists and databases of `route-19` and `route-20`: the routed target check passes all 40 items, the four-state reset
-  check passes, and the scan shift simulation passes through all sixteen chains of 1,209 to 1,210 flops. The routed
-  check, the reset check, the scan simulation and the flow's scan mode check each fail on their fault cases.
-- The hand-off views, built from the final database of `route-20` by `make views FINAL_VARIANT=eco`: GDS, LEF abstract with the
+- On the final netlists and databases of `route-19` and `route-21`: the routed target check passes all 40 items, the
+  four-state reset check passes, and the scan shift simulation passes through all sixteen chains of 1,209 to 1,210
+  flops. The routed check, the reset check, the scan simulation, the BIST simulation, the view checks and the flow's
+  scan mode check each fail on their fault cases.
+- The hand-off views, built from the final database of `route-21` by `make views`: GDS, LEF abstract with the
   keep-out's blockage, netlists with and without supplies, SPEF and Liberty at both corners, the SDC of each mode and
   corner with every delay a number, the scan and BIST definitions and a manifest. `make views-check` reads each in a
-  session of its own and passes on `route-20`'s views, and `make views-check-fault` shows each check failing on a
-  broken view. The timing model sessions read hold met by 3.2 ps at the fast corner in every mode. They read the SPEF
+  session of its own and passes on `route-21`'s views, and `make views-check-fault` shows each check failing on a
+  broken view. The timing model sessions of `func` read setup met by 11.9 ps at the slow corner and hold by 3.3 ps at
+  the fast corner. They read the SPEF
   before the constraints now (`views_liberty.tcl`), since the port budgets' reference register is picked when the
   constraints are read, and picked without wires it made the `shift` session read output hold 32 ps worse than the
   sign-off.
@@ -181,22 +200,20 @@ recorded its figures in `runs/signoff.csv`.
   clone of `2947f5b` with an empty HOME on this machine.
 
 ### Open
-- The layout of the current RTL, `797bc7b`, fails three sign-off checks on `route-20`: `equiv`, `slack` (-6.3 ps) and
-  `routing` (7 rule breaks), as described above. The mended ECO script (`09c16be`, `2947f5b`) has passed only its own
-  logic check (`make functional-eco-check`, all 256 register values of the hold register agree with the resynthesized
-  RTL); it has not been routed, and its route must also avoid the rule breaks of the two moved drivers' parent nets.
-  Each pass of the router in the ECO takes about 35 to 40 minutes, since 1,611 markers on clock nets that carry the
-  tree's non-default spacing rule (360 nets carry one), which the sign-off holds to the LEF's spacing and passes, make
-  it work over the whole die. The 7 breaks lie where a rerouted parent net meets `net14944`, a long signal net that the ECO left in
-  place, and at one V5 pair of the other parent net.
-- `make final` at the current commit would synthesize `797bc7b` and run the flow to GDS afresh, about five hours here;
-  that run has not been made, so the stages of the base variant in a clean build do not reproduce `route-20`. The ECO
-  reproduces it from a base run of `35cbe30` and `549aaf2` (`make final` at `6d48564`, then `make functional-eco` at
-  `cd9f84e`).
-- The fault cases of the own checks on the final design were not run again on `route-20`; they failed their checks on
-  `route-19`.
-- `runs/signoff.csv` holds the figures of `route-20`'s run, which failed, so the `record` check of the next run compares
-  with a layout that is not signed off.
+- Size: the resynthesized netlist of the patched RTL has 91,897 cells without buffers and ties (100,361 in all),
+  against the sign-off's bar of 75,000, 1.5 times the specification's estimate of about 50,000 cells with test logic.
+  It is the one open check of `route-21`'s sign-off. The window is already at its smallest accepted depth of 96 bytes
+  (`runs/depth.rst`). `make unit-cells` maps the frozen RTL with its hierarchy kept and puts 34,856 cells in the option
+  engine, 19,000 in the output stage, 9,210 in the parser, 8,958 in the tunnel lookup and 8,000 in the configuration
+  store, of 90,215. Only a smaller design of these units would meet the estimate.
+- `make signoff` from a clean checkout has not been run since the ECO moved to `eco/`. Its base stages up to the
+  route have the stage keys of the build that `route-21` started from, so it runs the frozen RTL through the same
+  flow scripts as `route-18`, but that takes about five hours before the ECO's 50 minutes and the sign-off's hour.
+  Whether the detailed router then repeats `route-18`'s route exactly, on which the ECO script's net checks rest, has
+  not been seen. The run of `route-21` was made
+  without `--release`, which fails on the open `size` check.
+- The bench's reset and write fault cases (`make bench-reset-fault` and the three like it) were not run again on this
+  build. They build the frozen bench on the frozen RTL, which have not changed since they last failed as expected.
 - The keep-out gives its process monitor no way in: the block brings no supply or signal into the square, owns M1 to
   M4 around it, and the abstract blocks the square on every layer, as the specification asks. How the monitor is fed
   is not settled.
@@ -208,11 +225,12 @@ recorded its figures in `runs/signoff.csv`.
   timing, and the sign-off's bench may not reach inside the design. The header buffer's unit bench kills it
   (`make unit-header-buffer-fault` applies it), but the sign-off's mutants check reads only the bench, so it still
   counts as a survivor there.
-- Size: the synthesized netlist has 91,657 cells without buffers and ties (100,118 in all), against the sign-off's bar
-  of 75,000, 1.5 times the specification's estimate of about 50,000 cells with test logic. The window is already at its
-  smallest accepted depth of 96 bytes (`runs/depth.rst`). `make unit-cells` maps the RTL with its hierarchy kept and
-  puts 34,856 cells in the option engine, 19,000 in the output stage, 9,210 in the parser, 8,958 in the tunnel lookup
-  and 8,000 in the configuration store, of 90,215. Only a smaller design of these units would meet the estimate.
+- The stop trials of bench run `bist_stop` that reset the TAP by five `tms` cycles take the third `tck` edge as the
+  moment of the reset, one `tck` cycle before the controller enters Test-Logic-Reset, so the count of headers that
+  had left by then, which they print, is one `tck` cycle early. The stop window trials take the fourth edge.
+- A new start that is stopped while it still drains, before March C- begins, is treated as a stopped run and clears
+  the tables once more, 256 cycles, before the input reopens. The specification allows it, since traffic resumes
+  after the table clear, but the clear is not needed when the new run never wrote a macro.
 - The bench does not check macro reads on the two `clk` edges between `rst_n` rising and the block's internal release,
   nor during the table clear that follows; writes there are counted (256 for each table macro).
 - CI took 22 minutes on the landing of `6d48564` and 19 on the one before, against the 20 aimed at.
@@ -235,36 +253,40 @@ The project needs the installed tools below; `.ci/run` checks that they are ther
 | OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) | the flow to GDS, the views and the checks on the database |
 | Icarus Verilog | the four-state reset check, the scan shift simulation and the BIST simulation of the final netlist |
 | Python 3 | the reference model, the vector generator and the register next-state comparison |
+| GNU patch | applies the ECO's patches to a copy of the RTL and bench |
 | KLayout (Python module, `$PYTHON_EXE`) | the GDS and the layout pictures |
 
 ## Use
 
 The test command is `make ci`. It runs the model's self-check and checks that the committed vectors are current, then
-runs `signoff run --only lock,design,bench,coverage,mutants` beside the flow through placement, holds the placed design to
-the floorplan targets (and shows that check failing on a macro moved into the keep-out), and runs `signoff run --early`
-on the placed database, the checks after placement side by side. It prints each step and ends with a line counting the
-steps passed and failed, and the minutes taken.
+applies the ECO's patches to a copy of the RTL and bench and runs `signoff run --only lock,design,bench` of the ECO's
+configuration on it. It then runs `signoff run --only lock,design,bench,coverage,mutants` of the frozen design beside
+the flow through placement, holds the placed design to the floorplan targets (and shows that check failing on a macro
+moved into the keep-out), and runs `signoff run --early` on the placed database, the checks after placement side by
+side. It prints each step and ends with a line counting the steps passed and failed, and the minutes taken.
 
-`make signoff` builds everything to GDS and the hand-off views, runs every check of `signoff run` on the final database
-with the release bars (`--release`, under which an open item fails) and records its figures, and beside it the
-project's own checks on the routed design and the final netlist: the routed target check, the four-state
-reset check, the scan shift simulation through all sixteen chains, the BIST simulation and the view checks, each with
-its fault case, the fault case of the flow's scan mode check and the four fault cases of the bench's reset and write
-checks. It
-takes hours. Other targets:
+`make signoff` builds the frozen design to GDS, runs the functional ECO on its detailed route, builds the hand-off
+views of the ECO's final design, and runs every check of `signoff run signoff/tenon_ogw_eco.toml` on that design with
+the release bars (`--release`, under which an open item fails) and records its figures. Beside it run the project's own
+checks on the routed design and the final netlist: the routed target check, the four-state reset check, the scan
+shift simulation through all sixteen chains, the BIST simulation and the view checks, each with its fault case, the
+fault case of the flow's scan mode check, the four fault cases of the bench's reset and write checks, the ECO's logic
+comparison on the logic before the change, and the patched bench on the frozen RTL. It takes hours. Other targets:
 
 | Target | What it does |
 |---|---|
-| `make bench` | builds the testbench and runs every run on the RTL |
+| `make bench` | builds the testbench and runs every run on the frozen RTL |
 | `make bench-reset-fault`, `make bench-reset-clear-fault`, `make bench-core-reset-fault`, `make bench-write-fault` | show the bench's reset and write checks rejecting tunnel way requests held enabled in reset, the table clear left active in reset, the BIST command held into a later core reset and a stray class way write |
 | `make vectors` | regenerates `tests/cases/` from the reference model |
 | `make unit-option` | the option engine's unit bench |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow up to that stage; a stage is redone only when its inputs' content changes |
-| `make functional-eco` | the functional ECO of `flow/functional_eco.tcl` on the base run's detailed route, to the final database and GDS of the variant `eco`; the views, the checks on the final design and `make signoff` read that variant with `FINAL_VARIANT=eco` |
+| `make eco-source` | applies the patches in `eco/` to a copy of `rtl/` and `tb/` in `build/eco/source` |
+| `make eco-bench`, `make eco-bench-before` | the patched bench on the patched RTL, and its run `bist_stop` failing on the frozen RTL |
+| `make functional-eco` | the functional ECO of `eco/functional_eco.tcl` on the base run's detailed route, to the final database and GDS of the variant `eco`, which the views and the checks on the final design read (`FINAL_VARIANT=base` reads the frozen design's) |
 | `make functional-eco-check`, `make functional-eco-check-fault` | the ECO's edits without routing, with the hold register's next state compared against the resynthesized RTL for every register value, and the comparison failing on the logic before the change |
 | `make route-resume` | goes on with a stopped detailed route from the last iteration that the router saved, and finishes the route stage |
 | `make check-floorplan`, `make check-route` | hold the placed or the routed design to the floorplan, scan, cell mix, wiring and clock targets |
-| `make views` | the hand-off views in `build/views/`, listed in `doc/integration.rst` |
+| `make views` | the hand-off views of the ECO's final design in `build/views/`, listed in `doc/integration.rst` |
 | `make views-check`, `make views-check-fault` | read each view in a session of its own against the others, and show each check failing on a broken view |
 | `make xcheck`, `make scan-sim` | the four-state reset check and the scan shift simulation |
 | `make unit-cells` | the cell count of each unit, from a mapping of the RTL with its hierarchy kept |
@@ -278,13 +300,14 @@ Results go to `build/`, which you can make a link to a larger disk.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file, `ogw_pkg.sv` first |
-| `tb/` | the top-level testbench and the macro models |
+| `rtl/` | SystemVerilog of the frozen design, one module per file, `ogw_pkg.sv` first |
+| `tb/` | the top-level testbench of the frozen design and the macro models |
+| `eco/` | the functional ECO: its RTL and bench patches, its script, its make rules and the design file of the patched copy |
 | `model/` | the reference model and the vector generator |
 | `tests/` | generated vectors, unit benches, netlist check benches and fault inputs |
 | `constraints/` | one SDC for each timing mode |
 | `flow/` | OpenROAD-flow-scripts settings and hooks |
 | `scripts/` | the floorplan target check and the netlist checks |
-| `signoff/` | the sign-off configuration, the locked limits and the open items |
+| `signoff/` | the sign-off configurations of the frozen design and of the ECO, the locked limits and the open items |
 | `doc/` | the plan, the interface specification, the review record and the integration notes |
 | `runs/` | the run table, the run records, the layout pictures and the congestion map |
