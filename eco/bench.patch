@@ -2,7 +2,99 @@ BIST stop and restart trials of the functional ECO, for patch -p1 in a copy of t
 
 --- a/tb/tenon_ogw_tb.sv
 +++ b/tb/tenon_ogw_tb.sv
-@@ -2097,35 +2097,16 @@
+@@ -1027,6 +1027,91 @@
+              accesses);
+   end
+ 
++  // Macro accesses from the rise of rst_n to the end of the table clear
++  // The reset is released on the second clk edge after rst_n rises, so no macro is accessed on those two edges. The
++  // table clear then writes every table index once, the tunnel ways one edge behind the others, and before it ends no
++  // beat is taken and no BIST run starts, so nothing may read a macro. The window closes on the edge of the last clear
++  // write, which must come before edge 260, the first edge that can take a beat.
++  localparam int RELEASE_EDGES = 2;
++  localparam int FIRST_BEAT_EDGE = 260;
++
++  always @(posedge rst_n) begin : release_access_monitor
++    longint reads_before [MACROS];
++    longint writes_before [MACROS];
++    longint table_writes [MACROS];
++    longint reads;
++    longint writes;
++    longint release_accesses;
++    longint clear_reads;
++    int edge_number;
++    logic cleared;
++    logic cut;
++    string name;
++
++    // Skip the start of simulation, before the power-up reset
++    if (core_resets > 0) begin
++      name = (core_resets == 1) ? "reset" : $sformatf("core reset %0d", core_resets - 1);
++      for (int m = 0; m < MACROS; m++) begin
++        reads_before[m] = ogw_fault_pkg::read_count[m];
++        writes_before[m] = ogw_fault_pkg::write_count[m];
++        table_writes[m] = 0;
++      end
++      release_accesses = 0;
++      clear_reads = 0;
++      edge_number = 0;
++      cleared = 1'b0;
++      cut = 1'b0;
++
++      // Count each edge on the falling edge after it, until the clear ends or rst_n falls again
++      while (!cleared && !cut && edge_number < FIRST_BEAT_EDGE) begin
++        @(posedge clk or negedge rst_n);
++        if (!rst_n) begin
++          cut = 1'b1;
++        end else begin
++          edge_number++;
++          @(negedge clk);
++          cleared = 1'b1;
++          for (int m = 0; m < MACROS; m++) begin
++            reads = ogw_fault_pkg::read_count[m] - reads_before[m];
++            writes = ogw_fault_pkg::write_count[m] - writes_before[m];
++            reads_before[m] = ogw_fault_pkg::read_count[m];
++            writes_before[m] = ogw_fault_pkg::write_count[m];
++            if (edge_number <= RELEASE_EDGES) begin
++              release_accesses += reads + writes;
++              if (reads + writes != 0) begin
++                fail($sformatf("macro %0d accessed %0d times (%0d reads, %0d writes) on clk edge %0d (cycle %0d) %s %s",
++                               m, reads + writes, reads, writes, edge_number, cycle - 1,
++                               "after the rise of rst_n, before the release, in", name));
++              end
++            end else begin
++              clear_reads += reads;
++              table_writes[m] += writes;
++              if (reads != 0) begin
++                fail($sformatf("macro %0d read %0d times on clk edge %0d (cycle %0d) after the rise of rst_n, %s %s", m,
++                               reads, edge_number, cycle - 1, "in the table clear after", name));
++              end
++            end
++            if (TABLE_MACROS[m] && table_writes[m] < 256) cleared = 1'b0;
++          end
++        end
++      end
++
++      // Report the counts
++      $display("[%s] %s: %0d macro accesses on the %0d clk edges from the rise of rst_n to the release", test_name,
++               name, release_accesses, (edge_number < RELEASE_EDGES) ? edge_number : RELEASE_EDGES);
++      if (cut) begin
++        $display("[%s] %s: %0d macro reads in the table clear up to edge %0d, cut by rst_n falling", test_name, name,
++                 clear_reads, edge_number);
++      end else if (!cleared) begin
++        fail($sformatf("table clear after %s not finished by clk edge %0d after the rise of rst_n", name,
++                       FIRST_BEAT_EDGE));
++      end else begin
++        $display("[%s] %s: %0d macro reads in the table clear on edges %0d to %0d", test_name, name, clear_reads,
++                 RELEASE_EDGES + 1, edge_number);
++      end
++    end
++  end
++
+   // Assert rst_n between clk edges, check the port gating, and release it between edges
+   task automatic core_reset(input int low_cycles, input int credit_pulses, input string label);
+     #(0.21 * period_ns);
+@@ -2097,35 +2182,16 @@
      end
    endfunction
  
@@ -44,7 +136,7 @@ BIST stop and restart trials of the functional ECO, for patch -p1 in a copy of t
  
      // Reset the core and its neighbours, and wait for the table clear
      if (number > 0) begin
-@@ -2145,7 +2126,7 @@
+@@ -2145,7 +2211,7 @@
      hout_mode = HOUT_STALLED;
      repeat (2) @(posedge clk);
      first = input_packet_start.size();
@@ -53,7 +145,7 @@ BIST stop and restart trials of the functional ECO, for patch -p1 in a copy of t
        chosen.push_back(library_headers[(number * 11 + i) % library_headers.size()]);
        append_library_packet(chosen[i], 1'b0);
        output_end.push_back(expected_beats.size());
-@@ -2169,23 +2150,57 @@
+@@ -2169,23 +2235,58 @@
      bist_start(12'hFFF, update_time);
      repeat (8) @(posedge clk);
      taken = input_first_cycle.size() - first;
@@ -99,6 +191,7 @@ BIST stop and restart trials of the functional ECO, for patch -p1 in a copy of t
 +    longint last_cycle;
 +    longint reopen_cycle;
 +    realtime update_time;
++    realtime reset_time;
 +    string label;
 +    string method;
 +    string raised;
@@ -115,7 +208,42 @@ BIST stop and restart trials of the functional ECO, for patch -p1 in a copy of t
  
      fork
        // Note the cycle on which the last output of the headers taken before the start leaves
-@@ -2272,6 +2287,567 @@
+@@ -2205,25 +2306,27 @@
+       begin
+         while (cycles_between(update_time, $realtime) < delay) @(posedge clk);
+         if (moving) hout_mode = HOUT_READY;
+-        // Count the forwarded headers gone when trst_n falls, or on the third TMS-high edge, which enters
+-        // Test-Logic-Reset from Run-Test/Idle
++        // Count the forwarded headers gone when trst_n falls, or on the fourth TMS-high edge from Run-Test/Idle, the
++        // first in Test-Logic-Reset, where a stop by TMS takes effect
+         fork
+           if (by_trst) begin
+             tap.reset_by_trst();
+             tap.idle(1);
+           end else begin
+-            tap.reset_by_tms();
++            stop_by_tms(0);
+           end
+           begin
+-            if (by_trst) @(negedge trst_n);
+-            else begin
++            if (by_trst) begin
++              @(negedge trst_n);
++            end else begin
+               @(posedge tms);
+-              repeat (3) @(posedge tck);
++              repeat (4) @(posedge tck);
+             end
++            reset_time = $realtime;
+             left_at_reset = output_packets_done;
+           end
+         join
+-        reset_cycles = cycles_between(update_time, tap.reset_time);
++        reset_cycles = cycles_between(update_time, reset_time);
+         repeat (300) @(posedge clk);
+         hout_mode = HOUT_READY;
+         drain(label, 4000, 300);
+@@ -2272,6 +2375,567 @@
      foreach (delays[t]) bist_stop_trial(t, delays[t], by_trst[t], moving[t]);
    endtask
  
@@ -683,7 +811,7 @@ BIST stop and restart trials of the functional ECO, for patch -p1 in a copy of t
    // Select and run
    initial begin
      $timeformat(-9, 3, "", 0);
-@@ -2298,7 +2874,13 @@
+@@ -2298,7 +2962,13 @@
        "reset": run_reset();
        "bist": run_bist();
        "bist_fault": run_bist_fault();
@@ -698,7 +826,7 @@ BIST stop and restart trials of the functional ECO, for patch -p1 in a copy of t
        "tap": run_tap();
        "scan_capture": run_scan_capture();
        default: fail($sformatf("unknown test %s", test_name));
-@@ -2306,7 +2888,7 @@
+@@ -2306,7 +2976,7 @@
  
      // Account for every lookup read in the runs without BIST or a core reset
      case (test_name)

@@ -163,6 +163,31 @@ runs. The run recorded its figures in ``runs/signoff.csv``.
 
 The run was made without ``--release``, since ``size`` is open, and ``make signoff`` from a clean checkout was not run.
 
+Bench after the sign-off run
+============================
+
+After this run the ECO's bench gained two changes (``eco/bench.patch`` of the commit that follows ``b33b27e``). Every
+core reset now allows no macro access on the two ``clk`` edges from the rise of ``rst_n`` to the release, and no macro
+read until the table clear's last write, which every run sees on edge 259. The stop trials by five ``tms`` cycles are
+timed from the edge that enters Test-Logic-Reset. A class way read planted on edge 259 fails the new check:
+
+.. code-block:: text
+
+   ERROR 266.869 ns: macro 5 read 1 times on clk edge 259 (cycle 282) after the rise of rst_n, in the table clear after reset
+   BENCH FAIL 2 errors
+
+The bench checks of the sign-off ran again on the patched RTL with that bench
+(``signoff run signoff/tenon_ogw_eco.toml -j 8 --only lock,design,bench,coverage,mutants,gatesim``) and passed, with
+the same coverage and mutant figures:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 55 s
+   PASS  coverage     3 of 3 items passed, 79 s
+   PASS  bench        16 of 16 items passed, 80 s
+   PASS  mutants      2 of 2 items passed, 430 s
+   PASS  gatesim      24 of 24 items passed, 438 s
+
 Own checks
 ==========
 

@@ -40,6 +40,7 @@ route:
 | `eco/rtl.patch` | the table clear of a stopped BIST run reopens the input only when no new start is pending | a start written while the stopped one drained let one header in before its own run (the restart trials of bench run `bist_stop`) |
 | `eco/rtl.patch` | the controller opens the input in idle whenever no start is pending | a new start stopped just as the earlier stop's clear ended left the input closed until a core reset (the stop window trials of bench run `bist_stop`) |
 | `eco/bench.patch` | six restart trials and seventeen stop window trials in bench run `bist_stop` | the two cases above |
+| `eco/bench.patch` | no macro access on the two `clk` edges from the rise of `rst_n` to the release, and no macro read until the table clear ends, at every core reset; the stop trials by five `tms` cycles timed from the edge that enters Test-Logic-Reset | the bench counted macro accesses only until `rst_n` rose, and its `tms` stops were timed one `tck` cycle early |
 
 The flow has changed since the freeze, each time for a reason that a run gave:
 
@@ -99,7 +100,8 @@ open. The block is therefore not signed off. Figures below come from `route-21` 
 
 One sign-off run of every check on `route-21`'s final database and GDS, with the patched RTL and bench of `2ffbf3c`
 and their resynthesis (`signoff run signoff/tenon_ogw_eco.toml -j 8 --record`), gave SIGNOFF OPEN. It recorded its
-figures in `runs/signoff.csv`.
+figures in `runs/signoff.csv`. The bench checks (`design`, `bench`, `coverage`, `mutants`, `gatesim`) ran again and
+passed with the bench that adds the reset access check below (`runs/route-21.rst`).
 
 | Check | Result | Check | Result |
 |---|---|---|---|
@@ -166,6 +168,9 @@ figures in `runs/signoff.csv`.
   power-up states. `make bench-reset-fault` and `make bench-reset-clear-fault` show the check failing on tunnel way
   requests held enabled in reset and on the table clear left active in reset, `make bench-core-reset-fault` on the BIST
   command held for three edges into a later core reset, and `make bench-write-fault` on a class way written on lookups.
+  With the ECO's bench, every core reset also allows no macro access on the two `clk` edges from the rise of `rst_n`
+  to the release and no macro read until the table clear's last write, which every run sees on edge 259. A class way
+  read planted on that edge fails the check in run `reset`.
 - Hold cells after the tree: the chains are reordered by clock leaf after the tree, and hold repair took 145 cells on
   `route-16` against 5,420 on `route-11`.
 - The interface specification says when each macro is enabled, including the one access that a request register's
@@ -225,14 +230,15 @@ figures in `runs/signoff.csv`.
   timing, and the sign-off's bench may not reach inside the design. The header buffer's unit bench kills it
   (`make unit-header-buffer-fault` applies it), but the sign-off's mutants check reads only the bench, so it still
   counts as a survivor there.
-- The stop trials of bench run `bist_stop` that reset the TAP by five `tms` cycles take the third `tck` edge as the
-  moment of the reset, one `tck` cycle before the controller enters Test-Logic-Reset, so the count of headers that
-  had left by then, which they print, is one `tck` cycle early. The stop window trials take the fourth edge.
+- The restart trials of bench run `bist_stop` print the time of a reset by five `tms` cycles from the first
+  `tms`-high edge, three `tck` cycles before the TAP enters Test-Logic-Reset. The stop trials and the stop window
+  trials take the edge on which it enters.
+- No bench run pulses `rst_n` low for less than a `clk` period, which the specification says still resets the core.
+  The bench's reset monitors allow a macro access only on the first `clk` edge with `rst_n` low, so such a pulse
+  would need its own rule.
 - A new start that is stopped while it still drains, before March C- begins, is treated as a stopped run and clears
   the tables once more, 256 cycles, before the input reopens. The specification allows it, since traffic resumes
   after the table clear, but the clear is not needed when the new run never wrote a macro.
-- The bench does not check macro reads on the two `clk` edges between `rst_n` rising and the block's internal release,
-  nor during the table clear that follows; writes there are counted (256 for each table macro).
 - CI took 22 minutes on the landing of `6d48564` and 19 on the one before, against the 20 aimed at.
   Synthesis, the floorplan and the placement take most of it, and the specification asks for the floorplan check and
   the early sign-off on the placed design, so the placement stays in CI.
