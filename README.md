@@ -201,8 +201,8 @@ passed with the bench that adds the reset access check below (`runs/route-21.rst
 - Constraints for `func`, `shift`, `capture`, `bist` and `jtag`; the crossings between `clk` and `tck` and the resets
   are listed in the sign-off configuration.
 - The flow from synthesis to GDS, with the routed repair and the final stage, each stage redone when its inputs'
-  content changes. CI passed on the landing of `6d48564` in 22 minutes, and `.ci/run` passed in 19 minutes in a fresh
-  clone of `2947f5b` with an empty HOME on this machine.
+  content changes. `.ci/run` passed in 17.5 minutes in a fresh clone of `0de7e53` with an empty HOME on this
+  machine, with nothing else running, and in 24 minutes on `b33b27e` beside two bench builds.
 
 ### Open
 - Size: the resynthesized netlist of the patched RTL has 91,897 cells without buffers and ties (100,361 in all),
@@ -239,9 +239,10 @@ passed with the bench that adds the reset access check below (`runs/route-21.rst
 - A new start that is stopped while it still drains, before March C- begins, is treated as a stopped run and clears
   the tables once more, 256 cycles, before the input reopens. The specification allows it, since traffic resumes
   after the table clear, but the clear is not needed when the new run never wrote a macro.
-- CI took 22 minutes on the landing of `6d48564` and 19 on the one before, against the 20 aimed at.
-  Synthesis, the floorplan and the placement take most of it, and the specification asks for the floorplan check and
-  the early sign-off on the placed design, so the placement stays in CI.
+- CI time stays near the 20 minutes aimed at: `.ci/run` took 17.5 minutes on an idle machine and 24 beside other
+  work, where landings before took 19 and 22. Synthesis, the floorplan and the placement take most of it, and the
+  specification asks for the floorplan check and the early sign-off on the placed design, so the placement stays in
+  CI.
 - Release 1.0 has not been made. `make signoff` ran from a clean checkout through the views in `route-17`, but its
   sign-off with `--release` did not finish within the session. The constraint audits alone took 80 minutes on
   `route-19`'s final database, and the flow to GDS about five hours.
