@@ -15,7 +15,8 @@ include scripts/checks.mk
 include scripts/route_checks.mk
 include scripts/views_checks.mk
 
-.PHONY: help ci signoff-function signoff-eco-function signoff-early signoff-early-placed signoff signoff-full xcheck-final scan-sim-final
+.PHONY: help ci signoff-function signoff-eco-function signoff-early signoff-early-placed signoff signoff-full \
+	signoff-record signoff-summary-test xcheck-final scan-sim-final
 
 help:
 	@echo "make vectors          regenerate tests/cases from the reference model"
@@ -48,7 +49,8 @@ help:
 	@echo "                      bist-sim-fault shows the check failing"
 	@echo "make unit-cells       the cell count of each unit, hierarchy kept"
 	@echo "make ci               what CI runs"
-	@echo "make signoff          the whole flow, the functional ECO and the full sign-off of its final design"
+	@echo "make signoff          the whole flow, the functional ECO and the release sign-off of its final design"
+	@echo "make signoff-record   a full sign-off run that writes its figures to runs/signoff.csv"
 
 # Run the function checks of the sign-off command
 signoff-function:
@@ -74,7 +76,7 @@ signoff-early-placed:
 # (8 threads), and then the checks on the placed database run side by side, the early sign-off on 12 threads. Each
 # step of a group writes a log of its own, which is printed when the group has ended. The early sign-off runs without
 # the placement prerequisite, whose grid and timing checks the placement step has already run.
-CI_FIRST  := model-test vectors-check signoff-eco-function
+CI_FIRST  := model-test vectors-check signoff-summary-test signoff-eco-function
 CI_SECOND := signoff-function place
 CI_THIRD  := check-bumps-fault check-floorplan check-floorplan-fault signoff-early-placed
 CI_SECOND_CORES := 6
@@ -115,25 +117,50 @@ SIGNOFF_OWN_STEPS := functional-eco-check-fault eco-bench-before check-route che
 	bench-reset-fault bench-reset-clear-fault bench-write-fault bench-core-reset-fault
 
 signoff: final functional-eco views
-	@mkdir -p build/signoff; passed=0; failed=0; \
+	@mkdir -p build/signoff; passed=0; failed=0; missed=; \
 	echo "=== signoff: signoff-full started, log build/signoff/full.log"; \
 	$(MAKE) --no-print-directory signoff-full > build/signoff/full.log 2>&1 & full=$$!; \
 	for step in $(SIGNOFF_OWN_STEPS); do \
-	  echo "=== signoff: $$step"; \
+	  case $$step in \
+	    *-fault|eco-bench-before) echo "=== signoff: $$step, a fault case: it passes when its check reports FAIL";; \
+	    *) echo "=== signoff: $$step";; \
+	  esac; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "=== signoff: $$step passed"; \
-	  else failed=$$((failed + 1)); echo "=== signoff: $$step FAILED"; fi; \
+	  else failed=$$((failed + 1)); missed="$$missed $$step"; echo "=== signoff: $$step FAILED"; fi; \
 	done; \
 	wait $$full; status=$$?; \
 	echo "=== signoff: signoff-full, last 80 lines of build/signoff/full.log"; tail -n 80 build/signoff/full.log; \
 	if [ $$status -eq 0 ]; then passed=$$((passed + 1)); echo "=== signoff: signoff-full passed"; \
-	else failed=$$((failed + 1)); echo "=== signoff: signoff-full FAILED"; fi; \
-	echo "signoff: $$passed passed, $$failed failed"; \
+	else failed=$$((failed + 1)); missed="$$missed signoff-full"; echo "=== signoff: signoff-full FAILED"; fi; \
+	echo "signoff: $$passed passed, $$failed failed$${missed:+:$$missed}"; \
 	test $$failed -eq 0
 
 # Run every check of the sign-off command on the ECO's final design with the release bars, under which an open item
-# fails, and record its figures
+# fails and the figures are compared with the record, then list what did not pass
 signoff-full:
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --release --record --out build/signoff/full
+	@signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --release --out build/signoff/full; status=$$?; \
+	python3 scripts/signoff_summary.py build/signoff/full/report.json; \
+	exit $$status
+
+# Write the figures of a full run on the ECO's final design to runs/signoff.csv. The command refuses to record in a
+# release run, so record in a run of its own after a change that moves the figures, and commit the file.
+signoff-record:
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --record --out build/signoff/record
+
+# Show the summary listing an open item with its figure, in the report of a sign-off run of the size check, and
+# failing on a report without a verdict
+signoff-summary-test:
+	@mkdir -p build/signoff
+	@echo "signoff-summary-test: a report with size open"
+	@if python3 scripts/signoff_summary.py tests/fixtures/signoff/report_size_open.json > build/signoff/summary-test.log; \
+	then echo "signoff-summary-test: FAIL, the summary passed an open report"; exit 1; fi
+	@cat build/signoff/summary-test.log
+	@grep -q '^signoff summary:   cells fail: 91657 cells (at most 75000).*(on the open list)$$' build/signoff/summary-test.log || \
+	  { echo "signoff-summary-test: FAIL, the open item and its figure are not listed"; exit 1; }
+	@echo "signoff-summary-test: a report without a verdict"
+	@if python3 scripts/signoff_summary.py tests/cases/signoff/report_broken.json; \
+	then echo "signoff-summary-test: FAIL, the summary passed a report without a verdict"; exit 1; fi
+	@echo "signoff-summary-test: PASS, open item listed with its figure, broken report rejected"
 
 xcheck-final:
 	@$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(abspath $(FINAL_RESULTS))/6_final.v

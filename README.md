@@ -265,8 +265,8 @@ The project needs the installed tools below; `.ci/run` checks that they are ther
 
 ## Use
 
-The test command is `make ci`. It runs the model's self-check and checks that the committed vectors are current, then
-applies the ECO's patches to a copy of the RTL and bench and runs `signoff run --only lock,design,bench` of the ECO's
+The test command is `make ci`. It runs the model's self-check, checks that the committed vectors are current and
+runs the sign-off summary's test, then applies the ECO's patches to a copy of the RTL and bench and runs `signoff run --only lock,design,bench` of the ECO's
 configuration on it. It then runs `signoff run --only lock,design,bench,coverage,mutants` of the frozen design beside
 the flow through placement, holds the placed design to the floorplan targets (and shows that check failing on a macro
 moved into the keep-out), and runs `signoff run --early` on the placed database, the checks after placement side by
@@ -274,14 +274,27 @@ side. It prints each step and ends with a line counting the steps passed and fai
 
 `make signoff` builds the frozen design to GDS, runs the functional ECO on its detailed route, builds the hand-off
 views of the ECO's final design, and runs every check of `signoff run signoff/tenon_ogw_eco.toml` on that design with
-the release bars (`--release`, under which an open item fails) and records its figures. Beside it run the project's own
-checks on the routed design and the final netlist: the routed target check, the four-state reset check, the scan
-shift simulation through all sixteen chains, the BIST simulation and the view checks, each with its fault case, the
-fault case of the flow's scan mode check, the four fault cases of the bench's reset and write checks, the ECO's logic
-comparison on the logic before the change, and the patched bench on the frozen RTL. It takes hours. Other targets:
+the release bars (`--release`). Under them an open item fails and the main figures must lie within 2% of the record in
+`runs/signoff.csv`. Beside it run the project's own checks on the routed design and the final netlist: the routed
+target check, the four-state reset check, the scan shift simulation through all sixteen chains, the BIST simulation
+and the view checks, each with its fault case, the fault case of the flow's scan mode check, the four fault cases of
+the bench's reset and write checks, the ECO's logic comparison on the logic before the change, and the patched bench
+on the frozen RTL. It takes hours.
+
+A fault case passes when its check reports FAIL on the fault that it plants, so its output holds FAIL lines of that
+check ahead of its own PASS line. `make signoff` marks each fault case as it starts. It ends with the last lines of the
+sign-off's log, a summary of every sign-off check that did not pass with its items and figures, and a line that counts
+the steps passed and failed and names the failed ones. While `size` is open the release sign-off fails, so `make
+signoff` exits with an error and lists `size` with its cell count.
+
+The sign-off command does not record figures in a release run. After a change that moves the figures, run `make
+signoff-record`, a full sign-off run without the release bars that writes `runs/signoff.csv`, and commit the file.
+Other targets:
 
 | Target | What it does |
 |---|---|
+| `make signoff-record` | a full sign-off run of the ECO's final design that writes its figures to `runs/signoff.csv` |
+| `make signoff-summary-test` | shows the sign-off summary listing an open item with its figure and failing on a report without a verdict |
 | `make bench` | builds the testbench and runs every run on the frozen RTL |
 | `make bench-reset-fault`, `make bench-reset-clear-fault`, `make bench-core-reset-fault`, `make bench-write-fault` | show the bench's reset and write checks rejecting tunnel way requests held enabled in reset, the table clear left active in reset, the BIST command held into a later core reset and a stray class way write |
 | `make vectors` | regenerates `tests/cases/` from the reference model |
