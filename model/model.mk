@@ -15,11 +15,12 @@ vectors:
 	$(MODEL_PYTHON) model/generate.py > $(MODEL_BUILD)/generate.log 2>&1; status=$$?; cat $(MODEL_BUILD)/generate.log; exit $$status
 
 # Regenerate into the build folder and compare with the committed vectors
+# The comparison leaves out tests/cases/signoff, which holds the sign-off summary's cases and not the model's.
 vectors-check:
 	rm -rf $(MODEL_BUILD)/cases
 	mkdir -p $(MODEL_BUILD)/cases
 	$(MODEL_PYTHON) model/generate.py --out $(MODEL_BUILD)/cases
-	diff -r tests/cases $(MODEL_BUILD)/cases
+	diff -r -x signoff tests/cases $(MODEL_BUILD)/cases
 	@echo "vectors match model/generate.py"
 
 # Generate the vectors of the depth WINDOW_BYTES into the build folder
