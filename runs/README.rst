@@ -253,6 +253,16 @@ steps on the way. ``72fef72`` was the revision of a CI run that did not land.
      - 0
      - 0 router markers; 0 deck markers beyond stock rules
      - 114,097 cells, 58.03% routed
+   * - ``route-22``
+     - ``8b7cd22`` from a fresh clone and an empty build folder; base flow, functional ECO and views rebuilt
+     - GDS and views; release sign-off SIGNOFF FAIL on size alone, 17 of 17 recorded figures equal to ``route-21``'s;
+       7 own steps passed, 10 not seen to finish
+     - sign-off: +11.9 (SS, func, capture, bist, jtag)
+     - 0
+     - +1.5 shift and capture (FF); met everywhere
+     - 0
+     - 0 router markers; 0 deck markers beyond stock rules
+     - 114,097 cells, 58.03% routed
 
 Records
 =======
@@ -287,3 +297,4 @@ Records
 - `Clock balance in the routed repair <route-19.rst>`_
 - `Functional ECO: BIST restart hold and two clock leaf drivers <route-20.rst>`_
 - `Functional ECO: BIST input hold in idle and a converged route <route-21.rst>`_
+- `A clean rebuild and the release sign-off of the ECO <route-22.rst>`_

@@ -74,7 +74,10 @@ that detailed route (`make functional-eco`). It builds the new input hold of the
 moves the two clock leaf drivers that sat 42 to 44 um from their registers, routes the touched nets to 0 router
 violations, runs the routed repair anew and writes the final database and GDS of the flow variant `eco`. One sign-off
 run of every check of `signoff/tenon_ogw_eco.toml` on it gave SIGNOFF OPEN: every check passes but `size`, which is
-open. The block is therefore not signed off. Figures below come from `route-21` unless the table names another run.
+open. The block is therefore not signed off. Run `route-22` (`runs/route-22.rst`) rebuilt the design, the ECO and the
+views from a fresh clone of `8b7cd22` and ran the release sign-off of `make signoff` on them. It gave SIGNOFF FAIL
+with `size` the one failing check, and every figure that `runs/signoff.csv` records came out equal to `route-21`'s.
+Figures below come from `route-21` unless the table names another run.
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
@@ -112,7 +115,7 @@ passed with the bench that adds the reset access check below (`runs/route-21.rst
 | slack | pass, setup +11.9 ps at SS, hold +1.5 ps at FF | clocks | pass, 40 items, clock slew 54.5 ps at worst |
 | sdc, constrained, exceptions | pass | structure, crossings, rtl | pass |
 | equiv | pass, 19,625 registers | frozen | pass, 5 cells added, 3 removed, 2 moved |
-| goals | pass, 8 goals | record | written, not compared |
+| goals | pass, 8 goals | record | written; 17 of 17 figures equal in `route-22`'s release run |
 | antenna, rebuilt, levels, faults | not applicable | | |
 
 ### Closed
@@ -211,14 +214,17 @@ passed with the bench that adds the reset access check below (`runs/route-21.rst
   (`runs/depth.rst`). `make unit-cells` maps the frozen RTL with its hierarchy kept and puts 34,856 cells in the option
   engine, 19,000 in the output stage, 9,210 in the parser, 8,958 in the tunnel lookup and 8,000 in the configuration
   store, of 90,215. Only a smaller design of these units would meet the estimate.
-- `make signoff` from a clean checkout has not been run since the ECO moved to `eco/`. Its base stages up to the
-  route have the stage keys of the build that `route-21` started from, so it runs the frozen RTL through the same
-  flow scripts as `route-18`, but that takes about five hours before the ECO's 50 minutes and the sign-off's hour.
-  Whether the detailed router then repeats `route-18`'s route exactly, on which the ECO script's net checks rest, has
-  not been seen. The run of `route-21` was made
-  without `--release`, which fails on the open `size` check.
-- The bench's reset and write fault cases (`make bench-reset-fault` and the three like it) were not run again on this
-  build. They build the frozen bench on the frozen RTL, which have not changed since they last failed as expected.
+- `make signoff` has not been run as one command on the current commit, since it takes about five hours. Run
+  `route-22` ran each of its steps from a fresh clone of `8b7cd22` as a make command of its own, in its order, with
+  the views and the base run's routed repair beside the sign-off. The detailed router repeated `route-18`'s route pass
+  for pass, and the functional ECO repeated `route-21`'s edits.
+- The release sign-off fails while `size` is open, so `make signoff` exits with an error and lists `size` with its
+  cell count, 91,897 against 75,000.
+- In `route-22` the first seven own steps of `make signoff` passed, from `functional-eco-check-fault` to
+  `xcheck-fault`. The ten from `scan-sim-final` to `bench-core-reset-fault` were not seen to finish, since the machine
+  stopped during `scan-sim-final`. The six of them that check the final design passed on `route-21`'s build. The
+  bench's four reset and write fault cases were not run on either build. They build the frozen bench on the frozen
+  RTL, which have not changed since those cases last failed as expected.
 - The keep-out gives its process monitor no way in: the block brings no supply or signal into the square, owns M1 to
   M4 around it, and the abstract blocks the square on every layer, as the specification asks. How the monitor is fed
   is not settled.
@@ -243,9 +249,7 @@ passed with the bench that adds the reset access check below (`runs/route-21.rst
   work, where landings before took 19 and 22. Synthesis, the floorplan and the placement take most of it, and the
   specification asks for the floorplan check and the early sign-off on the placed design, so the placement stays in
   CI.
-- Release 1.0 has not been made. `make signoff` ran from a clean checkout through the views in `route-17`, but its
-  sign-off with `--release` did not finish within the session. The constraint audits alone took 80 minutes on
-  `route-19`'s final database, and the flow to GDS about five hours.
+- Release 1.0 has not been made, since the release sign-off fails on `size`.
 - The block is one level, so flat timing across a hierarchy does not apply.
 
 ## Tools
