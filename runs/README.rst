@@ -263,6 +263,16 @@ steps on the way. ``72fef72`` was the revision of a CI run that did not land.
      - 0
      - 0 router markers; 0 deck markers beyond stock rules
      - 114,097 cells, 58.03% routed
+   * - ``route-23``
+     - ``acdc77a`` from a fresh clone, ``make signoff`` as one command; the bench's four reset and write fault cases
+     - base detailed route, 0 violations, pass for pass as ``route-18``; not finished in the session; bench fault
+       cases pass
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 router markers
+     - not measured
 
 Records
 =======
@@ -298,3 +308,4 @@ Records
 - `Functional ECO: BIST restart hold and two clock leaf drivers <route-20.rst>`_
 - `Functional ECO: BIST input hold in idle and a converged route <route-21.rst>`_
 - `A clean rebuild and the release sign-off of the ECO <route-22.rst>`_
+- `make signoff as one command, and the bench faults <route-23.rst>`_

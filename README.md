@@ -214,17 +214,18 @@ passed with the bench that adds the reset access check below (`runs/route-21.rst
   (`runs/depth.rst`). `make unit-cells` maps the frozen RTL with its hierarchy kept and puts 34,856 cells in the option
   engine, 19,000 in the output stage, 9,210 in the parser, 8,958 in the tunnel lookup and 8,000 in the configuration
   store, of 90,215. Only a smaller design of these units would meet the estimate.
-- `make signoff` has not been run as one command on the current commit, since it takes about five hours. Run
-  `route-22` ran each of its steps from a fresh clone of `8b7cd22` as a make command of its own, in its order, with
-  the views and the base run's routed repair beside the sign-off. The detailed router repeated `route-18`'s route pass
-  for pass, and the functional ECO repeated `route-21`'s edits.
+- `make signoff` has not been seen to finish as one command. Run `route-22` ran each of its steps from a fresh clone
+  of `8b7cd22` as a make command of its own, in its order, with the views and the base run's routed repair beside the
+  sign-off. The detailed router repeated `route-18`'s route pass for pass, and the functional ECO repeated
+  `route-21`'s edits. Run `route-23` (`runs/route-23.rst`) started it as one command from a fresh clone of `acdc77a`
+  and reached the end of the detailed route, again pass for pass, after 5 h 9 min on slower cores. By `route-22`'s
+  times the whole command takes about five and a half hours.
 - The release sign-off fails while `size` is open, so `make signoff` exits with an error and lists `size` with its
   cell count, 91,897 against 75,000.
-- In `route-22` the first seven own steps of `make signoff` passed, from `functional-eco-check-fault` to
-  `xcheck-fault`. The ten from `scan-sim-final` to `bench-core-reset-fault` were not seen to finish, since the machine
-  stopped during `scan-sim-final`. The six of them that check the final design passed on `route-21`'s build. The
-  bench's four reset and write fault cases were not run on either build. They build the frozen bench on the frozen
-  RTL, which have not changed since those cases last failed as expected.
+- On a clean rebuild, 11 of the 17 own steps of `make signoff` have passed. In `route-22` the seven from
+  `functional-eco-check-fault` to `xcheck-fault` passed, and the machine stopped during `scan-sim-final`. In
+  `route-23` the bench's four reset and write fault cases passed on `acdc77a`. The six steps from `scan-sim-final` to
+  `views-check-fault`, which check the final design, passed on `route-21`'s build but have no result on a clean one.
 - The keep-out gives its process monitor no way in: the block brings no supply or signal into the square, owns M1 to
   M4 around it, and the abstract blocks the square on every layer, as the specification asks. How the monitor is fed
   is not settled.
